@@ -9,6 +9,7 @@ import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import loure_tical_model as reference
+from gen_cases import TAPS as CASE_TAPS
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
                      "tests", "cases")
@@ -120,7 +121,9 @@ def test_estimator_update():
 def test_fir_random_formula():
     # Recompute fir_random from the formulas alone, without the model's pipeline.
     folder = os.path.join(CASES, "fir_random")
-    taps = [[0, 0, 256, 0, 0, 0] for _ in range(4)]
+    centre = reference.centre_tap(CASE_TAPS)
+    identity = [256 if j == centre else 0 for j in range(CASE_TAPS)]
+    taps = [list(identity) for _ in range(4)]
     offsets = [0] * 4
     for value in reference.read_hex(os.path.join(folder, "pre.hex")):
         op, address, data, _ = reference.split_access(value)
@@ -146,12 +149,12 @@ def test_fir_random_formula():
         assert check >> 56
         for p in range(4):
             n = 4 * t + p
-            c = taps[p] if t >= swap else [0, 0, 256, 0, 0, 0]
-            total = sum(c[j] * samples[n - 2 + j] for j in range(6))
+            c = taps[p] if t >= swap else identity
+            total = sum(c[j] * samples[n - centre + j] for j in range(CASE_TAPS))
             value = reference.saturate((total + 128) >> 8, 14)
             assert reference.sign_extend(check >> (14 * p), 14) == value, (t, p)
 
 
 @pytest.mark.parametrize("case", ["fir_random", "cancel"])
 def test_case_replay(case):
-    assert reference.run_case(os.path.join(CASES, case), timing=reference.FAST_TIMING) == []
+    assert reference.run_case(os.path.join(CASES, case), taps=CASE_TAPS, timing=reference.FAST_TIMING) == []

@@ -187,6 +187,13 @@ module averager (
   assign port_addr    = ctl_read ? ctl_addr[8:0] : (memory_enable_q ? read_addr_q : pass_addr);
   assign write_enable = write_valid_q & memory_enable_q;
 
+  // The gated pipeline selects no memory while its gate is closed
+  always_ff @(posedge clk)
+    if (!rst && !memory_enable_q) begin
+      gate_closed_write : assert (!write_enable);
+      gate_closed_read  : assert (!(reading_q & memory_enable_q));
+    end
+
   // The first window writes the sample alone. The choice follows the adder,
   // so that its wide select stays off the read data path.
   for (genvar path = 0; path < 4; path++) begin : g_path

@@ -542,6 +542,11 @@ module estimator #(
 
   assign log_busy = log_run_q;
 
+  // The gated log selects no memory while its gate is closed
+  always_ff @(posedge clk)
+    if (!rst && !memory_enable_q)
+      gate_closed_log : assert (!(log_we_q & memory_enable_q));
+
   sram_256x32 u_history (
     .clk          (clk),
     .test_mode    (test_mode),

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module loure_tical #(
-  parameter int TAPS = 6
+  parameter int TAPS = 4
 ) (
   input  logic        smp_clk,
   input  logic        smp_rst_n,
