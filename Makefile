@@ -16,7 +16,7 @@ KIT_VIEWS    := $(FLOW_WORK)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
 .PHONY: all kit synth floorplan place cts route final clean-flow
 .PHONY: ci-flow check-floorplan check-floorplan-fault
-.PHONY: ci model bench mutants coverage fourstate fourstate-fault early signoff
+.PHONY: ci model bench bench-assert mutants coverage fourstate fourstate-fault early signoff
 
 all: place
 
@@ -92,6 +92,10 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out build/signoff/bench
 
+# The same bench with the RTL's chip-select assertions compiled in
+bench-assert:
+	bash scripts/bench_assert.sh build/assert
+
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j 8 --out build/signoff/mutants
 
@@ -123,6 +127,6 @@ signoff:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model bench fourstate fourstate-fault ci-flow early
+ci: model bench mutants bench-assert fourstate fourstate-fault ci-flow early
 	$(MAKE) check-floorplan CHECK_ODB=$(CI_ODB)
 	$(MAKE) check-floorplan-fault CHECK_ODB=$(CI_ODB)

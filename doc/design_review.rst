@@ -10,6 +10,7 @@ entered in section 2 in the same form.
 
 A cover names a run of the top-level testbench by its ``+test`` plusarg, a
 run record under runs/, the floorplan check or a timing report. A cover
+marked passes ran and passed at the commit that the README names. A cover
 marked planned has not been run yet.
 
 1 Review findings
@@ -22,13 +23,13 @@ No.  Failing case                        Severity  Fix                          
 ===  ==================================  ========  ==================================  ============================
 R1   ADC code -2048 (clipped) with an    serious   The offset subtraction saturates    Bench run fir, both clip
      offset of +0.5 LSB gave -8194                 to 14 bits.                         codes with offsets of both
-     quarter-LSB, which wrapped to                                                     signs (planned)
+     quarter-LSB, which wrapped to                                                     signs (passes) 
      +8190 in 14 bits and reached the
      averager near positive full scale.
 
 R2   In PASS the estimator read A0       serious   The read capture registers belong   Bench runs avg_k0 and
      through a gated capture register              to the memory wrapper on the        avg_k8, entry 511 and each
-     that still held the last averaging            ungated clock. A gate closes only   residual (planned)
+     that still held the last averaging            ungated clock. A gate closes only   residual (passes) 
      word. When the gate closed after              after its last SRAM access has
      the last window, the write of                 retired, and chip selects are
      entry 511 was lost or repeated at             inactive while it is closed.
@@ -36,20 +37,20 @@ R2   In PASS the estimator read A0       serious   The read capture registers be
 
 R3   The master dropped ``ctl_req`` and  serious   The full four-phase rule applies.   Bench run ctl, back-to-back
      raised it again one edge later,               ``ctl_req`` rises only while        accesses at the fastest
-     took the old acknowledge for the              ``ctl_ack`` is low, and             legal rate (planned)
+     took the old acknowledge for the              ``ctl_ack`` is low, and             legal rate (passes) 
      new one and read stale data, while            ``ctl_ack`` falls at the first
      the sample side started on                    edge that sees ``ctl_req`` low.
      changing inputs.
 
 R4   A shadow write held until a swap    serious   Accesses are held only behind       Bench run ctl, swap pending
-     that waits for ``adc_frame``                  events that the block bounds. A     with no frame (planned)
+     that waits for ``adc_frame``                  events that the block bounds. A     with no frame (passes) 
      blocked the port until a reset                refused shadow write is
      once the frames stopped.                      acknowledged at once and flagged,
                                                    and a control bit cancels a
                                                    pending swap.
 
 R5   A template write held during a      serious   The sample side drops an access     Bench run reset_ctl
-     pass executed after a                         whose synchronized request falls    (planned)
+     pass executed after a                         whose synchronized request falls    (passes) 
      control-domain reset, and its                 before it executes. The minimum
      acknowledge ended the next access             ``ctl_rst_n`` length is stated in
      with wrong data.                              the interface specification.
@@ -69,7 +70,7 @@ R7   At 46% the core is about 3,095 um   serious   The macros are placed from th
 
 R8   Capture at edge k and the output    minor     Latency is defined pin to pin. A    Bench runs swap (latency of
      register at k+6 put the result on             second partial-product stage is     each path) and workload
-     the pins 7 cycles after the                   paid for by merging the adder,      (latency figure) (planned)
+     the pins 7 cycles after the                   paid for by merging the adder,      (latency figure) (passes) 
      sample, and the stage thought                 rounding and saturation.
      spare was needed.
 
@@ -80,10 +81,10 @@ R9   12.121 - 0.36 - 0.79 - 0.51 =       minor     Budget restated in the loure-
      ns had been assumed.
 
 R10  A history read delayed by one       minor     A history read is held until the    Bench run ctl, held history
-     cycle met the log write of the                log ends.                           read (planned)
+     cycle met the log write of the                log ends.                           read (passes) 
      same address on port 0.
 
-R11  At 6 taps, outputs 4t-3 to 4t-1     minor     The interface specification states  Bench run swap (planned)
+R11  At 6 taps, outputs 4t-3 to 4t-1     minor     The interface specification states  Bench run swap (passes) 
      used old taps on new-offset                   which samples and outputs take
      samples, and 4t and 4t+1 used new             each set, and the reference model
      taps on old-offset samples, with              reproduces it.
@@ -91,7 +92,7 @@ R11  At 6 taps, outputs 4t-3 to 4t-1     minor     The interface specification s
 
 R12  The first output after reset used   minor     ``cor_valid`` rises with the first  Bench run reset_smp,
      samples of the cycle before the               output whose whole window was       ``cor_valid`` after release
-     first capture, which was never                captured after reset.               (planned)
+     first capture, which was never                captured after reset.               (passes) 
      captured.
 ===  ==================================  ========  ==================================  ============================
 
@@ -110,14 +111,14 @@ S1   An asynchronous assertion of the    serious   The sample-domain reset is   
      inside their setup window and
      damage stored words.
 
-S2   A control-port swap during          serious   A control swap request is accepted  Bench run cancel (planned)
+S2   A control-port swap during          serious   A control swap request is accepted  Bench run cancel (passes) 
      ACCUMULATE would mix two                      only in IDLE and is otherwise
      coefficient sets in one average.              refused with ``ERROR.SWAP``.
                                                    ACCUMULATE does not start while a
                                                    swap is pending.
 
 S3   A sample-domain reset alone could   serious   ``ctl_ack`` is a ``ctl_clk``        Bench run reset_smp
-     replay an acknowledged access with            register that masks the crossing    (planned)
+     replay an acknowledged access with            register that masks the crossing    (passes) 
      changed address and data.                     request until ``ctl_req`` falls,
                                                    and read data is captured in
                                                    ``ctl_clk``. The sample side
@@ -125,11 +126,11 @@ S3   A sample-domain reset alone could   serious   ``ctl_ack`` is a ``ctl_clk`` 
                                                    the request low since its reset.
 
 S4   A control-domain reset could let    serious   Address, data and write enable are  Bench run reset_ctl
-     an access execute while its                   held in ``ctl_clk`` registers       (planned)
+     an access execute while its                   held in ``ctl_clk`` registers       (passes) 
      address and data change.                      without reset, loaded only at a
                                                    launch.
 
-S5   Cancelling a pending swap left the  serious   The estimator commits its new       Bench run cancel (planned)
+S5   Cancelling a pending swap left the  serious   The estimator commits its new       Bench run cancel (passes) 
      estimator state ahead of the                  state only at the swap. A cancel
      active coefficients, and the next             discards it and returns to IDLE.
      pass updated from the wrong state.

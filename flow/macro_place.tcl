@@ -52,11 +52,10 @@ set row_master [[dict get $averager 0] getMaster]
 set row_width  [expr {[$row_master getWidth]  / double($dbu)}]
 set row_height [expr {[$row_master getHeight] / double($dbu)}]
 set history_master [[lindex $history 0] getMaster]
-set history_width  [expr {[$history_master getWidth]  / double($dbu)}]
 set history_height [expr {[$history_master getHeight] / double($dbu)}]
 
-# Macro top edges sit 0.8 um above a multiple of 6.9 um. Offsets of 2.5 and
-# 3.6 um left global-route overflow at the macro pins.
+# Macro top edges sit 0.8 um above a multiple of 6.9 um, which routes clean.
+# Offsets of 2.5 and 3.6 um are known to overflow at the macro pins.
 proc top_on_grid {top direction {edge_pitch 6.9} {edge_offset 0.8}} {
   set steps [expr {($top - $edge_offset) / $edge_pitch}]
   set steps [expr {$direction eq "down" ? floor($steps) : ceil($steps)}]

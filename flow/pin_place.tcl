@@ -68,11 +68,8 @@ set middle [expr {([microns [$die xMin]] + [microns [$die xMax]]) / 2.0}]
 place_pin -pin_name smp_clk -layer met2 -location [list $middle [microns [$die yMin]]] \
   -pin_size {0.28 2.0} -force_to_die_boundary
 
-set_io_pin_constraint -region bottom:$gap_west-$gap_east -group -order -pin_names [bus ctl_addr 16]
-set_io_pin_constraint -region bottom:$gap_west-$gap_east -group -order -pin_names [bus ctl_wdata 32]
-set_io_pin_constraint -region bottom:$gap_west-$gap_east -group -order -pin_names [bus ctl_rdata 32]
-set_io_pin_constraint -region bottom:$gap_west-$gap_east -group -order -pin_names [bus scan_in 8]
-set_io_pin_constraint -region bottom:$gap_west-$gap_east -group -order -pin_names [bus scan_out 8]
-set_io_pin_constraint -region bottom:$gap_west-$gap_east -pin_names {
-  ctl_clk smp_rst_n ctl_rst_n pulse_mark ctl_req ctl_we ctl_ack test_mode scan_en
-}
+# The gap is too short for the buses as ordered groups on both sides of
+# smp_clk, so the south pins are left to the placer within it.
+set_io_pin_constraint -region bottom:$gap_west-$gap_east -pin_names [concat \
+  ctl_clk smp_rst_n ctl_rst_n pulse_mark ctl_req ctl_we ctl_ack test_mode scan_en \
+  [bus ctl_addr 16] [bus ctl_wdata 32] [bus ctl_rdata 32] [bus scan_in 8] [bus scan_out 8]]

@@ -3,13 +3,14 @@
 # ============================================================================
 #
 # CHECK_ODB=<placed odb> CHECK_MODE=<flow|func|shift> openroad -exit -no_init ci_flow_check.tcl
+# CHECK_SDC=<file> reads another SDC in place of the mode's own.
 
 set odb_file $::env(CHECK_ODB)
 set mode     $::env(CHECK_MODE)
 set project  [file normalize [file join [file dirname [info script]] ..]]
 set kit      $project/build/flow/kit
 set cells    $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set sdc      $project/constraints/$mode.sdc
+set sdc      [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$project/constraints/$mode.sdc"}]
 set misses   0
 
 proc verdict {name ok detail} {
