@@ -15,7 +15,7 @@ LOGS         := $(FLOW_WORK)/logs/sky130hd/loure_tical/$(FLOW_VARIANT)
 KIT_VIEWS    := $(FLOW_WORK)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
 .PHONY: all kit synth floorplan place cts route final clean-flow
-.PHONY: ci-flow check-floorplan check-floorplan-fault
+.PHONY: ci-flow ci-flow-fault check-floorplan check-floorplan-fault
 .PHONY: ci model bench bench-assert mutants coverage fourstate fourstate-fault early signoff
 
 all: place
@@ -72,6 +72,11 @@ ci-flow: kit
 
 CHECK_ODB ?= $(RESULTS)/3_place.odb
 
+# The check must fail on a constraint that names no port.
+ci-flow-fault:
+	! CHECK_MODE=func CHECK_SDC=tests/faults/unmatched_port.sdc CHECK_ODB=$(CI_ODB) \
+	    openroad -exit -no_init -threads $(FLOW_CORES) scripts/ci_flow_check.tcl
+
 check-floorplan:
 	openroad -exit -no_init -python scripts/check_floorplan.py \
 	    --odb $(CHECK_ODB) --config $(FLOW_CONFIG)
@@ -127,6 +132,6 @@ signoff:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model bench mutants bench-assert fourstate fourstate-fault ci-flow early
+ci: model bench mutants bench-assert fourstate fourstate-fault ci-flow ci-flow-fault early
 	$(MAKE) check-floorplan CHECK_ODB=$(CI_ODB)
 	$(MAKE) check-floorplan-fault CHECK_ODB=$(CI_ODB)

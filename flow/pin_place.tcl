@@ -3,7 +3,6 @@
 # ============================================================================
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 
 proc microns {value} {

@@ -46,7 +46,7 @@ Figure                         Planned     Stepped
 Averager macros on the edge    4           3
 Free north edge, um            131.0       874.1
 North strip, um                28.6        28.6
-Strip above A3, um             28.6        88.6
+Strip above A3, um             28.6        90.7
 Floorplan utilization          46.1%       46.1%
 =============================  ==========  ==========
 

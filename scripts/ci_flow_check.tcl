@@ -35,7 +35,6 @@ foreach lib [concat $cells/sky130_fd_sc_hd__ff_n40C_1v95.lib $srams] {
 }
 read_db $odb_file
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
 # Constraints of the mode
@@ -59,13 +58,6 @@ set setup_log [utl::teeStringEnd]
 set findings [regexp -all -inline -line {^(Warning|Error|\[WARNING|\[ERROR).*$} $setup_log]
 verdict "$mode: check_setup" [expr {[llength $findings] == 0}] \
   [expr {[llength $findings] ? [lindex $findings 0] : "no unconstrained endpoint, unclocked register or loop"}]
-
-utl::teeStringBegin
-report_checks -unconstrained -path_delay max -format end -group_path_count 5
-set path_log [utl::teeStringEnd]
-set open [regexp -all -line {unconstrained} $path_log]
-verdict "$mode: unconstrained paths" [expr {$open == 0}] \
-  [expr {$open ? "$open unconstrained path endpoints reported" : "none"}]
 
 if {$mode ne "flow"} {
   puts "ci_flow_check: $misses misses"

@@ -1,0 +1,50 @@
+Runs
+====
+
+1. Runs of the flow
+-------------------
+
+Each run that decided something has a record in this folder. Setup figures
+are from the slow corner (ss_100C_1v60) and hold from the fast corner
+(ff_n40C_1v95), with placement parasitics and ideal clocks. They rest on the
+typical-only SRAM views, so they are estimates. Overflow is from global
+routing, DRC from the final deck, and area is the placed design area with
+macros and taps.
+
+The table below lists the runs.
+
+===  ================================  ==========  =======  =======  =======  ========  =======  ============
+Run  Record                            Stage       WNS ns   TNS ns   Hold ns  Overflow  DRC      Area um2
+===  ================================  ==========  =======  =======  =======  ========  =======  ============
+01   `<01_far_face_ties.rst>`_         3_5 failed  n/a      n/a      n/a      not run   not run  n/a
+02   `<02_rows_under_keep_outs.rst>`_  3_place     n/a      n/a      n/a      not run   not run  2,700,303
+03   `<03_averager_row_width.rst>`_    2_2 failed  not run  not run  not run  not run   not run  n/a
+04   `<04_south_pin_groups.rst>`_      3_2 failed  not run  not run  not run  not run   not run  n/a
+05   `<05_taps_from_cell_count.rst>`_  3_place     +0.77    0.00     +0.15    not run   not run  not recorded
+06   `<06_reset_bound.rst>`_           3_place     -11.47   -419.29  +0.16    not run   not run  2,942,684
+07   `<07_placement_taps4.rst>`_       3_place     +1.14    0.00     +0.16    0         not run  2,851,688
+===  ================================  ==========  =======  =======  =======  ========  =======  ============
+
+Runs 01 and 02 placed a development netlist with the real ports and SRAMs,
+which is not kept. It joins the clock domains directly, so its slack is not
+given. Run 06 is the RTL at ``TAPS`` = 6, and runs 05 and 07 are at
+``TAPS`` = 4. The slack figures use the flow constraints, which leave the test
+controls free. In func mode run 07 reaches +1.83 ns, and run 06 +0.57 ns once
+the reset bound was mended. The overflow of run 07 is from a global route of
+the placed database in a separate session.
+
+2. Commands
+-----------
+
+The flow runs from the repository root with 8 threads.
+
+=============================  ====================================================
+Command                        Result
+=============================  ====================================================
+``make place``                 synthesis, floorplan and placement in build/flow
+``make ci-flow``               flow to global placement and its checks
+``make check-floorplan``       placed design against the floorplan and scan targets
+=============================  ====================================================
+
+The placement picture of a run is drawn by
+``openroad -exit -no_init -python scripts/place_image.py --odb ODB --png PNG``.
