@@ -331,8 +331,8 @@ The floorplan figures are listed below.
 ==============================  ====================================  ===================================
 Figure                          Value                                 Derivation
 ==============================  ====================================  ===================================
-Standard-cell area A_cell       To be set at the first synthesis      Synthesized netlist
-Core area, width and height     To be set at the first synthesis      Formulas above
+Standard-cell area A_cell       0.293 mm2 at TAPS = 4                 Synthesized netlist
+Core area, width and height     5.989 mm2, 3,000 x 1,996 um           Formulas above
 North macro row                 2,912.4 um                            4 x 683.1 + 3 x 60
 North-east corner               W_core - 2,912.4 um, at least 160 um  57 pins x 2.76 um = 157.3 um
 Least core width                3,072.4 um                            2,912.4 + 160
@@ -376,6 +376,12 @@ nets of each macro come through its adjacent side channel. Averager write data
 goes round the short side of the macro through that channel, which is a
 full-cycle path. Control reads of the template use port 1, which keeps its far
 face at 40 nets rather than 72.
+
+The synthesized core is narrower than the 3,072.4 um that the north row and
+the free corner need, so the floorplan script steps A3 down by one 60 um
+channel, on the 6.9 um grid. A0 to A2 stay on the north edge, A3 keeps its own
+strip, and the north edge above A3 joins the free corner, which is then 830
+um long.
 
 The gap between T1 and T2 carries the south pins and the ``smp_clk`` entry,
 and ``ctl_port`` is placed next to it. The ``capture`` input registers sit at
@@ -499,18 +505,19 @@ the base floorplan before freeze.
 =========
 
 ``TAPS``, the number of taps per path, is the parameter of ``loure_tical``
-that sets the size. It may be set from 4 to 8. It is 6 until the first
-synthesis, which then sets it to the value whose cell count is nearest 39,000.
-The quantities that follow from it are listed below.
+that sets the size. It may be set from 4 to 8. The first synthesis gave
+63,254 cells at 6 taps, so it was set to 4, whose 48,543 cells come nearest
+the planned 39,000. The quantities that follow from it are listed below.
 
-================================  ===============  ==========
-Quantity                          Formula          TAPS = 6
-================================  ===============  ==========
-Multipliers                       4 x TAPS         24
-Coefficient set                   40 x TAPS bits   240 bits
-Outputs mixing two sets at swap   TAPS - 1         5
-Latency, pin to pin               7 cycles         7 cycles
-================================  ===============  ==========
+================================  ===============  ==========  ==========
+Quantity                          Formula          TAPS = 4    TAPS = 6
+================================  ===============  ==========  ==========
+Multipliers                       4 x TAPS         16          24
+Coefficient set                   40 x TAPS bits   160 bits    240 bits
+Outputs mixing two sets at swap   TAPS - 1         3           5
+Latency, pin to pin               7 cycles         7 cycles    7 cycles
+Cells after synthesis             --               48,543      63,254
+================================  ===============  ==========  ==========
 
 The window of cycles t-1 to t+1 and the latency are the same for any ``TAPS``
 from 4 to 8.
