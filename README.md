@@ -85,7 +85,8 @@ It checks the model's cases, runs the bench and the mutants through
 deliberate fault, the flow through global placement with its checks on
 unconstrained endpoints, unmatched constraints, macros and supplies,
 `signoff run --early` on the placed database, and the floorplan check and its
-deliberate fault. Other targets: `make place` (the flow through detailed
+deliberate fault. From a clean clone it took 13 min 53 s on this machine
+(15 cores) at commit fb2491f. Other targets: `make place` (the flow through detailed
 placement), `make check-floorplan`, `make coverage`, `make signoff`.
 
 ## Layout of the repository
