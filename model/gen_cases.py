@@ -6,23 +6,26 @@
 # Each case is a folder tests/cases/<case>/ of four files for $readmemh, one
 # hex value per line without 0x, with // comments only at the top.
 #
-#   stream.hex   line 0 is N, the number of stream cycles, and line 1 is P,
-#                the period. Data lines follow, {pulse_mark, adc_frame,
-#                adc_data[47:0]} in 13 digits. With P = 0 the file holds N
-#                lines. With P > 0 it holds P lines and cycle t plays line
-#                t mod P. Stream cycle 0 is the smp_clk cycle in which line 0
-#                is on the pins.
-#   expect.hex   N and P as above, then {check, cor_data[55:0]} in 15 digits.
-#                For input cycle t with check 1, cor_data in cycle t+7 must
-#                equal the value and cor_valid must be 1.
+#   stream.hex   one or more segments. A segment begins with N, the number
+#                of stream cycles, and P, the period. Data lines follow,
+#                {pulse_mark, adc_frame, adc_data[47:0]} in 13 digits. With
+#                P = 0 the segment holds N lines. With P > 0 it holds P lines
+#                and cycle t plays line t mod P. Stream cycle 0 is the
+#                smp_clk cycle in which line 0 is on the pins.
+#   expect.hex   the same segments, each N and P as in stream.hex, then
+#                {check, cor_data[55:0]} in 15 digits. For input cycle t
+#                with check 1, cor_data in cycle t+7 must equal the value
+#                and cor_valid must be 1.
 #   pre.hex      control accesses {op[3:0], addr[15:0], data[31:0],
 #   post.hex     mask[31:0]} in 21 digits. Op 1 writes data, op 2 reads and
 #                requires (rdata & mask) == (data & mask), op 3 repeats that
 #                read until it holds and fails after 200,000 smp_clk cycles,
-#                op 4 waits data smp_clk cycles, op 0 ends the script.
+#                op 4 waits data smp_clk cycles, op 5 plays segment number
+#                data, which must be the next one, op 0 ends the script.
 #
 # A run resets both domains, plays pre.hex with the sample inputs at 0, plays
-# the stream, drives the inputs back to 0 and plays post.hex.
+# segment 0, drives the inputs back to 0 and plays post.hex. The inputs are
+# 0 again after every later segment.
 #
 # Usage: gen_cases.py [--check]
 
@@ -241,6 +244,37 @@ def stream_line(data, frame=0, mark=0):
 # Case builder
 # ----------------------------------------------------------------------------
 
+class Segment:
+    """One stream segment and the outputs that the model gave for it."""
+
+    def __init__(self, lines, count, period, start):
+        self.lines = lines
+        self.count = count
+        self.period = period
+        self.start = start
+        self.outputs = []
+
+    def line(self, t):
+        return self.lines[t % self.period] if self.period else self.lines[t]
+
+    def data_lines(self):
+        return self.lines if self.period else self.lines[:self.count]
+
+    def expect_lines(self):
+        if not self.period:
+            return [CHECK | value for value in self.outputs], 0
+        lines = []
+        unchecked = 0
+        for j in range(self.period):
+            values = set(self.outputs[j::self.period])
+            if len(values) == 1:
+                lines.append(CHECK | values.pop())
+            else:
+                lines.append(0)
+                unchecked += 1
+        return lines, unchecked
+
+
 class Case:
 
     def __init__(self, name, title, timing):
@@ -250,11 +284,7 @@ class Case:
         self.pre = []
         self.post = []
         self.script = self.pre
-        self.count = 0
-        self.period = 0
-        self.lines = []
-        self.outputs = []
-        self.stream_start = None
+        self.segments = []
 
     # control accesses
     def write(self, address, data):
@@ -274,76 +304,62 @@ class Case:
         self.model.idle(cycles)
         self.script.append((reference.OP_WAIT, 0, cycles, 0))
 
-    # stream
+    # stream, the first segment between pre.hex and post.hex, later ones
+    # where post.hex asks for them
     def play(self, lines, count, period=0):
-        self.lines = lines
-        self.count = count
-        self.period = period
-        self.stream_start = self.model.cycle
-        outputs = []
+        if self.segments:
+            self.script.append((reference.OP_STREAM, 0, len(self.segments), 0))
+        segment = Segment(lines, count, period, self.model.cycle)
         for t in range(count):
-            value = lines[t % period] if period else lines[t]
+            value = segment.line(t)
             output = self.model.step(value & ((1 << 48) - 1), (value >> 48) & 1,
                                      (value >> 49) & 1)
             if t:
-                outputs.append(output)
-        outputs.append(self.model.step())
-        self.outputs = outputs
+                segment.outputs.append(output)
+        segment.outputs.append(self.model.step())
+        self.segments.append(segment)
         self.script = self.post
-
-    def line(self, t):
-        return self.lines[t % self.period] if self.period else self.lines[t]
 
     # timing rule
     def validate(self):
+        for number, segment in enumerate(self.segments):
+            self.validate_segment(number, segment)
+
+    def validate_segment(self, number, segment):
         frames = []
         markers = []
-        for t in range(self.count):
-            value = self.line(t)
+        for t in range(segment.count):
+            value = segment.line(t)
             if (value >> 48) & 1:
                 frames.append(t)
             if (value >> 49) & 1:
                 markers.append(t)
 
+        where = self.name if number == 0 else "%s segment %d" % (self.name, number)
         for t in markers:
             if t < MARKER_CLEARANCE:
-                raise ValueError("%s: marker at %d right after the pre script" % (self.name, t))
+                raise ValueError("%s: marker at %d right after a script" % (where, t))
         for cycle, kind, _ in self.model.events:
-            event = cycle - self.stream_start
+            event = cycle - segment.start
             if kind == "drain":
                 for t in frames:
                     if event < t < event + FRAME_CLEARANCE:
                         raise ValueError("%s: frame at %d within a pass ending at %d"
-                                         % (self.name, t, event))
+                                         % (where, t, event))
                 for t in markers:
                     if event < t <= event + MARKER_CLEARANCE:
                         raise ValueError("%s: marker at %d after the window ending at %d"
-                                         % (self.name, t, event))
+                                         % (where, t, event))
             if kind in ("swap", "accumulate") and event >= 0:
                 for t in markers:
                     if event - 4 <= t <= event + MARKER_CLEARANCE:
                         raise ValueError("%s: marker at %d next to %s at %d"
-                                         % (self.name, t, kind, event))
+                                         % (where, t, kind, event))
 
     # files
-    def expect_lines(self):
-        if not self.period:
-            return [CHECK | value for value in self.outputs], 0
-        lines = []
-        unchecked = 0
-        for j in range(self.period):
-            values = set(self.outputs[j::self.period])
-            if len(values) == 1:
-                lines.append(CHECK | values.pop())
-            else:
-                lines.append(0)
-                unchecked += 1
-        return lines, unchecked
-
     def files(self):
         self.validate()
         comment = "// %s: %s" % (self.name, self.title)
-        expect, unchecked = self.expect_lines()
 
         def hex_file(values, digits):
             text = [HEADER, comment]
@@ -356,14 +372,23 @@ class Case:
             values.append(0)
             return hex_file(values, 21)
 
-        data_lines = self.lines if self.period else self.lines[:self.count]
+        stream = []
+        expect = []
+        unchecked = 0
+        for segment in self.segments:
+            lines, missing = segment.expect_lines()
+            stream += [segment.count, segment.period] + segment.data_lines()
+            expect += [segment.count, segment.period] + lines
+            unchecked += missing
         files = {
-            "stream.hex": hex_file([self.count, self.period] + data_lines, 13),
-            "expect.hex": hex_file([self.count, self.period] + expect, 15),
+            "stream.hex": hex_file(stream, 13),
+            "expect.hex": hex_file(expect, 15),
             "pre.hex": script_file(self.pre),
             "post.hex": script_file(self.post),
         }
-        summary = (self.count, self.period, len(self.pre), len(self.post), unchecked)
+        first = self.segments[0]
+        summary = (first.count, first.period, len(self.segments), len(self.pre),
+                   len(self.post), unchecked)
         return files, summary
 
 
@@ -736,8 +761,8 @@ def workload(timing):
 
 
 def cancel(timing):
-    case = Case("cancel", "a pass whose swap is cancelled, then the loop "
-                "restarted from the committed state", timing)
+    case = Case("cancel", "a pass whose swap is cancelled, then a second "
+                "pass from the committed state and its swap", timing)
     delay = 3
     load_calibration(case, k=1, delay=delay, poly=poly_table(Fraction(0)))
     case.write(reference.ADDR_CTRL, reference.CTRL_LOOP)
@@ -789,6 +814,27 @@ def cancel(timing):
     case.read(reference.ADDR_STATUS)
     case.read(reference.ADDR_PASS_COUNT)
     case.read(reference.ADDR_ERROR)
+
+    # Second segment: the restarted ACCUMULATE takes two windows, the pass
+    # starts from the committed state again and its swap is taken.
+    first = 60
+    second = 600
+    window_end = second + delay + ENTRIES - 1
+    swap = window_end + FRAME_CLEARANCE + 17
+    count = swap + 200
+    adc = closed_loop_adc(count, 0x6004)
+    adc.add_transient(first + delay)
+    adc.add_transient(second + delay)
+    case.play(build_lines(adc, count, frames=(150, swap),
+                          markers=(first, 350, second, 1900)), count)
+
+    case.read(reference.ADDR_STATUS)
+    case.read(reference.ADDR_PASS_COUNT)
+    case.read(reference.ADDR_PASS_CYCLES, 0xFFFFF000)
+    read_history(case, [1, 2])
+    read_shadow(case)
+    read_estimator(case)
+    case.read(reference.ADDR_ERROR)
     return case
 
 
@@ -831,9 +877,9 @@ def main(argv):
                 os.makedirs(folder, exist_ok=True)
                 with open(path, "w") as handle:
                     handle.write(text)
-        count, period, pre, post, unchecked = summary
-        print("%-14s N %7d  P %5d  pre %5d  post %4d  unchecked %d"
-              % (name, count, period, pre, post, unchecked))
+        count, period, segments, pre, post, unchecked = summary
+        print("%-14s N %7d  P %5d  segments %d  pre %5d  post %4d  unchecked %d"
+              % (name, count, period, segments, pre, post, unchecked))
 
     if check:
         if os.path.isdir(CASES):

@@ -46,7 +46,7 @@ HISTORY_WORDS    = 256
 POLL_LIMIT       = 200000
 MISSED_LIMIT     = 65535
 
-OP_END, OP_WRITE, OP_READ, OP_POLL, OP_WAIT = range(5)
+OP_END, OP_WRITE, OP_READ, OP_POLL, OP_WAIT, OP_STREAM = range(6)
 
 
 # ----------------------------------------------------------------------------
@@ -602,7 +602,7 @@ def split_access(value):
     return op, address, data, mask
 
 
-def run_script(model, accesses, name, mismatches):
+def run_script(model, accesses, name, mismatches, play=None):
     for number, value in enumerate(accesses):
         op, address, data, mask = split_access(value)
         if op == OP_END:
@@ -618,9 +618,30 @@ def run_script(model, accesses, name, mismatches):
             model.poll(address, data, mask)
         elif op == OP_WAIT:
             model.idle(data)
+        elif op == OP_STREAM and play is not None:
+            play(data)
         else:
             raise ModelError("%s line %d: unknown op %d" % (name, number, op))
     raise ModelError("%s has no end" % name)
+
+
+def split_segments(values, name):
+    """Splits a stream or expect file into (N, P, lines) segments."""
+    segments = []
+    position = 0
+    while position < len(values):
+        if position + 2 > len(values) or values[position] == 0:
+            raise ModelError("%s: segment %d has no valid header" % (name, len(segments)))
+        count, period = values[position], values[position + 1]
+        length = period if period else count
+        lines = values[position + 2:position + 2 + length]
+        if len(lines) != length:
+            raise ModelError("%s: segment %d is cut short" % (name, len(segments)))
+        segments.append((count, period, lines))
+        position += 2 + length
+    if not segments:
+        raise ModelError("%s holds no segment" % name)
+    return segments
 
 
 def run_case(folder, taps=6, timing=None):
@@ -628,30 +649,37 @@ def run_case(folder, taps=6, timing=None):
     model = Model(taps, timing)
     mismatches = []
 
-    run_script(model, read_hex(os.path.join(folder, "pre.hex")), "pre.hex", mismatches)
-
-    stream = read_hex(os.path.join(folder, "stream.hex"))
-    expect = read_hex(os.path.join(folder, "expect.hex"))
-    count, period, lines = stream[0], stream[1], stream[2:]
-    expect_count, expect_period, expected = expect[0], expect[1], expect[2:]
-    if expect_count != count:
-        raise ModelError("stream and expect lengths differ")
+    streams = split_segments(read_hex(os.path.join(folder, "stream.hex")), "stream.hex")
+    expects = split_segments(read_hex(os.path.join(folder, "expect.hex")), "expect.hex")
+    if [s[0] for s in streams] != [e[0] for e in expects]:
+        raise ModelError("stream and expect segments differ in length")
+    played = []
 
     def line(values, period, t):
         return values[t % period] if period else values[t]
 
-    for t in range(count + 1):
-        if t < count:
-            value = line(lines, period, t)
-            output = model.step(value & ((1 << 48) - 1), (value >> 48) & 1, (value >> 49) & 1)
-        else:
-            output = model.step()
-        if t == 0:
-            continue
-        check = line(expected, expect_period, t - 1)
-        if check >> 56 and output != check & ((1 << 56) - 1):
-            mismatches.append("cycle %d: cor_data 0x%014x, expected 0x%014x"
-                              % (t - 1, output, check & ((1 << 56) - 1)))
+    def play(number):
+        if number != len(played) or number >= len(streams):
+            raise ModelError("segment %d played out of order" % number)
+        played.append(number)
+        count, period, lines = streams[number]
+        _, expect_period, expected = expects[number]
+        for t in range(count + 1):
+            if t < count:
+                value = line(lines, period, t)
+                output = model.step(value & ((1 << 48) - 1), (value >> 48) & 1, (value >> 49) & 1)
+            else:
+                output = model.step()
+            if t == 0:
+                continue
+            check = line(expected, expect_period, t - 1)
+            if check >> 56 and output != check & ((1 << 56) - 1):
+                mismatches.append("segment %d cycle %d: cor_data 0x%014x, expected 0x%014x"
+                                  % (number, t - 1, output, check & ((1 << 56) - 1)))
 
-    run_script(model, read_hex(os.path.join(folder, "post.hex")), "post.hex", mismatches)
+    run_script(model, read_hex(os.path.join(folder, "pre.hex")), "pre.hex", mismatches)
+    play(0)
+    run_script(model, read_hex(os.path.join(folder, "post.hex")), "post.hex", mismatches, play)
+    if len(played) != len(streams):
+        raise ModelError("%d of %d segments played" % (len(played), len(streams)))
     return mismatches

@@ -191,7 +191,7 @@ module averager (
   always_ff @(posedge clk)
     if (!rst && !memory_enable_q) begin
       gate_closed_write : assert (!write_enable);
-      gate_closed_read  : assert (!(reading_q & memory_enable_q));
+      gate_closed_read  : assert (!reading_q);
     end
 
   // The first window writes the sample alone. The choice follows the adder,

@@ -545,7 +545,7 @@ module estimator #(
   // The gated log selects no memory while its gate is closed
   always_ff @(posedge clk)
     if (!rst && !memory_enable_q)
-      gate_closed_log : assert (!(log_we_q & memory_enable_q));
+      gate_closed_log : assert (!log_we_q);
 
   sram_256x32 u_history (
     .clk          (clk),

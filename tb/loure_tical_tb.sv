@@ -61,6 +61,7 @@ module loure_tical_tb;
   localparam int OP_READ  = 2;
   localparam int OP_POLL  = 3;
   localparam int OP_WAIT  = 4;
+  localparam int OP_STREAM = 5;
 
   localparam real SMP_SKEW = 1.0;       // drive and sample point after smp_clk rises
   localparam real CTL_SKEW = 2.0;       // drive and sample point after ctl_clk rises
@@ -338,8 +339,9 @@ module loure_tical_tb;
   longint avg_sum  [4][512];
 
   // Case playback
-  localparam int STREAM_MAX = 1 << 19;
-  localparam int SCRIPT_MAX = 16384;
+  localparam int STREAM_MAX  = 1 << 19;
+  localparam int SCRIPT_MAX  = 16384;
+  localparam int SEGMENT_MAX = 8;
 
   logic [49:0] stream_mem [0:STREAM_MAX + 1];
   logic [56:0] expect_mem [0:STREAM_MAX + 1];
@@ -351,16 +353,25 @@ module loure_tical_tb;
   bit [31:0]   script_mask [SCRIPT_MAX];
   int          script_length = 0;
 
-  bit     case_on      = 1'b0;
-  longint case_start   = 0;
-  longint stream_n     = 0;
-  longint stream_p     = 0;
-  longint expect_n     = 0;
-  longint expect_p     = 0;
-  longint case_checked = 0;
-  int     case_misses  = 0;
-  longint case_cycles  = 0;
-  longint case_valid   = 0;
+  string  case_name     = "";
+  bit     case_on       = 1'b0;
+  bit     case_workload = 1'b0;
+  longint case_start    = 0;
+  longint case_length   = 0;
+  longint stream_n      = 0;
+  longint stream_p      = 0;
+  longint expect_n      = 0;
+  longint expect_p      = 0;
+  longint stream_base   = 0;
+  longint expect_base   = 0;
+  int     segment_count = 0;
+  int     segment_next  = 0;
+  longint case_checked  = 0;
+  int     case_misses   = 0;
+  longint case_cycles   = 0;
+  longint case_valid    = 0;
+  longint segment_stream [SEGMENT_MAX];
+  longint segment_expect [SEGMENT_MAX];
 
   function automatic longint saturate(longint value, int bits);
     longint high = (longint'(1) <<< (bits - 1)) - 1;
@@ -474,7 +485,7 @@ module loure_tical_tb;
       if (cor_valid === 1'b1)
         case_valid++;
     end
-    line = expect_mem[2 + (expect_p != 0 ? t % expect_p : t)];
+    line = expect_mem[expect_base + 2 + (expect_p != 0 ? t % expect_p : t)];
     if (line[56]) begin
       case_checked++;
       if (cor_valid !== 1'b1 || cor_data !== line[55:0]) begin
@@ -510,7 +521,7 @@ module loure_tical_tb;
       if (case_on) begin
         k = c - case_start;
         if (k >= 0 && k < stream_n) begin
-          line = stream_mem[2 + (stream_p != 0 ? k % stream_p : k)];
+          line = stream_mem[stream_base + 2 + (stream_p != 0 ? k % stream_p : k)];
           {mark, frame, data} = line;
         end
       end else begin
@@ -606,6 +617,7 @@ module loure_tical_tb;
   int        master_hold      = 0;
   bit [15:0] master_hold_addr = '0;
   bit [31:0] master_hold_data = '0;
+  int        master_swerve    = 0;
   bit        master_abandon   = 1'b0;
   bit        master_abandoned = 1'b0;
   bit [31:0] master_rdata     = '0;
@@ -652,6 +664,12 @@ module loure_tical_tb;
         master_edges++;
         if (master_abandon || ctl_ack === 1'b1)
           break;
+
+        // A master that breaks the hold rule, to show that only the launched values count
+        if (master_swerve > 0 && master_edges == master_swerve) begin
+          ctl_addr  = master_hold_addr;
+          ctl_wdata = master_hold_data;
+        end
         if (master_edges > master_bound + HANG_EDGES) begin
           miss($sformatf("access to 0x%04h never acknowledged", master_addr));
           finish_run();
@@ -685,8 +703,9 @@ module loure_tical_tb;
           waited++;
         end while (ctl_ack !== 1'b0 && waited < 20 && !master_abandon);
       end
-      master_now = 1'b0;
-      master_go  = 1'b0;
+      master_now    = 1'b0;
+      master_swerve = 0;
+      master_go     = 1'b0;
     end
   end
 
@@ -787,6 +806,11 @@ module loure_tical_tb;
           end
           4'(OP_WAIT):
             wait_smp(longint'(data));
+          4'(OP_STREAM):
+            if (which == 2)
+              miss($sformatf("%s, access %0d: a stream segment outside a case", what, k));
+            else
+              play_segment(int'(data));
           default:
             miss($sformatf("%s, access %0d: unknown operation %0d", what, k, op));
         endcase
@@ -870,6 +894,22 @@ module loure_tical_tb;
     #(low);
     smp_rst_n = 1'b1;
     model_reset_rise();
+    smp_rise_time = $realtime;
+  endtask
+
+  // Sample domain alone with test_mode at 1. The port drives the registers
+  // without the two synchronizer edges, so cor_valid falls at the first edge
+  // and rises at e8.
+  task automatic test_reset_pulse(real low, real phase);
+    @(posedge smp_clk);
+    #(phase);
+    smp_rst_n = 1'b0;
+    model_reset_fall();
+    valid_until = cycle;
+    #(low);
+    smp_rst_n = 1'b1;
+    model_reset_rise();
+    valid_from    = cycle + 8;
     smp_rise_time = $realtime;
   endtask
 
@@ -1075,17 +1115,41 @@ module loure_tical_tb;
     $readmemh({dir, "expect.hex"}, expect_mem);
     $readmemh({dir, "pre.hex"}, pre_mem);
     $readmemh({dir, "post.hex"}, post_mem);
-    stream_n = longint'(stream_mem[0]);
-    stream_p = longint'(stream_mem[1]);
-    expect_n = longint'(expect_mem[0]);
-    expect_p = longint'(expect_mem[1]);
-    if (stream_n <= 0 || expect_n <= 0 ||
-        (stream_p == 0 && stream_n > STREAM_MAX) || stream_p > STREAM_MAX ||
-        (expect_p == 0 && expect_n > STREAM_MAX) || expect_p > STREAM_MAX) begin
-      miss($sformatf("case %s: stream N %0d P %0d, expect N %0d P %0d out of range",
-                     name, stream_n, stream_p, expect_n, expect_p));
+
+    // Segment headers, up to the first N of 0
+    segment_count = 0;
+    stream_base   = 0;
+    expect_base   = 0;
+    case_length   = 0;
+    while (ok && segment_count < SEGMENT_MAX && stream_base <= STREAM_MAX && stream_mem[stream_base] != '0) begin
+      stream_n = longint'(stream_mem[stream_base]);
+      stream_p = longint'(stream_mem[stream_base + 1]);
+      expect_n = longint'(expect_base <= STREAM_MAX ? expect_mem[expect_base] : '0);
+      expect_p = longint'(expect_base <= STREAM_MAX ? expect_mem[expect_base + 1] : '0);
+      if (expect_n != stream_n ||
+          stream_base + 2 + (stream_p != 0 ? stream_p : stream_n) > STREAM_MAX + 2 ||
+          expect_base + 2 + (expect_p != 0 ? expect_p : expect_n) > STREAM_MAX + 2) begin
+        miss($sformatf("case %s segment %0d: stream N %0d P %0d, expect N %0d P %0d out of range",
+                       name, segment_count, stream_n, stream_p, expect_n, expect_p));
+        ok = 1'b0;
+      end else begin
+        segment_stream[segment_count] = stream_base;
+        segment_expect[segment_count] = expect_base;
+        case_length  += stream_n;
+        stream_base  += 2 + (stream_p != 0 ? stream_p : stream_n);
+        expect_base  += 2 + (expect_p != 0 ? expect_p : expect_n);
+        segment_count++;
+      end
+    end
+    if (ok && segment_count == 0) begin
+      miss($sformatf("case %s: stream.hex holds no segment", name));
       ok = 1'b0;
     end
+    if (ok && expect_base <= STREAM_MAX && expect_mem[expect_base] != '0) begin
+      miss($sformatf("case %s: expect.hex holds more segments than stream.hex", name));
+      ok = 1'b0;
+    end
+    segment_next = 0;
   endtask
 
   longint pass_cycles_max = 0;
@@ -1097,40 +1161,33 @@ module loure_tical_tb;
       pass_cycles_max = longint'(master_rdata);
   endtask
 
-  task automatic play_case(string name, bit workload);
-    bit     ok;
+  // One stream segment, with the sample inputs at 0 after it
+  task automatic play_segment(int number);
     longint stop;
     longint length;
-    group_begin({"case ", name});
-    load_case(name, ok);
-    if (!ok) begin
-      group_end();
+    int     misses_before  = case_misses;
+    longint checked_before = case_checked;
+    if (number != segment_next || number >= segment_count) begin
+      miss($sformatf("case %s: segment %0d asked for, next is %0d of %0d",
+                     case_name, number, segment_next, segment_count));
       return;
     end
-    length = (stream_n > expect_n) ? stream_n : expect_n;
-    watchdog_extend(real'(length + 3 * POLL_LIMIT) * smp_period + 5.0e6);
-
-    scoreboard_on  = 1'b0;
-    rnd_data       = 1'b0;
-    dc_en          = 1'b0;
-    clip_permille  = 0;
-    mark_permille  = 0;
-    frame_permille = 0;
-    reset_both_domains(10);
-    monitor_on = 1'b1;
-    script_run(0, {name, "/pre.hex"});
+    segment_next++;
+    stream_base = segment_stream[number];
+    expect_base = segment_expect[number];
+    stream_n    = longint'(stream_mem[stream_base]);
+    stream_p    = longint'(stream_mem[stream_base + 1]);
+    expect_n    = longint'(expect_mem[expect_base]);
+    expect_p    = longint'(expect_mem[expect_base + 1]);
+    length      = (stream_n > expect_n) ? stream_n : expect_n;
 
     // Stream cycle 0 is the next cycle
-    case_checked = 0;
-    case_misses  = 0;
-    case_cycles  = 0;
-    case_valid   = 0;
     wait_smp(1);
     case_start = cycle + 1;
     case_on    = 1'b1;
     stop       = case_start + length + 8;
     while (cycle < stop) begin
-      if (workload && stop - cycle > 2000) begin
+      if (case_workload && stop - cycle > 2000) begin
         wait_smp(2000);
         read_pass_cycles();
       end else begin
@@ -1138,11 +1195,43 @@ module loure_tical_tb;
       end
     end
     case_on = 1'b0;
-    check(case_misses == 0, $sformatf("case %s: %0d of %0d checked outputs differ", name, case_misses, case_checked));
-    check(case_checked > 0, $sformatf("case %s: no output was checked", name));
+    check(case_misses == misses_before,
+          $sformatf("case %s segment %0d: %0d of %0d checked outputs differ", case_name, number,
+                    case_misses - misses_before, case_checked - checked_before));
+    check(case_checked > checked_before, $sformatf("case %s segment %0d: no output was checked", case_name, number));
+  endtask
 
+  task automatic play_case(string name, bit workload);
+    bit ok;
+    group_begin({"case ", name});
+    load_case(name, ok);
+    if (!ok) begin
+      group_end();
+      return;
+    end
+    watchdog_extend(real'(case_length + 3 * segment_count * POLL_LIMIT) * smp_period + 5.0e6);
+
+    scoreboard_on  = 1'b0;
+    rnd_data       = 1'b0;
+    dc_en          = 1'b0;
+    clip_permille  = 0;
+    mark_permille  = 0;
+    frame_permille = 0;
+    case_workload  = workload;
+    reset_both_domains(10);
+    monitor_on = 1'b1;
+    script_run(0, {name, "/pre.hex"});
+
+    case_checked = 0;
+    case_misses  = 0;
+    case_cycles  = 0;
+    case_valid   = 0;
+    play_segment(0);
     script_run(1, {name, "/post.hex"});
-    $display("case %s: %0d stream cycles, %0d outputs checked", name, stream_n, case_checked);
+    check(segment_next == segment_count,
+          $sformatf("case %s: %0d of %0d segments played", name, segment_next, segment_count));
+    $display("case %s: %0d segments, %0d stream cycles, %0d outputs checked",
+             name, segment_count, case_length, case_checked);
     if (workload) begin
       read_pass_cycles();
       $display("FIGURE samples_per_cycle %0.3f", case_cycles > 0 ? 4.0 * real'(case_valid) / real'(case_cycles) : 0.0);
@@ -1698,6 +1787,31 @@ module loure_tical_tb;
       run_script("pass end");
       group_end();
     end
+
+    // The hold registers load at the launch alone, so a held write executes
+    // with the launched address and data even if the master breaks the hold
+    // rule while it waits.
+    group_begin("ctl inputs changed before the acknowledge");
+    write_reg(template_addr(0, 20), 32'h1111_0020);
+    write_reg(template_addr(0, 21), 32'h2222_0021);
+    write_reg(REG_CTRL, CTRL_LOOP);
+    poll_state(ACCUMULATE);
+    write_reg(REG_CTRL, 32'h0);
+    wait_smp(60);
+    inject_mark = 1'b1;
+    wait_smp(1);
+    poll_state(PASS);
+    master_swerve    = 3;
+    master_hold_addr = template_addr(0, 21);
+    master_hold_data = 32'h6666_0021;
+    access(1'b1, template_addr(0, 20), 32'h5555_0020, bound_for(1'b1, template_addr(0, 20)));
+    add_access(OP_READ, REG_STATUS, WAIT, STATUS_STATE);
+    add_access(OP_READ, template_addr(0, 20), 32'h5555_0020, '1);
+    add_access(OP_READ, template_addr(0, 21), 32'h2222_0021, '1);
+    add_access(OP_WRITE, REG_CTRL, CTRL_CANCEL, '0);
+    add_access(OP_READ, REG_STATUS, IDLE, STATUS_STATE | STATUS_PENDING);
+    run_script("launched address and data");
+    group_end();
   endtask
 
   // ---- estimator ------------------------------------------------------------
@@ -1728,6 +1842,7 @@ module loure_tical_tb;
 
   task automatic run_estimator();
     int     offset_of [4];
+    int     committed [4];
     longint sum_of    [4];
     int     delay = 5;
     start_bench();
@@ -1813,10 +1928,17 @@ module loure_tical_tb;
     wait_smp(30);
     group_end();
 
-    // Residuals large enough to clip the new offset at both ends of its range
+    // Residuals large enough to clip the new offset at both ends of its range.
+    // The committed offsets of paths 0 and 1 start at the far limit, so the
+    // result lands exactly on the near one only if S0 clips to 15 bits.
     group_begin("estimator offset saturation");
+    committed = '{-8192, 8191, 4 * dc_first[2], 4 * dc_first[3]};
     add_access(OP_WRITE, REG_STEP, 32'h0, '0);
     add_access(OP_WRITE, REG_AVG_CFG, 32'(delay) << 16, '0);
+    for (int p = 0; p < 4; p++)
+      add_access(OP_WRITE, offset_addr(p), 32'(committed[p]) & 32'h3FFF, '0);
+    for (int p = 0; p < 4; p++)
+      add_access(OP_READ, offset_addr(p), sign_extend32(committed[p], 14), '1);
     run_script("shift 0");
     for (int p = 0; p < 4; p++)
       dc_data[12 * p +: 12] = 12'(dc_first[p] + dc_clip[p]);
@@ -1833,7 +1955,7 @@ module loure_tical_tb;
       sum_of[p] = 0;
       for (int i = 0; i < 512; i++)
         sum_of[p] = sum_of[p] + avg_sum[p][i];
-      offset_of[p] = int'(saturate(4 * dc_first[p] + sum_of[p], 14));
+      offset_of[p] = int'(saturate(committed[p] + sum_of[p], 14));
     end
     check(offset_of[0] == 8191 && offset_of[1] == -8192, "third pass does not reach both offset limits");
     for (int p = 0; p < 4; p++)
@@ -1841,16 +1963,58 @@ module loure_tical_tb;
     queue_history(3, offset_of, sum_of, 32'h0);
     add_access(OP_WRITE, REG_CTRL, CTRL_CANCEL, '0);
     add_access(OP_READ, REG_STATUS, IDLE, STATUS_STATE | STATUS_PENDING);
+    for (int p = 0; p < 4; p++)
+      add_access(OP_READ, offset_addr(p), sign_extend32(committed[p], 14), '1);
     run_script("third pass");
+    group_end();
+
+    // CTRL.SWAP is refused outside IDLE, and WAIT goes straight to ACCUMULATE
+    // at the swap, so a swap request written around the record start is
+    // refused whatever cycle it executes in. The frame is stepped over the
+    // execution of the write, one pass for each step. Zero samples after the
+    // active offsets give zero residuals, so every pass reproduces the
+    // active set and the swaps leave the outputs as they are.
+    group_begin("estimator swap request at the estimator's swap");
+    for (int p = 0; p < 4; p++)
+      add_access(OP_WRITE, offset_addr(p), sign_extend32(4 * dc_first[p], 14), '0);
+    add_access(OP_WRITE, REG_STEP, 32'd9, '0);
+    add_access(OP_WRITE, REG_CTRL, CTRL_LOOP, '0);
+    run_script("loop for the swap steps");
+    dc_data = dc_pack(0);
+    poll_state(ACCUMULATE);
+    for (int step = 0; step < 14; step++) begin
+      wait_smp(60);
+      inject_mark = 1'b1;
+      wait_smp(1);
+      poll_state(WAIT);
+      add_access(OP_WRITE, REG_ERROR, 32'h7, '0);
+      add_access(OP_READ, REG_STATUS, WAIT | STATUS_PENDING, STATUS_STATE | STATUS_PENDING);
+      run_script("estimator swap pending");
+      access_start(1'b1, REG_CTRL, CTRL_LOOP | CTRL_SWAP, ACK_EDGES);
+      wait (ctl_req === 1'b1);
+      wait_smp(step);
+      inject_frame = 1'b1;
+      access_wait();
+      wait_smp(4);
+      add_access(OP_READ, REG_ERROR, ERROR_SWAP, '1);
+      add_access(OP_READ, REG_STATUS, ACCUMULATE, STATUS_STATE | STATUS_PENDING);
+      add_access(OP_READ, REG_CTRL, CTRL_LOOP, '1);
+      run_script($sformatf("swap request with the frame %0d cycles after ctl_req", step));
+    end
+    add_access(OP_WRITE, REG_CTRL, 32'h0, '0);
+    add_access(OP_READ, REG_PASS_COUNT, 32'd17, '1);
+    for (int p = 0; p < 4; p++)
+      add_access(OP_READ, offset_addr(p), sign_extend32(4 * dc_first[p], 14), '1);
+    run_script("after the swap steps");
     group_end();
   endtask
 
   // ---- reset_smp ------------------------------------------------------------
 
   // cor_valid around the last sample-domain reset: 0 up to e10, 1 from e10 on
-  function automatic void check_valid_edge();
+  function automatic void check_valid_edge(int first = 10);
     for (int e = 1; e <= 16; e++)
-      check(rise_valid[e] == (e >= 10),
+      check(rise_valid[e] == (e >= first),
             $sformatf("cor_valid after edge e%0d of the release is %b", e, rise_valid[e]));
   endfunction
 
@@ -1947,6 +2111,43 @@ module loure_tical_tb;
       add_access(OP_READ, REG_STATUS, IDLE, STATUS_STATE | STATUS_PENDING | STATUS_ABORTED);
       run_script("request held high across the reset");
     end
+    group_end();
+
+    // The memories are deselected in test mode, so a write is lost and a read
+    // cannot return the stored word, which differs from the word read before.
+    group_begin("reset_smp test mode");
+    write_reg(template_addr(0, 40), 32'h1357_0040);
+    write_reg(template_addr(1, 41), 32'h2468_0041);
+    read_expect(template_addr(1, 41), 32'h2468_0041, '1, "template before test mode");
+    test_mode = 1'b1;
+    wait_smp(4);
+    write_reg(REG_AVG_CFG, 32'h0021_0003);
+    write_reg(template_addr(0, 40), 32'hDEAD_0040);
+    read_reg(template_addr(0, 40), data);
+    check(data != 32'h1357_0040 && data != 32'hDEAD_0040,
+          $sformatf("template read in test mode returned the word 0x%08h", data));
+    read_expect(REG_AVG_CFG, 32'h0021_0003, '1, "AVG_CFG in test mode");
+
+    // Resets straight from the ports
+    test_reset_pulse(2.0 * smp_period, 0.4 * smp_period);
+    wait_smp(20);
+    check_valid_edge(8);
+    check_reset_values("after a sample reset in test mode");
+    write_reg(REG_STEP, 32'h0003_0201);
+    wait_apart_ctl();
+    ctl_reset_pulse(2.0 * ctl_period);
+    master_now = 1'b1;
+    access(1'b0, REG_ID, 32'h0, CTL_RESET_EDGES);
+    check(master_rdata == ID_VALUE, $sformatf("read right after a control reset in test mode gave 0x%08h", master_rdata));
+    read_expect(REG_STEP, 32'h0003_0201, '1, "STEP after a control reset in test mode");
+
+    wait_smp(4);
+    test_mode = 1'b0;
+    wait_smp(4);
+    read_expect(template_addr(0, 40), 32'h1357_0040, '1, "template after a write in test mode");
+    read_expect(template_addr(1, 41), 32'h2468_0041, '1, "template after test mode");
+    add_access(OP_READ, REG_STATUS, IDLE | STATUS_VALID, STATUS_STATE | STATUS_PENDING | STATUS_VALID);
+    run_script("status after test mode");
     group_end();
   endtask
 
@@ -2175,8 +2376,6 @@ module loure_tical_tb;
   // ==========================================================================
   // Main
   // ==========================================================================
-
-  string case_name = "";
 
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
