@@ -17,6 +17,7 @@ KIT_VIEWS    := $(FLOW_WORK)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 .PHONY: all kit synth floorplan place cts route final clean-flow
 .PHONY: ci-flow ci-flow-fault check-floorplan check-floorplan-fault
 .PHONY: ci model bench bench-assert mutants coverage fourstate fourstate-fault early signoff
+.PHONY: scan-shift scan-shift-fault clock-tree clock-tree-fault
 
 all: place
 
@@ -122,6 +123,61 @@ fourstate-fault:
 	grep -q '^FOURSTATE MISS' $(FAULT_COPY)/fourstate.out
 	@echo "fourstate-fault: the check failed on the deliberate bad input, as it must"
 
+# The chip-select assertion must fail on RTL whose averager writes with its
+# gate closed.
+ASSERT_COPY := build/assert_fault
+
+.PHONY: bench-assert-fault
+bench-assert-fault:
+	rm -rf $(ASSERT_COPY)
+	mkdir -p $(ASSERT_COPY)
+	cp -r rtl scripts tests tb design.json $(ASSERT_COPY)/
+	cd $(ASSERT_COPY) && patch -p1 -s < tests/faults/averager_write_gate_closed.patch
+	cd $(ASSERT_COPY) && ! bash scripts/bench_assert.sh build/assert > bench_assert.out 2>&1
+	grep -q 'gate_closed_write' $(ASSERT_COPY)/build/assert/*.log
+	@echo "bench-assert-fault: the assertion failed on the deliberate bad input, as it must"
+
+SCAN_ODB ?= $(RESULTS)/6_final.odb
+
+scan-shift:
+	bash scripts/scan_shift.sh $(SCAN_ODB) build/scan
+
+# The shift must fail on a copy of the database with chain 3 cut.
+SCAN_FAULT := build/scan/fault
+
+scan-shift-fault:
+	mkdir -p $(SCAN_FAULT)
+	SCAN_ODB=$(SCAN_ODB) FAULT_ODB=$(SCAN_FAULT)/cut.odb \
+	    openroad -exit -no_init -threads 3 tests/faults/scan_cut_chain.tcl > $(SCAN_FAULT)/cut.log 2>&1
+	! bash scripts/scan_shift.sh $(SCAN_FAULT)/cut.odb $(SCAN_FAULT) > $(SCAN_FAULT)/shift.out 2>&1
+	grep -q '^SCAN chain 3 length [0-9]* FAIL (broken in the database, [0-9]* of' $(SCAN_FAULT)/shift.out
+	grep -q '^SCAN FAIL$$' $(SCAN_FAULT)/shift.out
+	@echo "scan-shift-fault: the check failed on the deliberate bad input, as it must"
+
+# Insertion delay and skew of smp_clk, SRAM clock pins included, at each
+# corner. CLOCK_SPEF_DIR names a folder of CORNER.spef files to use.
+CLOCK_ODB    ?= $(RESULTS)/6_final.odb
+CLOCK_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+clock-tree:
+	@mkdir -p build/clock
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$$corner \
+	    $(if $(CLOCK_SPEF_DIR),CLOCK_SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef) \
+	    openroad -exit -no_init -threads 4 scripts/clock_tree_check.tcl > build/clock/$$corner.log 2>&1 || status=1; \
+	  grep -A2 '^CLOCK' build/clock/$$corner.log || { echo "CLOCK FAIL $$corner: no verdict"; status=1; }; \
+	done; \
+	exit $$status
+
+# The check must fail with one SRAM clock pin made 2 ns late.
+clock-tree-fault:
+	@mkdir -p build/clock
+	! CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=tt_025C_1v80 CLOCK_FAULT=tests/faults/clock_late_sram.tcl \
+	    openroad -exit -no_init -threads 4 scripts/clock_tree_check.tcl > build/clock/fault.log 2>&1
+	grep -q '^CLOCK FAIL tt_025C_1v80 sinks' build/clock/fault.log
+	@echo "clock-tree-fault: the check failed on the deliberate bad input, as it must"
+
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_ODB) -j 8 --out build/signoff/early
 
@@ -132,6 +188,6 @@ signoff:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model bench mutants bench-assert fourstate fourstate-fault ci-flow ci-flow-fault early
+ci: model bench mutants coverage bench-assert bench-assert-fault fourstate fourstate-fault ci-flow ci-flow-fault early
 	$(MAKE) check-floorplan CHECK_ODB=$(CI_ODB)
 	$(MAKE) check-floorplan-fault CHECK_ODB=$(CI_ODB)

@@ -23,6 +23,7 @@ Run  Record                            Stage       WNS ns   TNS ns   Hold ns  Ov
 05   `<05_taps_from_cell_count.rst>`_  3_place     +0.77    0.00     +0.15    not run   not run  not recorded
 06   `<06_reset_bound.rst>`_           3_place     -11.47   -419.29  +0.16    not run   not run  2,942,684
 07   `<07_placement_taps4.rst>`_       3_place     +1.14    0.00     +0.16    0         not run  2,851,688
+08   `<08_eco_pin_trial.rst>`_         eco trial   +1.61    0.00     +0.16    0         not run  2,851,703
 ===  ================================  ==========  =======  =======  =======  ========  =======  ============
 
 Runs 01 and 02 placed a development netlist with the real ports and SRAMs,
