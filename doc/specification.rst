@@ -248,12 +248,17 @@ Cells and nets take 5% OCV. The SRAMs have a typical view only and take a 10%
 derate, and any figure that rests on their timing is an estimate.
 
 ``smp_clk`` enters at the middle of the south edge, in the gap between T1 and
-T2, which is the point of the edge nearest the core centre. A trunk carries it
-to the centre, where the tree fans out to about 7,000 flops and 18 SRAM clock
-pins (``clk0`` and ``clk1`` of each macro). Insertion delay is at most 3.5 ns
-and skew at most 0.6 ns at every corner, SRAM clock pins included. The ADC
-capture and readout blocks balance to the same insertion. ``ctl_clk`` has a
-small tree of its own.
+T2, which is the point of the edge nearest the core centre. A port buffer at
+the pin drives a trunk of about 1,000 um to the centre. There the trunk feeds
+both clock gates and the root buffer of the main tree, so that the two gated
+trees and the main tree start level. The tree reaches 3,739 flops and 18 SRAM
+clock pins (``clk0`` and ``clk1`` of each macro). Insertion delay is at most
+3.5 ns and skew at most 0.6 ns at every corner, SRAM clock pins included. The
+tree builder balances none of these trees against another, so buffers at the
+gate outputs and in front of early SRAM clock pins bring each to the mean
+arrival of the main tree at the slow corner. The ADC capture and readout
+blocks balance to the same insertion. ``ctl_clk`` has a small tree of its
+own.
 
 The two clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the
 ``clock_gate`` wrapper (``u_averager.u_gate.u_cell`` and
@@ -521,3 +526,22 @@ Cells after synthesis             --               48,543      63,254
 
 The window of cycles t-1 to t+1 and the latency are the same for any ``TAPS``
 from 4 to 8.
+
+15 RTL freeze
+=============
+
+The RTL is frozen at commit a4fc895, the last change that the first full pass
+called for (the chip-select assertions, which synthesis does not see; the
+placed database is unchanged by it). After freeze an RTL change needs a reason
+from a report, a review or a failing test, written in its commit. The figures
+that fix the outline are listed below.
+
+==============================  ==========================  ===================================
+Figure                          Value                       Source
+==============================  ==========================  ===================================
+Standard-cell area              292,901 um2                 Synthesized netlist, TAPS = 4
+Macro area                      2,467,021 um2               8 x 683.1 x 416.54 + 479.78 x 397.5
+Utilization at floorplan        46.08%                      (cells + macros) / core
+Core                            3,000.1 x 1,996.5 um        5.989 mm2, on the row grid
+Die                             3,029.9 x 2,019.9 um        3:2, margins of 15 and 10 um
+==============================  ==========================  ===================================

@@ -90,11 +90,28 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/report_place.tcl
 # Clock tree and routing
 # ----------------------------------------------------------------------------
 
-export HOLD_SLACK_MARGIN = 0.05
-export PRE_CTS_TCL          = $(FLOW_DIR)/placement_padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/placement_padding.tcl
+export HOLD_SLACK_MARGIN = 0.10
+
+# The port budgets follow the tree, so timing is repaired only once the
+# constraints have been read again with propagated clocks.
+export SKIP_CTS_REPAIR_TIMING = 1
+export LOURE_FLOW_SDC         = $(PROJECT_DIR)/constraints/flow.sdc
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
 # Met5 belongs to the chip grid.
 export MIN_ROUTING_LAYER     = met1
 export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER     = met4
+
+# Antennas are repaired once after global routing with a margin, in the hook,
+# in place of the stock pass without one.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/post_global_route.tcl
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+export USE_FILL = 1

@@ -42,3 +42,37 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["smp_rst_n", "ctl_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset inputs, each taken through the reset synchronizer of its domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ctl.launch_q", "u_ctl.done_q", "u_ctl.ready_q"]
+reason = "request, acknowledge and ready of the control port handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctl.hold_we", "u_ctl.reg_addr", "u_ctl.reg_wdata"]
+reason = "held in ctl_clk registers from the launch until the acknowledge, and used in smp_clk only once the request synchronizer shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctl.result_q"]
+to     = ["u_ctl.ctl_rdata"]
+reason = "held in smp_clk while the acknowledge is high, and captured in ctl_clk only once the acknowledge synchronizer shows it"
+
+# ----------------------------------------------------------------------------
+# SRAM pin limits
+# ----------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
+reason = "the kit Liberty sets 0.04 ns of slew on the SRAM address and mask pins, which no cell meets; the constraints hold them to 1.5 ns"
