@@ -183,13 +183,14 @@ early:
 
 # The whole sign-off from the netlist to the GDS, then the project's own
 # checks. A failing step does not stop the others.
-SIGNOFF_OUT := build/signoff/loure_tical
+SIGNOFF_OUT   := build/signoff/loure_tical
+SIGNOFF_FLAGS ?=
 SIGNOFF_OWN := scan-shift scan-shift-fault clock-tree clock-tree-fault \
                fourstate fourstate-fault check-floorplan check-floorplan-fault
 
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	for target in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$target CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || { echo "MISS $$target"; status=1; }; \
 	done; \

@@ -65,7 +65,7 @@ R6   The far face of each 512x32 macro   serious   Strips of at least 25 um (ave
 R7   At 46% the core is about 3,095 um   serious   The macros are placed from the      Free corner held by
      wide. Four macros and three 60 um             core width, and the free corner is  scripts/check_floorplan.py,
      channels take 2,912 um and leave              at least 160 um, which holds 57     trial pin move on the base
-     about 183 um of north edge, not               pins at a 2.76 um pitch.            floorplan (planned)
+     about 183 um of north edge, not               pins at a 2.76 um pitch.            floorplan, runs/08 (passes)
      the 250 um planned.
 
 R8   Capture at edge k and the output    minor     Latency is defined pin to pin. A    Bench runs swap (latency of
@@ -76,7 +76,7 @@ R8   Capture at edge k and the output    minor     Latency is defined pin to pin
 
 R9   12.121 - 0.36 - 0.79 - 0.51 =       minor     Budget restated in the loure-tical  Placed timing of the trial
      10.46 ns, 9.96 ns under the 5%                specification, section 12.          netlist against the restated
-     derate and 9.4 ns with 0.6 ns of                                                  budget (planned)
+     derate and 9.4 ns with 0.6 ns of                                                  budget, runs/07 (passes)
      skew against the path, where 10.8
      ns had been assumed.
 

@@ -24,6 +24,8 @@ Run  Record                            Stage       WNS ns   TNS ns   Hold ns  Ov
 06   `<06_reset_bound.rst>`_           3_place     -11.47   -419.29  +0.16    not run   not run  2,942,684
 07   `<07_placement_taps4.rst>`_       3_place     +1.14    0.00     +0.16    0         not run  2,851,688
 08   `<08_eco_pin_trial.rst>`_         eco trial   +1.61    0.00     +0.16    0         not run  2,851,703
+09   `<09_clock_tree.rst>`_            4_cts       -0.16    -4.01    +0.10    not run   not run  2,857,127
+10   `<10_first_route.rst>`_           6_final     -0.01    -0.03    +0.10    0         0        2,879,596
 ===  ================================  ==========  =======  =======  =======  ========  =======  ============
 
 Runs 01 and 02 placed a development netlist with the real ports and SRAMs,
@@ -32,20 +34,31 @@ given. Run 06 is the RTL at ``TAPS`` = 6, and runs 05 and 07 are at
 ``TAPS`` = 4. The slack figures use the flow constraints, which leave the test
 controls free. In func mode run 07 reaches +1.83 ns, and run 06 +0.57 ns once
 the reset bound was mended. The overflow of run 07 is from a global route of
-the placed database in a separate session.
+the placed database in a separate session. The DRC figure of run 10 is the
+router's own count; the deck's result is in the sign-off run (README).
 
 2. Commands
 -----------
 
-The flow runs from the repository root with 8 threads.
+The flow runs from the repository root with 8 threads (``FLOW_CORES``).
+Run 10 routed with ``FLOW_CORES=12``, and the router's results differ with
+the thread count.
 
-=============================  ====================================================
-Command                        Result
-=============================  ====================================================
-``make place``                 synthesis, floorplan and placement in build/flow
-``make ci-flow``               flow to global placement and its checks
-``make check-floorplan``       placed design against the floorplan and scan targets
-=============================  ====================================================
+===============================  ====================================================
+Command                          Result
+===============================  ====================================================
+``make place``                   synthesis, floorplan and placement in build/flow
+``make cts``, ``route``,         clock tree, routing, fill and GDS
+``final``
+``make signoff``                 the whole flow, ``signoff run`` and the own checks
+``make ci-flow``                 flow to global placement and its checks
+``make check-floorplan``         placed design against the floorplan and scan targets
+``make clock-tree``              smp_clk insertion and skew at each corner
+``make scan-shift``              shift through every chain of the routed netlist
+===============================  ====================================================
 
 The placement picture of a run is drawn by
-``openroad -exit -no_init -python scripts/place_image.py --odb ODB --png PNG``.
+``openroad -exit -no_init -python scripts/place_image.py --odb ODB --png PNG``,
+the routed one by scripts/layout_image.tcl and the congestion map by
+scripts/congestion_image.tcl (both ``openroad -gui -exit`` with
+``QT_QPA_PLATFORM=offscreen``).

@@ -14,7 +14,7 @@ read_db $::env(IMAGE_ODB)
 
 set_routing_layers -signal met1-met4 -clock met3-met4
 source $project/flow/pre_global_route.tcl
-global_route -congestion_iterations 30
+global_route -congestion_iterations 100 -allow_congestion -verbose
 
 # ----------------------------------------------------------------------------
 # Picture
@@ -32,3 +32,6 @@ gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_heatmap Routing ShowLegend 1
 gui::set_heatmap Routing rebuild
 save_image -area $area -resolution 2.0 $::env(IMAGE_PNG)
+
+# A smaller copy for the run records
+exec convert $::env(IMAGE_PNG) -resize 900x -colors 64 $::env(IMAGE_PNG)
