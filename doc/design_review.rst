@@ -107,8 +107,8 @@ No.  Failing case                        Severity  Fix                          
 ===  ==================================  ========  ==================================  ============================
 S1   An asynchronous assertion of the    serious   The sample-domain reset is          Bench run reset_smp, and the
      sample-domain reset could change              synchronized for assertion as well  reset paths are timed like
-     SRAM address and chip select                  as release and acts synchronously.  other paths (planned)
-     inside their setup window and
+     SRAM address and chip select                  as release and acts synchronously.  other paths, sign-off slack
+     inside their setup window and                                                     (passes)
      damage stored words.
 
 S2   A control-port swap during          serious   A control swap request is accepted  Bench run cancel (passes) 

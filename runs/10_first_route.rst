@@ -70,9 +70,46 @@ The net that still breaks the antenna rule is ``net6545``, into
 ``u_averager/u_mem3/read_data[29]``, with a met1 side-area ratio of 533.5
 against 400 after five rounds of repair and rerouting.
 
-4. Open
+4. Sign-off
+-----------
+
+``make signoff`` then ran ``signoff run signoff/loure_tical.toml`` whole on
+this database (8 threads, 25 min) and the own checks. The run passed 24
+checks and failed five. The slack figures are sign-off's, with extracted
+parasitics, one corner a session.
+
+=====================  ==============  ==============  ==============
+Figure                 ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
+=====================  ==============  ==============  ==============
+Setup, func            +1.16 ns        +3.54 ns        +4.10 ns
+Hold, func             +0.40 ns        +0.19 ns        +0.078 ns
+Setup, shift           +13.80 ns       +17.48 ns       +18.04 ns
+Hold, shift            +0.30 ns        +0.16 ns        +0.078 ns
+smp_clk insertion      3.93 ns         2.18 ns         1.46 ns
+smp_clk skew           0.86 ns         0.48 ns         0.34 ns
+=====================  ==============  ==============  ==============
+
+The clock figures are from scripts/clock_tree_check.tcl on sign-off's
+parasitics. The failing checks were::
+
+   FAIL  antenna      net6545 on met1 (ratio 533.54, at most 400.00)
+   FAIL  electrical   slew/func/ss_100C_1v60: 883 pins over; worst ANTENNA_843/DIODE 2.669 ns
+                      capacitance/func/ss_100C_1v60: 34 pins over; worst
+                      u_template/u_mem1/u_macro/dout1[14] 157 fF (at most 27.56)
+   FAIL  clocks       slew/func/tt_025C_1v80: 344.61 ps (at most 150); 3352 of 3810 pins over
+   FAIL  drc, lvs     gds/wires: met1 to met5 fill of the database missing from the GDS
+
+Power from the workload was 129 mW, 112 mW of it in the SRAMs at the
+specification's 8 mW each, and the static IR drop 0.06% with both rails fed
+at their 73 met5 pin shapes. The scan shift passed on all eight chains, and
+the four-state and floorplan checks passed.
+
+5. Open
 -------
 
 The clock tree misses insertion and skew at the slow corner (run 09). The
 antenna net and every miss of the whole sign-off run are listed in
-signoff/pending. Nothing here was mended by ECO yet.
+signoff/pending. Nothing here was mended by ECO yet. The slew misses follow
+from antenna repair after the last slew repair, the capacitance misses from
+capture registers placed away from the SRAM outputs, and the clock slew from
+the large clusters of tree attempt E.
