@@ -33,6 +33,17 @@ The ADC capture and readout blocks must therefore balance their launch and
 capture registers to the same insertion, within the same 0.6 ns. The ECO
 leaves the tree as it is, and the figures hold for both revisions.
 
+The mean register arrivals of the first routed database, from its sign-off
+run, are listed below. That tree still misses insertion and skew at the slow
+corner, so the figures will change before the hand-off.
+
+=======  ==============  ==============  ==============
+Clock    ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
+=======  ==============  ==============  ==============
+smp_clk  3.55 ns         1.99 ns         1.32 ns
+ctl_clk  0.74 ns         0.42 ns         0.29 ns
+=======  ==============  ==============  ==============
+
 3 Resets
 ========
 

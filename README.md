@@ -58,7 +58,8 @@ figure and cause:
 | clocks | clock-pin slew of 344.6 ps at tt against 150 ps |
 | drc, lvs | the metal fill of the database is missing from the GDS (streamed to the wrong layers); the deck found no other fault |
 
-With those rows the run ends SIGNOFF OPEN. The project's own checks, run by
+With those rows the same run, repeated at commit c62ecc2, ends SIGNOFF OPEN
+(25 checks passed, `record` among them). The project's own checks, run by
 `make signoff`: the scan shift through all eight chains passes (3,805 flops,
 chains of 531 to 532 and 86), the four-state reset simulation passes, the
 floorplan and scan check passes, and the clock tree check misses insertion and
