@@ -17,7 +17,7 @@ KIT_VIEWS    := $(FLOW_WORK)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 .PHONY: all kit synth floorplan place cts route final clean-flow
 .PHONY: ci-flow ci-flow-fault check-floorplan check-floorplan-fault
 .PHONY: ci model bench bench-assert mutants coverage fourstate fourstate-fault early signoff
-.PHONY: scan-shift scan-shift-fault clock-tree clock-tree-fault
+.PHONY: scan-shift scan-shift-fault clock-tree clock-tree-fault views
 
 all: place
 
@@ -177,6 +177,22 @@ clock-tree-fault:
 	    openroad -exit -no_init -threads 4 scripts/clock_tree_check.tcl > build/clock/fault.log 2>&1
 	grep -q '^CLOCK FAIL tt_025C_1v80 sinks' build/clock/fault.log
 	@echo "clock-tree-fault: the check failed on the deliberate bad input, as it must"
+
+# Hand-off views of the routed block, from the sign-off run's parasitics
+VIEWS_OUT  := build/views
+VIEWS_SPEF  = $(SIGNOFF_OUT)/parasitics
+
+views:
+	@mkdir -p $(VIEWS_OUT)
+	for corner in $(CLOCK_CORNERS); do \
+	  VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_CORNER=$$corner VIEWS_MODE=func VIEWS_SPEF=$(VIEWS_SPEF)/$$corner.spef \
+	    VIEWS_OUT=$(VIEWS_OUT) openroad -exit -no_init -threads 4 scripts/write_views.tcl > $(VIEWS_OUT)/$$corner.log 2>&1 || exit 1; \
+	  cp $(VIEWS_SPEF)/$$corner.spef $(VIEWS_OUT)/loure_tical_$$corner.spef; \
+	done
+	VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_CORNER=tt_025C_1v80 VIEWS_MODE=shift VIEWS_SPEF=$(VIEWS_SPEF)/tt_025C_1v80.spef \
+	  VIEWS_OUT=$(VIEWS_OUT) openroad -exit -no_init -threads 4 scripts/write_views.tcl > $(VIEWS_OUT)/shift.log 2>&1
+	cp $(RESULTS)/6_final.gds $(VIEWS_OUT)/loure_tical.gds
+	ls $(VIEWS_OUT)
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_ODB) -j 8 --out build/signoff/early

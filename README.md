@@ -82,7 +82,10 @@ Closed:
 Open:
 - The five failing sign-off checks and the clock tree targets at ss, above.
   These are the closure work, and none was mended yet.
-- Hand-off views (LEF, Liberty, SPEF, SDC) are not built by the Makefile yet.
+- `make views` writes the hand-off views of the routed block into build/views
+  (GDS, abstract LEF, netlist, a Liberty model and the SPEF at each corner,
+  and the SDC of both modes). They have not been checked against the block:
+  no timing of the models against flat timing, and no LEF check.
 - The ECO revision.
 - 123 PDN-0110 warnings (no via inserted) where met5 straps partly cover met4
   strap ends at the macro halos, unresolved; the grid check passes.
@@ -129,7 +132,7 @@ machine.
 `signoff run` whole and then the own checks (`scan-shift`, `clock-tree`,
 `fourstate`, `check-floorplan` and their faults). Routing took 42 min on 12
 threads, and the whole sign-off run 25 min on 8. Other targets: `make place`,
-`make cts`, `make route`, `make final`, `make coverage`.
+`make cts`, `make route`, `make final`, `make views`, `make coverage`.
 
 ## Layout of the repository
 
