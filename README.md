@@ -59,7 +59,10 @@ figure and cause:
 | drc, lvs | the metal fill of the database is missing from the GDS (streamed to the wrong layers); the deck found no other fault |
 
 With those rows the same run, repeated at commit c62ecc2, ends SIGNOFF OPEN
-(25 checks passed, `record` among them). The project's own checks, run by
+(25 checks passed, `record` among them). `make signoff` from a clean clone
+of commit 7aa879c, with 8 flow threads, took 105 min, reached the GDS and
+gave the same figures, SIGNOFF OPEN with the same five open checks, and the
+same own-check results; it exits non-zero on the clock tree miss. The project's own checks, run by
 `make signoff`: the scan shift through all eight chains passes (3,805 flops,
 chains of 531 to 532 and 86), the four-state reset simulation passes, the
 floorplan and scan check passes, and the clock tree check misses insertion and
