@@ -98,12 +98,14 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out build/signoff/bench
 
-# The same bench with the RTL's chip-select assertions compiled in
+# The same bench with the RTL's chip-select assertions and the gate watch
 bench-assert:
 	bash scripts/bench_assert.sh build/assert
 
+MUTANT_JOBS ?= 8
+
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants -j 8 --out build/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(MUTANT_JOBS) --out build/signoff/mutants
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j 4 --out build/signoff/coverage
@@ -123,19 +125,30 @@ fourstate-fault:
 	grep -q '^FOURSTATE MISS' $(FAULT_COPY)/fourstate.out
 	@echo "fourstate-fault: the check failed on the deliberate bad input, as it must"
 
-# The chip-select assertion must fail on RTL whose averager writes with its
-# gate closed.
-ASSERT_COPY := build/assert_fault
+# Each chip-select assertion, and the gate watch, must fail on RTL broken for
+# it. A fault gives its patch and the text that its failure must print.
+ASSERT_FAULTS := $(addprefix bench-assert-fault-,write read log gate)
 
-.PHONY: bench-assert-fault
-bench-assert-fault:
-	rm -rf $(ASSERT_COPY)
-	mkdir -p $(ASSERT_COPY)
-	cp -r rtl scripts tests tb design.json $(ASSERT_COPY)/
-	cd $(ASSERT_COPY) && patch -p1 -s < tests/faults/averager_write_gate_closed.patch
-	cd $(ASSERT_COPY) && ! bash scripts/bench_assert.sh build/assert > bench_assert.out 2>&1
-	grep -q 'gate_closed_write' $(ASSERT_COPY)/build/assert/*.log
-	@echo "bench-assert-fault: the assertion failed on the deliberate bad input, as it must"
+bench-assert-fault-write: FAULT_PATCH = averager_write_gate_closed.patch
+bench-assert-fault-write: FAULT_TEXT  = gate_closed_write
+bench-assert-fault-read:  FAULT_PATCH = averager_read_gate_closed.patch
+bench-assert-fault-read:  FAULT_TEXT  = gate_closed_read
+bench-assert-fault-log:   FAULT_PATCH = estimator_log_gate_closed.patch
+bench-assert-fault-log:   FAULT_TEXT  = gate_closed_log
+bench-assert-fault-gate:  FAULT_PATCH = averager_gate_open.patch
+bench-assert-fault-gate:  FAULT_TEXT  = averager gated clock rose
+
+.PHONY: bench-assert-fault $(ASSERT_FAULTS)
+bench-assert-fault: $(ASSERT_FAULTS)
+
+$(ASSERT_FAULTS): bench-assert-fault-%:
+	rm -rf build/assert_fault_$*
+	mkdir -p build/assert_fault_$*
+	cp -r rtl scripts tests tb design.json build/assert_fault_$*/
+	cd build/assert_fault_$* && patch -p1 -s < tests/faults/$(FAULT_PATCH)
+	cd build/assert_fault_$* && ! bash scripts/bench_assert.sh build/assert > bench_assert.out 2>&1
+	grep -q '$(FAULT_TEXT)' build/assert_fault_$*/build/assert/*.log
+	@echo "$@: the check failed on the deliberate bad input, as it must"
 
 SCAN_ODB ?= $(RESULTS)/6_final.odb
 
@@ -178,21 +191,168 @@ clock-tree-fault:
 	grep -q '^CLOCK FAIL tt_025C_1v80 sinks' build/clock/fault.log
 	@echo "clock-tree-fault: the check failed on the deliberate bad input, as it must"
 
-# Hand-off views of the routed block, from the sign-off run's parasitics
-VIEWS_OUT  := build/views
-VIEWS_SPEF  = $(SIGNOFF_OUT)/parasitics
+# ----------------------------------------------------------------------------
+# ECO revision
+# ----------------------------------------------------------------------------
 
-views:
-	@mkdir -p $(VIEWS_OUT)
-	for corner in $(CLOCK_CORNERS); do \
-	  VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_CORNER=$$corner VIEWS_MODE=func VIEWS_SPEF=$(VIEWS_SPEF)/$$corner.spef \
-	    VIEWS_OUT=$(VIEWS_OUT) openroad -exit -no_init -threads 4 scripts/write_views.tcl > $(VIEWS_OUT)/$$corner.log 2>&1 || exit 1; \
-	  cp $(VIEWS_SPEF)/$$corner.spef $(VIEWS_OUT)/loure_tical_$$corner.spef; \
+# The ECO runs on the routed base database, which it leaves as it is, and the
+# flow's own steps then place the filler cells, fill and stream the GDS.
+ECO_BASE    ?= build/flow/results/sky130hd/loure_tical/base
+ECO_WORK    := $(CURDIR)/build/eco/flow
+ECO_RESULTS := build/eco/flow/results/sky130hd/loure_tical/eco
+ECO_REPORTS := build/eco/flow/reports/sky130hd/loure_tical/eco
+ECO_LOGS    := build/eco/flow/logs/sky130hd/loure_tical/eco
+ECO_CORES   ?= 4
+
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ECO_WORK) \
+           KIT_DIR=$(FLOW_WORK)/kit NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco
+
+.PHONY: eco eco-check eco-check-fault eco-ports signoff-eco
+
+eco: kit
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	ECO_BASE_ODB=$(ECO_BASE)/6_final.odb ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
+	  openroad -exit -no_init -threads $(ECO_CORES) eco/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 || \
+	  { grep '^ECO' $(ECO_LOGS)/eco.log; exit 1; }
+	@grep '^ECO' $(ECO_LOGS)/eco.log
+	$(ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(MAKE) --no-print-directory eco-check
+
+eco-check:
+	openroad -exit -no_init -python eco/check_eco.py --odb $(ECO_RESULTS)/6_final.odb \
+	    --base $(ECO_BASE)/6_final.odb --pin-order eco/pin_order.txt
+
+# The check must fail on a pin order with two pins swapped.
+eco-check-fault:
+	@mkdir -p build/eco
+	! openroad -exit -no_init -python eco/check_eco.py --odb $(ECO_RESULTS)/6_final.odb \
+	    --base $(ECO_BASE)/6_final.odb --pin-order tests/faults/eco_pin_order_swapped.txt > build/eco/check_fault.out 2>&1
+	grep -q '^FAIL  pin order' build/eco/check_fault.out
+	grep -q '^ECO CHECK FAIL$$' build/eco/check_fault.out
+	@echo "eco-check-fault: the check failed on the deliberate bad input, as it must"
+
+# Slacks of the ADC and readout ports at each corner, ECO budgets, for the
+# run record. PORTS_ODB and PORTS_SPEF_DIR name another database.
+PORTS_ODB      ?= $(ECO_RESULTS)/6_final.odb
+PORTS_SPEF_DIR ?= $(SIGNOFF_ECO_OUT)/parasitics
+
+eco-ports:
+	@for corner in $(CLOCK_CORNERS); do \
+	  PORT_ODB=$(PORTS_ODB) PORT_SPEF=$(PORTS_SPEF_DIR)/$$corner.spef PORT_SDC=eco/func.sdc PORT_CORNER=$$corner \
+	    openroad -exit -no_init -threads 4 eco/port_timing.tcl > build/eco/ports_$$corner.log 2>&1; \
+	  grep '^PORTS' build/eco/ports_$$corner.log || { echo "PORTS FAIL $$corner: no figures"; exit 1; }; \
 	done
-	VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_CORNER=tt_025C_1v80 VIEWS_MODE=shift VIEWS_SPEF=$(VIEWS_SPEF)/tt_025C_1v80.spef \
-	  VIEWS_OUT=$(VIEWS_OUT) openroad -exit -no_init -threads 4 scripts/write_views.tcl > $(VIEWS_OUT)/shift.log 2>&1
-	cp $(RESULTS)/6_final.gds $(VIEWS_OUT)/loure_tical.gds
-	ls $(VIEWS_OUT)
+
+# Sign-off of the ECO database, then the own checks on it. Scan shift and the
+# clock tree are judged as for the base, with logs of their own.
+SIGNOFF_ECO_CONFIG := signoff/loure_tical_eco.toml
+SIGNOFF_ECO_OUT    := build/signoff/loure_tical_eco
+
+signoff-eco: eco
+	@status=0; \
+	signoff run $(SIGNOFF_ECO_CONFIG) -D base=$(ECO_BASE) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT) || status=1; \
+	for target in eco-check eco-check-fault; do \
+	  $(MAKE) --no-print-directory $$target || { echo "MISS $$target"; status=1; }; \
+	done; \
+	mkdir -p build/eco/clock; \
+	for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_CORNER=$$corner CLOCK_SPEF=$(SIGNOFF_ECO_OUT)/parasitics/$$corner.spef \
+	    openroad -exit -no_init -threads 4 scripts/clock_tree_check.tcl > build/eco/clock/$$corner.log 2>&1 || status=1; \
+	  grep -A2 '^CLOCK' build/eco/clock/$$corner.log || { echo "CLOCK FAIL $$corner: no verdict"; status=1; }; \
+	done; \
+	bash scripts/scan_shift.sh $(ECO_RESULTS)/6_final.odb build/eco/scan || { echo "MISS scan-shift"; status=1; }; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Views of each revision, from the parasitics of its sign-off run. Each
+# Liberty model is written in a session of its own, from a copy of the
+# constraints without set_driving_cell.
+VIEWS_OUT := build/views
+
+.PHONY: views-base views-eco views-check views-check-base views-check-eco views-check-fault
+
+views: views-base views-eco
+
+views-base views-check-base: VIEWS_REVISION = base
+views-base views-check-base: VIEWS_ODB      = $(RESULTS)/6_final.odb
+views-base views-check-base: VIEWS_FUNC     = constraints/func.sdc
+views-base views-check-base: VIEWS_SPEF     = $(SIGNOFF_OUT)/parasitics
+views-base:                  VIEWS_GDS      = $(RESULTS)/6_final.gds
+views-eco views-check-eco:   VIEWS_REVISION = eco
+views-eco views-check-eco:   VIEWS_ODB      = $(ECO_RESULTS)/6_final.odb
+views-eco views-check-eco:   VIEWS_FUNC     = eco/func.sdc
+views-eco views-check-eco:   VIEWS_SPEF     = $(SIGNOFF_ECO_OUT)/parasitics
+views-eco:                   VIEWS_GDS      = $(ECO_RESULTS)/6_final.gds
+
+VIEWS_DIR = $(VIEWS_OUT)/$(VIEWS_REVISION)
+VIEWS_BARE = $(VIEWS_DIR)/driverless
+
+views-base views-eco:
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_BARE)/constraints $(VIEWS_BARE)/eco
+	cp constraints/*.sdc constraints/environment.tcl $(VIEWS_BARE)/constraints/
+	cp eco/*.sdc $(VIEWS_BARE)/eco/
+	grep -q '^set_driving_cell' $(VIEWS_BARE)/constraints/environment.tcl
+	sed -i '/^set_driving_cell/d' $(VIEWS_BARE)/constraints/environment.tcl
+	! grep -rn 'set_driving_cell' $(VIEWS_BARE)
+	for corner in $(CLOCK_CORNERS); do \
+	  VIEWS_STEP=liberty VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=$$corner VIEWS_SDC=$(VIEWS_BARE)/$(VIEWS_FUNC) \
+	    VIEWS_SPEF=$(VIEWS_SPEF)/$$corner.spef VIEWS_LIBRARY=loure_tical_$(VIEWS_REVISION)_$$corner VIEWS_OUT=$(VIEWS_DIR) \
+	    openroad -exit -no_init -threads 4 scripts/write_views.tcl > $(VIEWS_DIR)/liberty_$$corner.log 2>&1 || exit 1; \
+	  cp $(VIEWS_SPEF)/$$corner.spef $(VIEWS_DIR)/loure_tical_$$corner.spef; \
+	done
+	for mode in func shift; do \
+	  sdc=$$([ $$mode = func ] && echo $(VIEWS_FUNC) || echo constraints/shift.sdc); \
+	  VIEWS_STEP=sdc VIEWS_MODE=$$mode VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=tt_025C_1v80 VIEWS_SDC=$$sdc \
+	    VIEWS_SPEF=$(VIEWS_SPEF)/tt_025C_1v80.spef VIEWS_OUT=$(VIEWS_DIR) \
+	    openroad -exit -no_init -threads 4 scripts/write_views.tcl > $(VIEWS_DIR)/sdc_$$mode.log 2>&1 || exit 1; \
+	done
+	VIEWS_STEP=abstract VIEWS_ODB=$(VIEWS_ODB) VIEWS_REVISION=$(VIEWS_REVISION) VIEWS_OUT=$(VIEWS_DIR) \
+	  openroad -exit -no_init -threads 4 scripts/write_views.tcl > $(VIEWS_DIR)/abstract.log 2>&1
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/loure_tical.gds
+	ls $(VIEWS_DIR)
+
+# The LEF and pin order against the database, and each Liberty model against
+# flat timing of the routed block at its corner
+views-check: views-check-base views-check-eco
+
+views-check-base views-check-eco:
+	@status=0; \
+	VIEWS_CHECK=lef VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB) \
+	  openroad -exit -no_init -threads 4 scripts/check_views.tcl > $(VIEWS_DIR)/check_lef.log 2>&1 || status=1; \
+	grep '^VIEWS' $(VIEWS_DIR)/check_lef.log || { echo "VIEWS FAIL lef: no verdict"; status=1; }; \
+	for corner in $(CLOCK_CORNERS); do \
+	  VIEWS_CHECK=liberty VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=$$corner \
+	    VIEWS_SDC=$(VIEWS_BARE)/$(VIEWS_FUNC) VIEWS_SPEF=$(VIEWS_DIR)/loure_tical_$$corner.spef \
+	    openroad -exit -no_init -threads 4 scripts/check_views.tcl > $(VIEWS_DIR)/check_$$corner.log 2>&1 || status=1; \
+	  grep '^VIEWS' $(VIEWS_DIR)/check_$$corner.log || { echo "VIEWS FAIL $$corner: no verdict"; status=1; }; \
+	done; \
+	exit $$status
+
+# The check must fail on a copy of the base views with two LEF pins swapped
+# and one Liberty arc 0.2 ns late.
+VIEWS_FAULT := build/views_fault
+
+views-check-fault: VIEWS_REVISION = base
+views-check-fault: VIEWS_ODB      = $(RESULTS)/6_final.odb
+views-check-fault: VIEWS_FUNC     = constraints/func.sdc
+views-check-fault:
+	rm -rf $(VIEWS_FAULT)
+	mkdir -p $(VIEWS_FAULT)
+	cp -r $(VIEWS_DIR)/loure_tical.lef $(VIEWS_DIR)/loure_tical_pins.txt $(VIEWS_DIR)/loure_tical_tt_025C_1v80.lib \
+	    $(VIEWS_DIR)/loure_tical_tt_025C_1v80.spef $(VIEWS_BARE) $(VIEWS_FAULT)/
+	python3 tests/faults/views_damage.py $(VIEWS_FAULT)
+	! VIEWS_CHECK=lef VIEWS_DIR=$(VIEWS_FAULT) VIEWS_ODB=$(VIEWS_ODB) \
+	    openroad -exit -no_init -threads 4 scripts/check_views.tcl > $(VIEWS_FAULT)/check_lef.log 2>&1
+	grep -q '^FAIL  lef pin cor_data\[0\] ' $(VIEWS_FAULT)/check_lef.log
+	! VIEWS_CHECK=liberty VIEWS_DIR=$(VIEWS_FAULT) VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=tt_025C_1v80 \
+	    VIEWS_SDC=$(VIEWS_FAULT)/driverless/$(VIEWS_FUNC) VIEWS_SPEF=$(VIEWS_FAULT)/loure_tical_tt_025C_1v80.spef \
+	    openroad -exit -no_init -threads 4 scripts/check_views.tcl > $(VIEWS_FAULT)/check_tt_025C_1v80.log 2>&1
+	grep -q '^FAIL  liberty tt_025C_1v80 adc_frame  *setup_rising  *rise_constraint' $(VIEWS_FAULT)/check_tt_025C_1v80.log
+	@echo "views-check-fault: the check failed on the deliberate bad input, as it must"
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_ODB) -j 8 --out build/signoff/early
@@ -216,6 +376,24 @@ signoff: final
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model bench mutants coverage bench-assert bench-assert-fault fourstate fourstate-fault ci-flow ci-flow-fault early
-	$(MAKE) check-floorplan CHECK_ODB=$(CI_ODB)
-	$(MAKE) check-floorplan-fault CHECK_ODB=$(CI_ODB)
+# Two lanes run side by side, each one target at a time. The flow lane runs
+# the flow to global placement on FLOW_CORES threads and then the checks on
+# its database. The simulation lane, which ends first, keeps to 4 threads, so
+# the two together take at most FLOW_CORES + 4. Each lane calls make with -j 1,
+# so that its targets run in order and the flow's own makefile, which fails
+# when its steps run in parallel, runs them one at a time.
+.PHONY: ci-flow-lane ci-sim-lane
+
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-flow-lane ci-sim-lane
+
+CI_FLOW_LANE := ci-flow ci-flow-fault early
+CI_SIM_LANE  := model bench mutants coverage bench-assert bench-assert-fault fourstate fourstate-fault
+
+ci-flow-lane:
+	$(MAKE) --no-print-directory -j 1 $(CI_FLOW_LANE)
+	$(MAKE) --no-print-directory -j 1 check-floorplan CHECK_ODB=$(CI_ODB)
+	$(MAKE) --no-print-directory -j 1 check-floorplan-fault CHECK_ODB=$(CI_ODB)
+
+ci-sim-lane:
+	$(MAKE) --no-print-directory -j 1 $(CI_SIM_LANE) MUTANT_JOBS=4

@@ -104,7 +104,8 @@ cycle captured after reset is the cycle that ends at e3. ``cor_valid`` is 0
 up to e10 and 1 from e10 on: the first valid output is the one of the cycle
 that ends at e4, the first whose whole window (cycles ending at e3, e4 and
 e5) was captured after reset. ``cor_valid`` then stays 1 until the next
-sample-domain reset. While ``cor_valid`` is 0, ``cor_data`` is 0.
+sample-domain reset. While ``cor_valid`` is 0, ``cor_data`` is 0. Section 7.3
+gives the edges in test mode.
 
 3.4 Coefficient swap
 --------------------
@@ -141,7 +142,7 @@ Code   State       Activity
 =====  ==========  ===================================================================
 0      IDLE        Nothing runs; control-port swaps and shadow writes are accepted
 1      ACCUMULATE  The averager adds marker-locked windows
-2      DRAIN       The last read-modify-write retires (at most 4 cycles)
+2      DRAIN       The last read-modify-write retires
 3      PASS        The estimator walks the averages and fills the shadow set
 4      WAIT        The estimator's swap is pending, waiting for a record start
 =====  ==========  ===================================================================
@@ -165,7 +166,9 @@ it to the entry. A window is open from its marker cycle m to cycle m+D+511.
 A marker in an open window, or in the cycle in which the sequencer enters
 ACCUMULATE, is ignored, and ``MISSED`` counts it (saturating at 65535). A
 marker outside ACCUMULATE is ignored and not counted. After 2^K windows
-(K = 0 to 8) the sequencer moves to DRAIN.
+(K = 0 to 8) the sequencer moves to DRAIN. With the marker of the last window
+in cycle m, the last cycle of ACCUMULATE is m+D+517, DRAIN takes cycles
+m+D+518 to m+D+520, and PASS is entered in cycle m+D+521.
 
 4.3 Estimator pass
 ------------------
@@ -199,7 +202,9 @@ starts again from the state that matches the active set.
 
 A pass takes at most 2,200 cycles from the cycle in which PASS is entered to
 the cycle in which the shadow set is complete (the first cycle of WAIT).
-``PASS_CYCLES`` holds that count for the last pass.
+``PASS_CYCLES`` holds that count for the last pass. The estimator's swap is
+pending from that cycle, so the set of a pass entered in cycle P is swapped in
+by the first record start in or after cycle P+PASS_CYCLES+1 (section 3.4).
 
 4.4 History log
 ---------------
@@ -316,10 +321,13 @@ to 0. Memory contents are kept.
 ===========================
 
 The averager's clock gate is open in ACCUMULATE and DRAIN, and the
-estimator's in PASS. A memory chip select driven by a gated unit is never
-active while that unit's gate is closed. Control-port accesses to the
-memories are driven from ungated logic and may select a memory while its
-unit's gate is closed. In ``test_mode`` every chip select is inactive.
+estimator's in PASS. Both are also open while the sample domain is in reset.
+A gate that is open in a cycle passes the rising edge of ``smp_clk`` that ends
+the cycle, and a closed gate passes none. A memory chip select driven by a
+gated unit is never active while that unit's gate is closed. Control-port
+accesses to the memories are driven from ungated logic and may select a
+memory while its unit's gate is closed. In ``test_mode`` every chip select is
+inactive.
 
 7 Resets
 ========
@@ -361,4 +369,10 @@ sample side needs to see the request fall.
 -------------
 
 With ``test_mode`` at 1 the reset ports drive the registers directly, and the
-memories are deselected.
+memories are deselected. The sample-domain registers are then reset at each
+rising edge of ``smp_clk`` at which ``smp_rst_n`` is 0, without the two
+synchronizer edges of section 7.1, so ``cor_valid`` falls at the first rising
+edge after ``smp_rst_n`` falls. With the edges after its rise numbered e1, e2
+and so on as in section 3.3, ``cor_valid`` is 0 up to e8 and 1 from e8 on. The
+first valid output is the one of the cycle that ends at e2, whose window
+(cycles ending at e1, e2 and e3) was captured after the reset.

@@ -149,7 +149,25 @@ is pending, for the same reason as above.
 Clock gates with a test enable stop the averager pipeline outside ACCUMULATE
 and DRAIN, and the estimator datapath outside PASS. A gate closes only after
 the last SRAM access of its unit has retired, and PASS starts only after the
-last averager write has retired.
+last averager write has retired. DRAIN lasts three cycles. The last read of a
+window is taken at the edge that ends ACCUMULATE, its sum is written at the
+end of the second DRAIN cycle, and the third leaves the read-modify-write idle
+before the gate closes. The cycles seen at the pins are given in the
+loure-tical interface specification, section 4.2.
+
+The averager's gate saves power and adds no behaviour, so a gate that never
+closed would change no port. In a cycle in which the gate is closed, the cycle
+before was not in ACCUMULATE, which is always followed by DRAIN, or it was in
+reset. Either way ``in_accumulate_q`` and ``entry_cycle_q`` are 0 and no marker
+is eligible. An extra edge then loads the window count (0), the counts of
+started windows and missed markers, the read strobe ``reading_q``, the read
+address, the first-window and last-window flags and both valid flags of the
+read-modify-write with their own values. The fetch and write stages copy
+settled values, and ``sample_q`` follows ``cor_data``. These reach only the
+write address and data of A0 to A3, whose strobe stays off until two edges
+after the next read run starts, by which time each has been loaded afresh
+through the open gate. The bench cannot tell the two apart at the pins, so the
+gate itself is watched in the runs of scripts/bench_assert.sh.
 
 5 Memories
 ==========
@@ -376,8 +394,11 @@ placed in the logic band beside the estimator.
 
 The far face of each 512x32 macro still carries 40 used nets (``din0``,
 ``wmask0``, ``addr0[1:0]`` and ``addr1[8:7]``). Each row therefore keeps a
-routing strip to its core edge under a placement blockage, and the far-face
-nets of each macro come through its adjacent side channel. Averager write data
+routing strip to its core edge under a soft placement blockage, and the
+far-face nets of each macro come through its adjacent side channel. The strip
+keeps its rows, so the tie cells of the far-face pins and the repair buffers
+of the far-face nets are legalized inside it, beside their pins, while global
+placement puts no logic there. Averager write data
 goes round the short side of the macro through that channel, which is a
 full-cycle path. Control reads of the template use port 1, which keeps its far
 face at 40 nets rather than 72.

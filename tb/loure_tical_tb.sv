@@ -4,6 +4,22 @@
 
 `timescale 1ns/1ps
 
+// ============================================================================
+// Gated clock watch
+// ============================================================================
+
+// Rising edges of the averager's and the estimator's gated clocks, counted by
+// tb/gate_watch.sv. Only scripts/bench_assert.sh compiles that file, because
+// the sign-off bench may not reach inside the design. Without it the counts
+// stay empty and the bench leaves the gated clocks out.
+package gate_watch_pkg;
+  int     averager_cells  = 0;
+  int     estimator_cells = 0;
+  int     other_cells     = 0;
+  longint averager_edges  = 0;
+  longint estimator_edges = 0;
+endpackage
+
 module loure_tical_tb;
 
   // ==========================================================================
@@ -244,6 +260,7 @@ module loure_tical_tb;
   int    group_misses = 0;
 
   task automatic finish_run();
+    report_gates();
     if (miss_count == 0 && monitor_violations == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -899,7 +916,7 @@ module loure_tical_tb;
 
   // Sample domain alone with test_mode at 1. The port drives the registers
   // without the two synchronizer edges, so cor_valid falls at the first edge
-  // and rises at e8.
+  // and rises at e8 (loure-tical interface specification, section 7.3).
   task automatic test_reset_pulse(real low, real phase);
     @(posedge smp_clk);
     #(phase);
@@ -932,7 +949,62 @@ module loure_tical_tb;
     monitor_on    = 1'b1;
     scoreboard_on = 1'b1;
     wait_smp(12);
+    check_gates("IDLE after reset", 1'b0, 1'b0, 16);
   endtask
+
+  // ==========================================================================
+  // Gated clocks
+  // ==========================================================================
+
+  // The averager's gate is open in ACCUMULATE and DRAIN, the estimator's in
+  // PASS, and a gate that is open in a cycle passes the edge that ends it.
+  // The runs count edges only over windows whose states they know throughout.
+  int     gate_windows   = 0;
+  longint averager_from  = 0;
+  longint estimator_from = 0;
+  longint gates_from     = 0;
+
+  function automatic bit gates_watched();
+    return gate_watch_pkg::averager_cells + gate_watch_pkg::estimator_cells + gate_watch_pkg::other_cells > 0;
+  endfunction
+
+  task automatic gates_mark();
+    wait_smp(1);
+    averager_from  = gate_watch_pkg::averager_edges;
+    estimator_from = gate_watch_pkg::estimator_edges;
+    gates_from     = cycle;
+  endtask
+
+  function automatic void gates_expect(string what, longint averager, longint estimator);
+    longint averager_seen  = gate_watch_pkg::averager_edges - averager_from;
+    longint estimator_seen = gate_watch_pkg::estimator_edges - estimator_from;
+    if (!gates_watched())
+      return;
+    gate_windows++;
+    check(averager_seen == averager,
+          $sformatf("%s: averager gated clock rose %0d times in cycles %0d to %0d, expected %0d",
+                    what, averager_seen, gates_from, cycle - 1, averager));
+    check(estimator_seen == estimator,
+          $sformatf("%s: estimator gated clock rose %0d times in cycles %0d to %0d, expected %0d",
+                    what, estimator_seen, gates_from, cycle - 1, estimator));
+  endfunction
+
+  task automatic check_gates(string what, bit averager_open, bit estimator_open, int cycles);
+    gates_mark();
+    wait_smp(cycles);
+    gates_expect(what, averager_open ? cycles : 0, estimator_open ? cycles : 0);
+  endtask
+
+  function automatic void report_gates();
+    if (!gates_watched()) begin
+      $display("gated clocks: no gate watch in this build, not checked");
+      return;
+    end
+    check(gate_watch_pkg::averager_cells == 1 && gate_watch_pkg::estimator_cells == 1 && gate_watch_pkg::other_cells == 0,
+          $sformatf("gate watch bound to %0d averager, %0d estimator and %0d other clock-gate cells, expected one each",
+                    gate_watch_pkg::averager_cells, gate_watch_pkg::estimator_cells, gate_watch_pkg::other_cells));
+    $display("gated clocks: %0d windows checked", gate_windows);
+  endfunction
 
   // ==========================================================================
   // Shared checks
@@ -995,12 +1067,15 @@ module loure_tical_tb;
   endtask
 
   // One marker per window, extra ones in the first
+  longint last_marker = 0;
+
   task automatic accumulate_windows(int windows, int delay, int extra);
     longint marker;
     for (int w = 0; w < windows; w++) begin
       inject_mark = 1'b1;
       wait_smp(1);
-      marker = inject_cycle;
+      marker      = inject_cycle;
+      last_marker = marker;
       if (avg_windows < 8) begin
         avg_base[avg_windows] = marker + delay;
         avg_windows++;
@@ -1344,7 +1419,11 @@ module loure_tical_tb;
   int avg_entries [12] = '{0, 1, 2, 3, 100, 255, 256, 384, 508, 509, 510, 511};
 
   task automatic run_avg();
-    int delay = 37;
+    int        delay = 37;
+    bit [31:0] data;
+    longint    whole_averager;
+    longint    whole_estimator;
+    longint    whole_from;
     start_bench();
     group_begin("averager K=0");
     rnd_data      = 1'b1;
@@ -1356,15 +1435,31 @@ module loure_tical_tb;
     run_script("averager start");
     poll_state(ACCUMULATE);
     write_reg(REG_CTRL, 32'h0);
-    wait_smp(60);
+    check_gates("ACCUMULATE before the marker", 1'b1, 1'b0, 60);
+
+    // One count from ACCUMULATE into WAIT: the averager's gate stays open up
+    // to the last DRAIN cycle, m+D+520, and the estimator's for PASS_CYCLES.
+    gates_mark();
+    whole_averager  = averager_from;
+    whole_estimator = estimator_from;
+    whole_from      = gates_from;
     avg_clear();
     accumulate_windows(1, delay, 2);
+    poll_state(PASS);
+    check_gates("PASS", 1'b0, 1'b1, 600);
     poll_state(WAIT);
     avg_track = 1'b0;
+    read_reg(REG_PASS_CYCLES, data);
+    averager_from  = whole_averager;
+    estimator_from = whole_estimator;
+    gates_from     = whole_from;
+    gates_expect("ACCUMULATE to WAIT", last_marker + delay + 521 - whole_from, longint'(data));
+    check_gates("WAIT", 1'b0, 1'b0, 40);
     add_access(OP_READ, REG_STATUS, WAIT | STATUS_PENDING | (32'd2 << 16), STATUS_STATE | STATUS_PENDING | STATUS_MISSED);
     add_access(OP_WRITE, REG_CTRL, CTRL_CANCEL, '0);
     add_access(OP_READ, REG_STATUS, IDLE, STATUS_STATE | STATUS_PENDING);
     run_script("averager cancel");
+    check_gates("IDLE after a cancel", 1'b0, 1'b0, 20);
     read_pass_cycles();
     for (int p = 0; p < 4; p++)
       foreach (avg_entries[e])
@@ -1841,10 +1936,13 @@ module loure_tical_tb;
   endfunction
 
   task automatic run_estimator();
-    int     offset_of [4];
-    int     committed [4];
-    longint sum_of    [4];
-    int     delay = 5;
+    int        offset_of [4];
+    int        committed [4];
+    longint    sum_of    [4];
+    int        delay = 5;
+    bit [31:0] data;
+    longint    pass_length;
+    longint    complete;
     start_bench();
 
     group_begin("estimator first pass");
@@ -2006,6 +2104,36 @@ module loure_tical_tb;
     for (int p = 0; p < 4; p++)
       add_access(OP_READ, offset_addr(p), sign_extend32(4 * dc_first[p], 14), '1);
     run_script("after the swap steps");
+    group_end();
+
+    // PASS is entered in cycle m+D+521 and the shadow set is complete in the
+    // first cycle of WAIT, w = m+D+521+PASS_CYCLES. A frame in w finds no swap
+    // pending and the frame in w+1 performs it, so a DRAIN of other than three
+    // cycles moves the swap off w+1, which the scoreboard sees in cor_data.
+    group_begin("estimator swap timing after the pass");
+    read_reg(REG_PASS_CYCLES, data);
+    pass_length = longint'(data);
+    make_set(0);
+    for (int p = 0; p < 4; p++)
+      set_offset[p] = 4 * (dc_first[p] + 2 * dc_step[p]);
+    model_stage();
+    dc_data = dc_pack(2);
+    wait_smp(60);
+    inject_mark = 1'b1;
+    wait_smp(1);
+    complete = inject_cycle + delay + 521 + pass_length;
+    wait_until_cycle(complete - 1);
+    inject_frame = 1'b1;
+    wait_smp(1);
+    model_pending = 1'b1;
+    inject_frame  = 1'b1;
+    wait_smp(20);
+    add_access(OP_READ, REG_STATUS, IDLE, STATUS_STATE | STATUS_PENDING);
+    add_access(OP_READ, REG_PASS_CYCLES, 32'(pass_length), '1);
+    add_access(OP_READ, REG_PASS_COUNT, 32'd18, '1);
+    for (int p = 0; p < 4; p++)
+      add_access(OP_READ, offset_addr(p), sign_extend32(set_offset[p], 14), '1);
+    run_script("swap at w+1");
     group_end();
   endtask
 
