@@ -150,6 +150,15 @@ $(ASSERT_FAULTS): bench-assert-fault-%:
 	grep -q '$(FAULT_TEXT)' build/assert_fault_$*/build/assert/*.log
 	@echo "$@: the check failed on the deliberate bad input, as it must"
 
+# The fill layer map must refuse a fill layer that the kit does not give.
+.PHONY: fill-map-fault
+fill-map-fault:
+	@mkdir -p build/fill_fault
+	! python3 flow/fill_lyt.py --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	    --fill tests/faults/fill_wrong_layer.json --out build/fill_fault/fill.lyt > build/fill_fault/out.txt 2>&1
+	grep -q 'gives met2 fill 69/28, the kit 41/28' build/fill_fault/out.txt
+	@echo "fill-map-fault: the map failed on the deliberate bad input, as it must"
+
 SCAN_ODB ?= $(RESULTS)/6_final.odb
 
 scan-shift:
@@ -362,7 +371,7 @@ early:
 SIGNOFF_OUT   := build/signoff/loure_tical
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN := scan-shift scan-shift-fault clock-tree clock-tree-fault \
-               fourstate fourstate-fault check-floorplan check-floorplan-fault
+               fourstate fourstate-fault check-floorplan check-floorplan-fault fill-map-fault
 
 signoff: final
 	@status=0; \
@@ -388,7 +397,7 @@ ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-flow-lane ci-sim-lane
 
 CI_FLOW_LANE := ci-flow ci-flow-fault early
-CI_SIM_LANE  := model bench mutants coverage bench-assert bench-assert-fault fourstate fourstate-fault
+CI_SIM_LANE  := model bench mutants coverage bench-assert bench-assert-fault fourstate fourstate-fault fill-map-fault
 
 ci-flow-lane:
 	$(MAKE) --no-print-directory -j 1 $(CI_FLOW_LANE)

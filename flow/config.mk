@@ -77,11 +77,14 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY          = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 
-# Tie cells of the SRAM far-face pins settle between a macro and its strip,
-# where the nearest free row can lie a whole macro height away.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {700 500}
+# Margins against the detours of routing, and the longest unbuffered wire
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
+export LOURE_MAX_WIRE_LENGTH  = 400
 
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/sram_pins_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL                = $(FLOW_DIR)/pre_resize.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pin_place.tcl
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/placement_padding.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/report_place.tcl
@@ -109,9 +112,24 @@ export MAX_ROUTING_LAYER     = met4
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/post_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/pre_detail_route.tcl
+
+# Misses that remain on the routed wires are repaired in place.
+export POST_DETAIL_ROUTE_TCL        = $(FLOW_DIR)/route_eco.tcl
 
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
 
 export USE_FILL = 1
+
+# Met5 belongs to the chip grid, so the block fills met1 to met4 only. The
+# platform's layer map has no fill entries, so the GDS is streamed with a
+# run-time copy that maps fill to the kit's fill layers.
+override export FILL_CONFIG = $(FLOW_DIR)/fill.json
+override export KLAYOUT_TECH_FILE := $(shell python3 $(FLOW_DIR)/fill_lyt.py \
+  --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --fill $(FILL_CONFIG) \
+  --out $(WORK_HOME)/platform/sky130hd_fill.lyt)
+ifeq ($(KLAYOUT_TECH_FILE),)
+  $(error fill_lyt.py wrote no KLayout technology file)
+endif

@@ -152,12 +152,15 @@ place_fixed [lindex $history 0] $history_x [expr {$history_top - $history_height
 # ----------------------------------------------------------------------------
 
 # Routing strips between the rows and the core edge carry the far-face nets.
-keep_out $core_x0 $north_top $north_east $core_y1
+# They keep their rows under soft keep-outs, so that the ties and the repair
+# buffers of those nets are legalized beside the macro and not a macro height
+# away.
+keep_out $core_x0 $north_top $north_east $core_y1 1
 if {$on_edge == 3} {
-  keep_out [expr {$a3_east - $row_width}] $a3_top $a3_east [expr {$a3_top + $north_strip}]
+  keep_out [expr {$a3_east - $row_width}] $a3_top $a3_east [expr {$a3_top + $north_strip}] 1
 }
-keep_out $core_x0 $core_y0 $t1_east $south_y
-keep_out $t2_west $core_y0 $core_x1 $south_y
+keep_out $core_x0 $core_y0 $t1_east $south_y 1
+keep_out $t2_west $core_y0 $core_x1 $south_y 1
 
 # A narrow ring around every macro keeps cells off its pins and rings.
 foreach inst [concat [dict values $averager] [dict values $template] $history] {

@@ -35,6 +35,26 @@ add_pdn_connect -grid core_grid -layers {met4 met5}
 
 # Each SRAM ring has vertical met4 sides, which take vias from every met5
 # strap that crosses the macro.
+
+# The template row starts 0.98 um above a VSS strap. At a 2 um halo the south
+# strip's met4 straps end partly under that strap, where no via fits
+# (PDN-0110), and at 5 um they stop short of it.
+define_pdn_grid -name sram_south -voltage_domains CORE -macro \
+  -cells sky130_sram_2kbyte_1rw1r_32x512_8 -orient R0 \
+  -halo {2.0 5.0 2.0 2.0} -grid_over_boundary
+add_pdn_connect -grid sram_south -layers {met4 met5}
+
+# The averager row ends 0.98 um below a VSS strap, which the north strip's
+# straps cross and take a via from at a 1 um halo. On the mirrored row that is
+# the second value. The ends of A3's vccd1 sides lie 0.46 and 0.16 um under a
+# VDD strap, and the four PDN-0110 warnings there can stay, because each side
+# takes 14 vias from the straps in between.
+define_pdn_grid -name sram_north -voltage_domains CORE -macro \
+  -cells sky130_sram_2kbyte_1rw1r_32x512_8 -orient MX \
+  -halo {2.0 1.0 2.0 2.0} -grid_over_boundary
+add_pdn_connect -grid sram_north -layers {met4 met5}
+
+# History SRAM
 define_pdn_grid -name sram_grid -voltage_domains CORE -macro -default \
   -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 add_pdn_connect -grid sram_grid -layers {met4 met5}

@@ -202,7 +202,7 @@ def check_keep_outs(check, block, boxes, dbu):
     strips += [("north strip", (boxes["A0"][0], edge_top, max(b[2] for b in boxes.values() if b[3] > edge_top - 0.01), core[3])),
               ("south strip west", (boxes["T0"][0], core[1], boxes["T1"][2], min(boxes[f"T{i}"][1] for i in range(4)))),
               ("south strip east", (boxes["T2"][0], core[1], boxes["T3"][2], min(boxes[f"T{i}"][1] for i in range(4))))]
-    open_strips = [name for name, area in strips if not covered(area, hard)]
+    open_strips = [name for name, area in strips if not covered(area, soft + hard)]
     check.result("strip keep-outs", not open_strips,
                  f"no placement blockage over {open_strips}" if open_strips else "both strips under placement blockages")
 

@@ -109,3 +109,7 @@ max    = 7
 [[goal]]                               # one estimator pass
 figure = "bench_max_pass_cycles"
 max    = 2200
+
+[[goal]]                               # outline frozen at RTL freeze: 3:2 die, 46% at floorplan
+figure = "die_area_um2"
+max    = 6.121e6                       # 3,029.9 x 2,019.9 um

@@ -6,10 +6,13 @@ include = "signoff/loure_tical.limits.toml"
 design  = "design.json"
 patience = 4
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/sky130hd/loure_tical/base/1_2_yosys.v"
-odb   = "build/flow/results/sky130hd/loure_tical/base/6_final.odb"
-gds   = "build/flow/results/sky130hd/loure_tical/base/6_final.gds"
+synth = "build/flow/results/sky130hd/loure_tical/$variant/1_2_yosys.v"
+odb   = "build/flow/results/sky130hd/loure_tical/$variant/6_final.odb"
+gds   = "build/flow/results/sky130hd/loure_tical/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
