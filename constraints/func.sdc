@@ -93,7 +93,12 @@ set_output_delay {*}$ctl_outside -min 0.0         $ctl_outputs
 # its own clock to reach every register, and removal is not checked.
 set_max_delay [expr {$smp_budget + $smp_period}] -ignore_clock_latency -from [get_ports smp_rst_n]
 set_max_delay [expr {$ctl_budget + $ctl_period}] -ignore_clock_latency -from [get_ports ctl_rst_n]
-set_false_path -hold -from [get_ports {smp_rst_n ctl_rst_n}]
+
+# Shift mode checks removal at the reset synchronizers, so the flow, which
+# reads this file with test_controls_free set, keeps that check and repairs it.
+if {![info exists test_controls_free]} {
+  set_false_path -hold -from [get_ports {smp_rst_n ctl_rst_n}]
+}
 
 # ----------------------------------------------------------------------------
 # Crossings between smp_clk and ctl_clk

@@ -114,8 +114,9 @@ export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/pre_detail_route.tcl
 
-# Misses that remain on the routed wires are repaired in place.
-export POST_DETAIL_ROUTE_TCL        = $(FLOW_DIR)/route_eco.tcl
+# Misses that remain on the routed wires are repaired in place, in the
+# filler step's session, ahead of the fillers.
+export PRE_FILLCELL_TCL             = $(FLOW_DIR)/route_eco.tcl
 
 # ----------------------------------------------------------------------------
 # Finishing
