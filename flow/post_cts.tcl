@@ -1,5 +1,5 @@
 # ============================================================================
-# post_cts.tcl   propagated constraints and repair after the tree
+# post_cts.tcl   tree balance, wire rule and repair after the tree
 # ============================================================================
 
 # The port budgets count from the mean clock arrival at the registers, which
@@ -8,39 +8,40 @@ set ::clock_tree_built 1
 read_sdc $::env(LOURE_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
 # ----------------------------------------------------------------------------
-# Balance of the gated trees and the SRAM clock pins
+# Settings
 # ----------------------------------------------------------------------------
 
-# The tree builder balances no listed net against another, and gives the SRAM
-# clock pins a shallow tree of their own. The gated trees and the SRAM pins
-# therefore arrive early, and buffers at their roots bring them to the mean
-# arrival of the main tree's registers at the slow corner.
+# The flow loads the slow and fast corners only, so the clock-pin slew is
+# held to 150 ps at the slow corner, which leaves about 100 ps at the typical.
+set slew_limit      0.15
+set balance_step    0.12
+set balance_rounds  8
+set pad_cell        sky130_fd_sc_hd__clkbuf_16
+set lone_cell       sky130_fd_sc_hd__clkbuf_4
+
+# ----------------------------------------------------------------------------
+# Roots
+# ----------------------------------------------------------------------------
+
+set root_pattern  {^(smp_clk_main|u_\w+_u_gate_u_cell)_\d+_\d+$}
+set leaf_pattern  {^smp_clk_sram_\d+_leaf$}
+set group_pattern {_group_\d+$}
+
+# clock_trunk.tcl holds the region roots and the gates FIRM through the tree
+# builder.
+foreach inst [$block getInsts] {
+  if {[regexp $root_pattern [$inst getName]] || [string match *dlclkp* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 estimate_parasitics -placement
 
-# Arrivals exist only once the timer has searched, which a slack query starts.
-proc latest_arrival {pin} {
-  sta::worst_slack_cmd max
-  set latest 0.0
-  set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  while {[$paths has_next]} {
-    set latest [expr {max($latest, [[$paths next] arrival] * 1e9)}]
-  }
-  $paths finish
-  return $latest
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [latest_arrival $pin]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-# Register clock pins below a net, through the tree's buffers
-proc register_sinks {net} {
+# Clock pins below a net, through the buffers
+proc clock_sinks {net} {
   set sinks {}
   set nets [list $net]
   while {[llength $nets]} {
@@ -55,7 +56,7 @@ proc register_sinks {net} {
         if {[$output getNet] ne "NULL"} {
           lappend nets [$output getNet]
         }
-      } elseif {![[$inst getMaster] isBlock]} {
+      } else {
         lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       }
     }
@@ -63,72 +64,207 @@ proc register_sinks {net} {
   return $sinks
 }
 
-# A point 8 um outside the macro face that holds the pin
-proc outside_pin {inst name} {
-  set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
-  set box  [$inst getBBox]
-  set pins [[$inst findITerm $name] getBBox]
-  set x [expr {([$pins xMin] + [$pins xMax]) / 2.0 / $dbu}]
-  set y [expr {([$pins yMin] + [$pins yMax]) / 2.0 / $dbu}]
-  set faces [list \
-    [list [expr {$x - [$box xMin] / double($dbu)}] [expr {[$box xMin] / double($dbu) - 8.0}] $y] \
-    [list [expr {[$box xMax] / double($dbu) - $x}] [expr {[$box xMax] / double($dbu) + 8.0}] $y] \
-    [list [expr {$y - [$box yMin] / double($dbu)}] $x [expr {[$box yMin] / double($dbu) - 8.0}]] \
-    [list [expr {[$box yMax] / double($dbu) - $y}] $x [expr {[$box yMax] / double($dbu) + 8.0}]]]
-  return [lrange [lindex [lsort -real -index 0 $faces] 0] 1 2]
+# Mean of the latest rising arrivals, the slow corner's with the derates
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e3} {
+      utl::error FLW 951 "No clock arrival at [get_full_name $pin]."
+    }
+    set sum [expr {$sum + $arrival}]
+  }
+  return [expr {$sum / [llength $pins]}]
 }
 
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set main_mean [mean_arrival [register_sinks [$block findNet smp_clk_tree]]]
-set added 0
+# First instance up the tree whose name matches
+proc upstream {inst pattern} {
+  while {1} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set inst [[[$input getNet] getFirstOutput] getInst]
+    if {[regexp $pattern [$inst getName]]} {
+      return $inst
+    }
+  }
+}
 
-# Gated trees: a clock buffer at the gate output delays the whole tree.
-foreach gate [$block getInsts] {
-  if {![string match *sdlclkp* [[$gate getMaster] getName]]} {
+# The resizer numbers buffers and nets apart, so a new net can take the name
+# of a buffer. Each buffer and its net are therefore named here.
+proc add_clock_buffer {cell net pins x y prefix} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set name  ${prefix}_[incr ::clock_buffers($prefix)]
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 2.72}]]
+  if {[llength $pins]} {
+    set created [insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $pins -location $location \
+      -buffer_name $name -net_name ${name}_net]
+  } else {
+    set created [insert_buffer -buffer_cell $cell -net [$net getName] -location $location \
+      -buffer_name $name -net_name ${name}_net]
+  }
+  set inst [$block findInst [get_full_name $created]]
+  $inst rename $name
+  set output [[$inst findITerm X] getNet]
+  $output rename ${name}_net
+  $output setSigType CLOCK
+  return $inst
+}
+
+proc add_pad {net x y} {
+  add_clock_buffer $::pad_cell $net {} $x $y clock_balance
+}
+set ::pad_cell $pad_cell
+array unset ::clock_buffers
+
+# ----------------------------------------------------------------------------
+# Isolated registers
+# ----------------------------------------------------------------------------
+
+# A register far from the others of its leaf stretches the leaf wire and gets
+# a slow edge. It gets a buffer of its own beside it, fed from the level above
+# its leaf, so that it keeps the number of stages of its neighbours. The
+# worst pin of a leaf goes first, since moving it shortens that leaf.
+set lone 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  sta::worst_slack_cmd max
+  set slow {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock] || [string match *dlclkp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $slew_limit} {
+      lappend slow [list $slew $pin $inst]
+    }
+  }
+  if {![llength $slow]} {
+    break
+  }
+  set done {}
+  foreach item [lsort -real -decreasing -index 0 $slow] {
+    lassign $item slew pin inst
+    set leaf [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[dict exists $done [$leaf getName]]} {
+      continue
+    }
+    dict set done [$leaf getName] 1
+    set driver_input [[[$leaf getFirstOutput] getInst] findITerm A]
+    if {$driver_input eq "NULL"} {
+      continue
+    }
+    set upper [$driver_input getNet]
+    set created [add_clock_buffer $lone_cell $leaf $pin {*}[$inst getLocation] clock_lone]
+    set input [$created findITerm A]
+    $input disconnect
+    $input connect $upper
+    incr lone
+  }
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+# No tree is balanced against another by the tree builder. Every region root
+# and SRAM leaf is brought to within one pad of the latest mean arrival at the
+# slow corner, first by pads at the group buffers, whose regions and SRAM
+# branches are all early, and then by pads at the roots themselves.
+set roots {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp $root_pattern $name]} {
+    set sinks [clock_sinks [[$inst findITerm X] getNet]]
+  } elseif {[regexp $leaf_pattern $name]} {
+    set sinks [clock_sinks [[$inst findITerm X] getNet]]
+  } else {
     continue
   }
-  lassign [$gate getLocation] x y
-  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 5.44}]]
-  set gate_pin [get_pins [$gate getName]/GCLK]
-  for {set step 0} {$step < 6} {incr step} {
-    set gated_net [get_nets -of_objects $gate_pin]
-    set early [expr {$main_mean - [mean_arrival [register_sinks [sta::sta_to_db_net $gated_net]]]}]
-    if {$early < 0.2} {
+  if {![llength $sinks]} {
+    utl::error FLW 952 "Clock root $name has no sinks."
+  }
+  lappend roots [list $inst $sinks [upstream $inst $group_pattern]]
+}
+
+set added 0
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  sta::worst_slack_cmd max
+  set early {}
+  foreach root $roots {
+    lappend early [mean_arrival [lindex $root 1]]
+  }
+  if {$round == 0} {
+    set target [tcl::mathfunc::max {*}$early]
+  }
+  set groups {}
+  foreach root $roots mean $early {
+    set group [lindex $root 2]
+    set margin [expr {$target - $mean}]
+    if {![dict exists $groups $group] || $margin < [dict get $groups $group]} {
+      dict set groups $group $margin
+    }
+  }
+  set padded 0
+  dict for {group margin} $groups {
+    if {$group ne "" && $margin >= $balance_step} {
+      add_pad [[$group findITerm X] getNet] {*}[$group getLocation]
+      incr padded
+    }
+  }
+  foreach root $roots mean $early {
+    lassign $root inst sinks group
+    if {$target - $mean < $balance_step || ($group ne "" && [dict get $groups $group] >= $balance_step)} {
+      continue
+    }
+    if {[regexp $leaf_pattern [$inst getName]]} {
+      add_pad [[$inst findITerm A] getNet] {*}[$inst getLocation]
+    } else {
+      add_pad [[$inst findITerm X] getNet] {*}[$inst getLocation]
+    }
+    incr padded
+  }
+  estimate_parasitics -placement
+  incr added $padded
+  if {!$padded} {
+    break
+  }
+}
+utl::info FLW 953 [format "%d isolated registers, %d balance buffers, latest root at %.2f ns" $lone $added $target]
+
+# ----------------------------------------------------------------------------
+# Wire rule
+# ----------------------------------------------------------------------------
+
+# The trunk, the group spines, the region wires and the SRAM chains take
+# double spacing on met3 and met4, which cuts the coupling of the long wires
+# that set their stage delays. The nets inside the region trees keep the
+# default rule, because with it global routing overflowed at the SRAM data
+# pins beside the read-data registers.
+create_ndr -name clock_double_space -spacing {met3:met4 *2} -width {li1:met5 *1}
+set ruled 0
+foreach net [sta::find_all_clk_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master findMTerm X] eq "NULL" && [$master findMTerm GCLK] eq "NULL"} {
+      set leaf 1
       break
     }
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_full_name $gated_net] \
-      -location $location -buffer_name gate_balance -net_name gate_balance
-    estimate_parasitics -placement
-    incr added
   }
-  set gated_net [sta::sta_to_db_net [get_nets -of_objects $gate_pin]]
-  utl::info FLW 951 [format "%s tree: mean arrival %.2f ns from the main tree's" \
-    [$gate getName] [expr {[mean_arrival [register_sinks $gated_net]] - $main_mean}]]
-}
-
-# SRAM clock pins: a small clock buffer in front of each early pin.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach name {clk0 clk1} {
-    set pin [get_pins [$inst getName]/$name]
-    for {set step 0} {$step < 6} {incr step} {
-      if {$main_mean - [latest_arrival $pin] < 0.25} {
-        break
-      }
-      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net [get_full_name [get_nets -of_objects $pin]] \
-        -load_pins $pin -location [outside_pin $inst $name] \
-        -buffer_name sram_balance -net_name sram_balance
-      estimate_parasitics -placement
-      incr added
-    }
-    utl::info FLW 952 [format "%s/%s: arrival %.2f ns from the main tree's mean" \
-      [$inst getName] $name [expr {[latest_arrival $pin] - $main_mean}]]
+  if {!$leaf && [llength [$net getBTerms]] == 0} {
+    $net setNonDefaultRule [$block findNonDefaultRule clock_double_space]
+    incr ruled
   }
 }
-utl::info FLW 953 [format "%d balance buffers, main tree mean arrival %.2f ns" $added $main_mean]
+utl::info FLW 954 "$ruled clock nets of the upper levels take the double spacing rule."
 
 # ----------------------------------------------------------------------------
 # Timing repair
