@@ -26,6 +26,7 @@ Run  Record                            Stage       WNS ns   TNS ns   Hold ns  Ov
 08   `<08_eco_pin_trial.rst>`_         eco trial   +1.61    0.00     +0.16    0         not run  2,851,703
 09   `<09_clock_tree.rst>`_            4_cts       -0.16    -4.01    +0.10    not run   not run  2,857,127
 10   `<10_first_route.rst>`_           6_final     -0.01    -0.03    +0.10    0         0        2,879,596
+11   `<11_pins_and_antennas.rst>`_     6_final     +0.09    0.00     +0.05    0         801      2,876,144
 ===  ================================  ==========  =======  =======  =======  ========  =======  ============
 
 Runs 01 and 02 placed a development netlist with the real ports and SRAMs,
@@ -36,6 +37,8 @@ controls free. In func mode run 07 reaches +1.83 ns, and run 06 +0.57 ns once
 the reset bound was mended. The overflow of run 07 is from a global route of
 the placed database in a separate session. The DRC figure of run 10 is the
 router's own count; the deck's result is in the sign-off run (README).
+The DRC figure of run 11 is the sign-off deck's (met3 minimum area and met2
+width), and its area is from placement.
 
 2. Commands
 -----------
