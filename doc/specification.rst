@@ -266,17 +266,32 @@ Cells and nets take 5% OCV. The SRAMs have a typical view only and take a 10%
 derate, and any figure that rests on their timing is an estimate.
 
 ``smp_clk`` enters at the middle of the south edge, in the gap between T1 and
-T2, which is the point of the edge nearest the core centre. A port buffer at
-the pin drives a trunk of about 1,000 um to the centre. There the trunk feeds
-both clock gates and the root buffer of the main tree, so that the two gated
-trees and the main tree start level. The tree reaches 3,739 flops and 18 SRAM
-clock pins (``clk0`` and ``clk1`` of each macro). Insertion delay is at most
-3.5 ns and skew at most 0.6 ns at every corner, SRAM clock pins included. The
-tree builder balances none of these trees against another, so buffers at the
-gate outputs and in front of early SRAM clock pins bring each to the mean
-arrival of the main tree at the slow corner. The ADC capture and readout
-blocks balance to the same insertion. ``ctl_clk`` has a small tree of its
-own.
+T2, which is the point of the edge nearest the core centre. A clkbuf_16 port
+buffer at the pin drives a trunk of about 1,000 um on met3 and met4 to the
+centre. There the trunk feeds both clock gates, the four group buffers of the
+main tree and the roots of the SRAM branches. Each group buffer (clkbuf_16)
+drives a wire to the centre of its quarter of the registers, where the roots
+of compact regions of about 150 registers stand. Each gate drives two group
+buffers beside it, with regions of about 130 registers (estimator) and 25
+(averager). The tree builder builds the leaves of every region, with no
+region over 190 sinks, so that each leaf buffer drives its registers
+directly. Each SRAM clock pin hangs from the nearest hub through a chain of
+its own, with a buffer at least every 900 um and a leaf buffer outside the
+macro face. The upper levels take a double-spacing rule, and balance buffers
+after the tree bring the earlier regions and branches to the latest root.
+The tree reaches 3,721 flops and 18 SRAM clock pins (``clk0`` and ``clk1`` of
+each macro). The ADC capture and readout blocks balance to the same insertion.
+``ctl_clk`` has a small tree of its own.
+
+Insertion delay is at most 3.5 ns and skew at most 0.6 ns at every corner,
+and every clock pin sees a slew of at most 150 ps at tt_025C_1v80. Insertion
+and skew are measured by scripts/clock_tree_check.tcl, one corner to a
+session, on the extracted parasitics of the sign-off run at that corner and
+with the func constraints, their 5% OCV and the SRAM derate. The sinks are
+every register clock pin of ``smp_clk``, gated ones included, and both clock
+pins of each SRAM. The clock gates pass the clock on and are not sinks.
+Insertion is the latest arrival of the rising edge at any sink, counted from
+the ``smp_clk`` port, and skew is the latest arrival less the earliest.
 
 The two clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the
 ``clock_gate`` wrapper (``u_averager.u_gate.u_cell`` and

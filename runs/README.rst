@@ -27,6 +27,7 @@ Run  Record                            Stage       WNS ns   TNS ns   Hold ns  Ov
 09   `<09_clock_tree.rst>`_            4_cts       -0.16    -4.01    +0.10    not run   not run  2,857,127
 10   `<10_first_route.rst>`_           6_final     -0.01    -0.03    +0.10    0         0        2,879,596
 11   `<11_pins_and_antennas.rst>`_     6_final     +0.09    0.00     +0.05    0         801      2,876,144
+12   `<12_base_signoff.rst>`_          6_final     +0.03    0.00     +0.09    0         0        2,902,060
 ===  ================================  ==========  =======  =======  =======  ========  =======  ============
 
 Runs 01 and 02 placed a development netlist with the real ports and SRAMs,
@@ -39,6 +40,9 @@ the placed database in a separate session. The DRC figure of run 10 is the
 router's own count; the deck's result is in the sign-off run (README).
 The DRC figure of run 11 is the sign-off deck's (met3 minimum area and met2
 width), and its area is from placement.
+Run 12 is the clean-clone ``make signoff`` of the base revision, and its
+sign-off figures are in its record and in runs/signoff.csv. Its area is from
+the final report.
 
 2. Commands
 -----------

@@ -2,16 +2,16 @@ name,figure,value
 loure_tical,bench_latency_cycles,7
 loure_tical,bench_pass_cycles,2096
 loure_tical,bench_samples_per_cycle,4
-loure_tical,cell_area_um2,358194
+loure_tical,cell_area_um2,377596
 loure_tical,core_area_um2,5.98876e+06
 loure_tical,die_area_um2,6.12005e+06
-loure_tical,excepted_endpoints,5140
+loure_tical,excepted_endpoints,5058
 loure_tical,exceptions,13
-loure_tical,hold_slack_ns,0.078139
+loure_tical,hold_slack_ns,0.092155
 loure_tical,max_delays_ns,142.196
 loure_tical,period_ns,12.121
-loure_tical,power_mw,129.167
-loure_tical,setup_slack_ns,1.16189
+loure_tical,power_mw,136.736
+loure_tical,setup_slack_ns,0.404543
 loure_tical,synth_cells,48534
-loure_tical,timed_endpoints,19194
-loure_tical,wire_length_um,2.46779e+06
+loure_tical,timed_endpoints,19153
+loure_tical,wire_length_um,2.4742e+06
