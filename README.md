@@ -8,113 +8,130 @@ transient and running an LMS pass against a reference template. It is one flat
 level, `loure_tical`, in sky130hd (sky130_fd_sc_hd) at 82.5 MHz, with nine kit
 SRAMs.
 
-![Routed layout of loure_tical, run 10](runs/img/route_base.png)
+![Routed layout of loure_tical, run 12](runs/img/route_run12.png)
 
 The averager row lies along the north edge (A3 stepped down to free the
 north-east corner), the template row along the south edge, the history SRAM
-in the logic band. The design is routed to GDS and has had one whole sign-off
-run, which is not clean: the design is **not signed off**.
+in the logic band. The read capture registers of every SRAM stand in a line
+along its read-data face.
+
+The base revision is **signed off**: `make signoff` from a clean clone of
+commit fd82e63 built it to GDS (run 12), and `signoff run --record` on that
+database ended SIGNOFF PASS with the project's own checks passing. The ECO
+revision (`cor_` pins moved to the north edge) is **not signed off**: its
+scripts exist and were tried on the routed databases of runs 10 and 11, but
+they have not run on the signed-off base.
 
 ## Targets and results
 
-The figures below come from the runs named, all on the RTL frozen at commit
-a4fc895. The sign-off figures are from `signoff run signoff/loure_tical.toml`
-on the routed database of run 10 (flow scripts of commit 4e376f7), with
-extracted parasitics, 5% OCV and a 10% derate on the SRAMs. Slacks rest on the
-typical-only SRAM Liberty and are estimates.
+The figures below come from run 12 (runs/12_base_signoff.rst) unless another
+run is named, on the RTL frozen at commit a4fc895 and the flow scripts of
+commit fd82e63. Sign-off figures are from `signoff run
+signoff/loure_tical.toml --record` on that run's database, with extracted
+parasitics, 5% OCV and a 10% derate on the SRAMs. Slacks through the SRAMs
+rest on their typical-only Liberty and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sample clock, func | 12.121 ns | +1.16 ns worst setup slack at ss_100C_1v60, +3.54 ns at tt, +4.10 ns at ff (`slack` passes) | sign-off, runs/10 |
-| Hold, func | 0 ns | +0.078 ns at ff_n40C_1v95, +0.19 ns at tt, +0.40 ns at ss | sign-off |
-| Scan shift, 25 MHz | 40 ns | +13.80 ns setup at ss, +0.078 ns hold at ff | sign-off |
+| Sample clock, func | 12.121 ns | +0.405 ns worst setup slack at ss_100C_1v60, +3.43 ns at tt, +4.03 ns at ff | sign-off, run 12 |
+| Hold, func | 0 ns | +0.092 ns at ff_n40C_1v95, +0.21 ns at tt, +0.45 ns at ss | sign-off, run 12 |
+| Scan shift, 25 MHz | 40 ns | +14.78 ns setup at ss, +0.092 ns hold at ff, removal at the reset synchronizers +0.35 ns at ff | sign-off, run 12 |
 | Correction latency | at most 7 cycles | 7 cycles on every path (`FIGURE latency_cycles`) | bench, workload |
 | Throughput | 4 samples per cycle | 4.0 (`FIGURE samples_per_cycle`) | bench, workload |
 | Estimator pass | at most 2,200 cycles | 2,096 cycles (`FIGURE pass_cycles`) | bench, workload |
-| Cells | planned 39,000, ceiling 78,000 | 48,534 after synthesis at TAPS = 4, 57,337 placed with taps, diodes and repair | sign-off |
-| Outline | 3:2, 46% at floorplan | 3029.9 x 2019.9 um die, 46.09% at floorplan, 48.1% routed | floorplan check, sign-off |
+| Cells | planned 39,000, ceiling 78,000 | 48,534 after synthesis at TAPS = 4; 46,834 routed, buffers and ties aside (sign-off `size`) | sign-off, run 12 |
+| Outline | 3:2, 46% at floorplan, die at most 6.121e6 um2 | 3029.9 x 2019.9 um die (6.1201e6 um2), 48.5% routed | sign-off `goals`, run 12 |
 | Free north-east corner | at least 160 um | 830 um of north edge; the 57 `cor_` pins fit in 155 um of it | floorplan check, runs/08 |
-| Insertion delay and skew of `smp_clk` | 3.5 ns, 0.6 ns at every corner | 3.93 / 0.86 ns at ss (**miss**), 2.18 / 0.48 ns at tt, 1.46 / 0.34 ns at ff | `make clock-tree`, runs/09 |
-| Clock-pin slew at tt | 150 ps | 344.6 ps (**miss**) | sign-off `clocks` |
-| Static IR drop | 3% per rail | 0.06% (1.13 mV), fed at the 73 met5 pin shapes of each rail | sign-off `ir` |
-| Power, workload | about 112 mW | 129 mW, of which 112 mW SRAM | sign-off `power` |
-| Signals on met1 to met4 | met1 to met4 | no overflow, no router violation, no signal above met4 | runs/10, sign-off `routing` |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | sign-off `coverage` |
-| Mutants | | 29 of 30 caught, 19 of 20 in control logic | sign-off `mutants` |
-| ECO budgets (6.0 / 6.3 ns) | | output side tried on the placed base: +1.61 ns at 6.3 ns | runs/08 |
+| Insertion delay and skew of `smp_clk` | 3.5 ns, 0.6 ns at every corner | 3.355 / 0.532 ns at ss, 1.881 / 0.301 ns at tt, 1.237 / 0.185 ns at ff | `make clock-tree` on sign-off parasitics, run 12 |
+| Clock-pin slew at tt | 150 ps | 105.2 ps, no pin over | sign-off `clocks`, run 12 |
+| Slew and capacitance | Liberty limits | no pin over at any corner; SRAM `dout1` at most 23.8 fF of 27.56 fF at tt | sign-off `electrical`, run 12 |
+| Antennas | kit rules | no net over, 1,590 diodes (6,747 in run 10) | sign-off `antenna`, run 12 |
+| Static IR drop | 3% per rail | 0.063% VDD, 0.059% VSS, fed at the met5 pin shapes | sign-off `ir`, run 12 |
+| Power, workload | about 112 mW | 136.7 mW at tt (see below) | sign-off `power`, run 12 |
+| Signals on met1 to met4 | met1 to met4 | no overflow, no router or deck violation, no signal above met4 | run 12, sign-off `routing`, `drc` |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | sign-off `coverage`, run 12 |
+| Mutants | | 29 of 30 caught, 20 of 20 in control logic | sign-off `mutants`, run 12 |
+| ECO budgets (6.0 / 6.3 ns) | | tried on the placed base only: +1.61 ns at 6.3 ns | runs/08 |
+
+Power. The power check reports 136.7 mW for the workload at tt. Of run 10's
+129.2 mW, 17.4 mW was in the standard cells and 111.8 mW was charged to the
+nine SRAMs. The kit Liberty charges a 512x32 macro 13.81 pJ on every edge of
+`clk0` and `clk1`, selected or not (4.56 mW each at 82.5 MHz), and the
+256x32 macro 9.59 pJ (3.16 mW), 39.8 mW for the nine. The check then adds the
+8 mW a macro that `power.macro_mw` of the specification's limits states, 72
+mW for nine. The SRAM share is therefore the sum of the Liberty figure and the
+specification's allowance, and most likely counts the macro power twice. This
+reading comes from the figures (57.17 mW over all instances plus 72.0 mW is
+129.17 mW), not from the check's code. Run 12's rise of 7.5 mW comes from the
+larger clock tree (about 640 clock cells against 150).
 
 ## Sign-off state
 
 The whole run checks the bench, gate-level simulation, coverage, mutants,
 equivalence, crossings, timing in func and shift at ss_100C_1v60,
-tt_025C_1v80 and ff_n40C_1v95, the layout, power, IR drop, DRC and LVS. It
-passed 24 checks and failed five, each listed in signoff/pending with its
-figure and cause:
+tt_025C_1v80 and ff_n40C_1v95, clocks, electrical rules, antennas, the
+layout, power, IR drop, DRC and LVS. On run 12's database it ended:
 
-| Check | Miss |
-|---|---|
-| antenna | one net over the met1 side-area ratio (533.5 against 400) |
-| electrical | 883 pins over the 1.5 ns slew limit at ss, on nets that antenna repair loaded with diodes; 34 pins over their capacitance limit, worst an SRAM `dout1` pin at 157 fF against 27.56 fF |
-| clocks | clock-pin slew of 344.6 ps at tt against 150 ps |
-| drc, lvs | the metal fill of the database is missing from the GDS (streamed to the wrong layers); the deck found no other fault |
+    SIGNOFF PASS loure_tical: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-With those rows the same run, repeated at commit c62ecc2, ends SIGNOFF OPEN
-(25 checks passed, `record` among them). `make signoff` from a clean clone
-of commit 7aa879c, with 8 flow threads, took 105 min, reached the GDS and
-gave the same figures, SIGNOFF OPEN with the same five open checks, and the
-same own-check results; it exits non-zero on the clock tree miss. The project's own checks, run by
-`make signoff`: the scan shift through all eight chains passes (3,805 flops,
-chains of 531 to 532 and 86), the four-state reset simulation passes, the
-floorplan and scan check passes, and the clock tree check misses insertion and
-skew at ss (row `clock-tree` in signoff/pending). Each own check was seen to
-fail on its deliberate bad input.
+signoff/pending is empty. `lock` is not applicable in a clone without the
+reference copy of the limits. The `make signoff` target's own run on the same
+database ended SIGNOFF FAIL on `record` alone, because runs/signoff.csv still
+held run 10's figures; the `--record` run beside it replaced them, and this
+commit carries them. The own checks of `make signoff` all passed, and each was
+seen to fail on its deliberate bad input: scan shift through all eight chains
+(3,805 flops, chains of 531 to 532 and 86), the clock tree at every corner,
+the four-state reset simulation, the floorplan and scan check, and the fill
+layer map.
 
 ## What is closed and what is open
 
 Closed:
+- The base revision, signed off (run 12).
 - The interface specification, the specification, the review table and the
-  integration notes (doc/). RTL freeze at commit a4fc895, with the outline
-  figures in doc/specification.rst, section 15.
+  integration notes (doc/). RTL freeze at commit a4fc895.
 - The RTL at full size: six units, 16 multipliers at TAPS = 4, nine SRAMs.
 - The bit-exact reference model and its generated cases (model/, tests/cases/).
 - The testbench: twelve runs, which pass on RTL and, in gate-level
-  simulation, on the synthesized and the routed netlists.
-- Constraints in both modes, scan replacement and stitching into eight chains,
-  the `smp_clk` trunk and tree, routing, fill and the GDS.
+  simulation, on the synthesized and the routed netlists. A drain-length case
+  catches the one-cycle drain mutant.
+- The read capture registers of every SRAM at its `dout` pins (placed by
+  flow/sram_pins_place.tcl), the far-face ties beside their pins, and the
+  legalization window back to the placer's default (largest move 226 um, a
+  long-wire buffer moved off an averager macro into its strip).
+- Fill on met1 to met4 only, streamed to the kit's fill layers.
+- 123 PDN-0110 warnings cut to 4, each explained in flow/pdn.tcl.
+- The chip-select assertions for write, read and log, and the gate watch,
+  each seen to fail on a broken design (`make bench-assert-fault`).
 
 Open:
-- The five failing sign-off checks and the clock tree targets at ss, above.
-  These are the closure work, and none was mended yet.
-- `make views` writes the hand-off views of the routed block into build/views
-  (GDS, abstract LEF, netlist, a Liberty model and the SPEF at each corner,
-  and the SDC of both modes). They have not been checked against the block:
-  no timing of the models against flat timing, and no LEF check.
-- The ECO revision.
-- 123 PDN-0110 warnings (no via inserted) where met5 straps partly cover met4
-  strap ends at the macro halos, unresolved; the grid check passes.
-- Two mutant survivors, both judged equivalent at the ports and kept in the
-  draw: the averager clock gate's enable stuck at 1 (its registers hold their
-  values outside the states that open the gate) and the sequencer's drain
-  counter ending DRAIN after one cycle (the last averager write still lands
-  before the first read of the pass). Neither has a proof.
-- Two uncovered points are reached only in scan shift or never (the hold arm
-  of the estimator's `started_q` and the sequencer's `default` state arm); no
-  exclusion is listed, since coverage passes without one.
-- The chip-select assertions are compiled only by scripts/bench_assert.sh,
-  not by the sign-off bench. `gate_closed_write` is seen to fail on a broken
-  averager (`make bench-assert-fault`); the read and log assertions have not
-  been seen to fail.
-- The read-data capture registers of the SRAMs are not placed at the `dout`
-  pins as the specification asks (section 5); repair buffers sit between.
-- Test-mode timing in the bench (`cor_valid` at the eighth edge) is a
-  reading of the interface specification, which gives no cycle numbers there.
+- The ECO revision and release 1.0. eco/ holds the pin move, its constraints
+  and checks, and signoff/loure_tical_eco.toml its sign-off configuration.
+  They were tried on the routed databases of runs 10 and 11 only. `make
+  signoff` builds only the base.
+- `make views` and the view check (scripts/check_views.tcl) were tried on
+  earlier databases, not on run 12's.
+- One mutant survivor, the averager clock gate's enable stuck at 1. The bench
+  cannot reach inside the design under sign-off (`design` fails such a bench),
+  so the gate watch runs only in scripts/bench_assert.sh. A hand proof that
+  the gate changes no port is in doc/specification.rst, section 4, and it is
+  not machine-checked.
+- Insertion at ss keeps 0.145 ns of margin and skew 0.068 ns. A refinement of
+  the tree scripts was tried at the tree stage only.
+- The power check adds the specification's 8 mW a macro to the Liberty power
+  of the SRAMs (above). This is read from the figures and not raised as a
+  tool fault.
+- Two uncovered points are reached only in scan shift or never; no exclusion
+  is listed, since coverage passes without one.
+- A `test_mode` change within two edges of a reset release is neither tested
+  nor documented.
 
 ## Tools
 
 The project needs the machine's `signoff` command (its sign-off; only SIGNOFF
 PASS is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang
-built in), Verilator 5, Icarus Verilog, Python 3 with pytest, and the sky130A
-PDK with sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
+built in), KLayout, Verilator 5, Icarus Verilog, Python 3 with pytest, and the
+sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 
 ## Commands
 
@@ -123,18 +140,19 @@ The test command, which `.ci/run` calls:
     make ci
 
 It checks the model's cases, runs the bench, the mutants and coverage
-through `signoff`, the bench with assertions and its deliberate fault, the
-Icarus four-state check and its fault, the flow through global placement
-with its checks on unconstrained endpoints, unmatched constraints, macros and
-supplies, `signoff run --early` on the placed database, and the floorplan
-check and its fault. From a clean clone it took 21 min 41 s on this machine
-(15 cores) at commit 4e376f7, while a 12-thread routing run shared the
-machine.
+through `signoff`, the bench with assertions and its deliberate faults, the
+Icarus four-state check and its fault, the fill map's fault, the flow through
+global placement with its checks on unconstrained endpoints, unmatched
+constraints, macros and supplies, `signoff run --early` on the placed
+database, and the floorplan check and its fault. The flow lane and the
+simulation lane run side by side. With the two-lane Makefile of commit 0125553 it took 14 min 11 s from a clean
+clone on this machine (15 cores), with other jobs beside it.
 
 `make signoff` rebuilds the whole flow from a clean checkout to GDS, runs
 `signoff run` whole and then the own checks (`scan-shift`, `clock-tree`,
-`fourstate`, `check-floorplan` and their faults). Routing took 42 min on 12
-threads, and the whole sign-off run 25 min on 8. Other targets: `make place`,
+`fourstate`, `check-floorplan`, `fill-map-fault` and the faults). From a clean
+clone of commit fd82e63 it took 1 h 44 min with 8 flow threads (run 12).
+`SIGNOFF_FLAGS=--record` records the figures. Other targets: `make place`,
 `make cts`, `make route`, `make final`, `make views`, `make coverage`.
 
 ## Layout of the repository
@@ -142,12 +160,13 @@ threads, and the whole sign-off run 25 min on 8. Other targets: `make place`,
 | Folder | Content |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | the top-level testbench |
+| tb/ | the top-level testbench and the gate watch |
 | model/ | the reference model and the case generator |
 | tests/cases/ | generated cases; tests/fourstate/ and tests/faults/ hold the own checks' inputs |
 | constraints/ | SDC by mode (func, shift) and the flow's SDC |
 | flow/ | ORFS configuration and hooks |
+| eco/ | the ECO revision's scripts, constraints and pin order |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configuration and the specification's limits |
+| signoff/ | sign-off configurations and the specification's limits |
 | runs/ | run records and pictures |
 | doc/ | specification, interface specification, review, integration notes |
