@@ -145,8 +145,9 @@ Icarus four-state check and its fault, the fill map's fault, the flow through
 global placement with its checks on unconstrained endpoints, unmatched
 constraints, macros and supplies, `signoff run --early` on the placed
 database, and the floorplan check and its fault. The flow lane and the
-simulation lane run side by side. With the two-lane Makefile of commit 0125553 it took 14 min 11 s from a clean
-clone on this machine (15 cores), with other jobs beside it.
+simulation lane run side by side. From a clean clone of commit c9b8db4, with
+an empty HOME, it took 12 min 24 s on this machine (15 cores), with an ECO
+routing run beside it.
 
 `make signoff` rebuilds the whole flow from a clean checkout to GDS, runs
 `signoff run` whole and then the own checks (`scan-shift`, `clock-tree`,
