@@ -111,6 +111,10 @@ Open:
   signoff` builds only the base.
 - `make views` and the view check (scripts/check_views.tcl) were tried on
   earlier databases, not on run 12's.
+- doc/integration.rst still gives trial figures from the databases of runs 10
+  and 11. Run 12's mean register arrivals, from sign-off's port-skew items,
+  are 2.94, 1.64 and 1.09 ns for `smp_clk` and 0.76, 0.43 and 0.30 ns for
+  `ctl_clk` at ss, tt and ff.
 - One mutant survivor, the averager clock gate's enable stuck at 1. The bench
   cannot reach inside the design under sign-off (`design` fails such a bench),
   so the gate watch runs only in scripts/bench_assert.sh. A hand proof that
