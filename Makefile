@@ -205,7 +205,10 @@ clock-tree-fault:
 # ----------------------------------------------------------------------------
 
 # The ECO runs on the routed base database, which it leaves as it is, and the
-# flow's own steps then place the filler cells, fill and stream the GDS.
+# flow's own steps then place the filler cells, fill and stream the GDS. The
+# base's route repair ahead of the fillers is left out, because it would
+# repair nets far from the ECO, which does its own repair on the nets it
+# touches.
 ECO_BASE    ?= build/flow/results/sky130hd/loure_tical/base
 ECO_WORK    := $(CURDIR)/build/eco/flow
 ECO_RESULTS := build/eco/flow/results/sky130hd/loure_tical/eco
@@ -214,7 +217,7 @@ ECO_LOGS    := build/eco/flow/logs/sky130hd/loure_tical/eco
 ECO_CORES   ?= 4
 
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ECO_WORK) \
-           KIT_DIR=$(FLOW_WORK)/kit NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco
+           KIT_DIR=$(FLOW_WORK)/kit NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco PRE_FILLCELL_TCL=
 
 .PHONY: eco eco-check eco-check-fault eco-ports signoff-eco
 
@@ -252,8 +255,8 @@ eco-ports:
 	  grep '^PORTS' build/eco/ports_$$corner.log || { echo "PORTS FAIL $$corner: no figures"; exit 1; }; \
 	done
 
-# Sign-off of the ECO database, then the own checks on it. Scan shift and the
-# clock tree are judged as for the base, with logs of their own.
+# Sign-off of the ECO database, then the own checks on it and its views. Scan
+# shift and the clock tree are judged as for the base, with logs of their own.
 SIGNOFF_ECO_CONFIG := signoff/loure_tical_eco.toml
 SIGNOFF_ECO_OUT    := build/signoff/loure_tical_eco
 
@@ -270,6 +273,9 @@ signoff-eco: eco
 	  grep -A2 '^CLOCK' build/eco/clock/$$corner.log || { echo "CLOCK FAIL $$corner: no verdict"; status=1; }; \
 	done; \
 	bash scripts/scan_shift.sh $(ECO_RESULTS)/6_final.odb build/eco/scan || { echo "MISS scan-shift"; status=1; }; \
+	for target in views-eco views-check-eco; do \
+	  $(MAKE) --no-print-directory $$target || { echo "MISS $$target"; status=1; }; \
+	done; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -1,4 +1,4 @@
-Run 11: ECO revision on the routed base (trial)
+Run 13: ECO revision on the routed base (trial)
 ===============================================
 
 1. Run
@@ -84,6 +84,7 @@ Pin centres                             y 1451.46 to 1527.62 um           x 2860
 Design setup, func, ss, sign-off        +1.16 ns (base budgets)           +0.69 ns (ECO budgets)
 Design hold, func, ff, sign-off         +0.078 ns                         +0.081 ns
 Cells added / moved / resized           n/a                               2 / 5 / 15 of 57,337
+Goal ``eco_cells_changed``              n/a                               7 (at most 1,720)
 Nets rerouted (sign-off ``frozen``)     n/a                               136
 ``smp_clk`` insertion / skew, ss        3.930 / 0.861 ns                  3.924 / 0.860 ns
 ``smp_clk`` insertion / skew, tt        2.179 / 0.480 ns                  2.183 / 0.485 ns
@@ -125,7 +126,9 @@ count the port net's wire inside the block into the load on the axis. The
 views check found it, and the output tables are now timed again on the flat
 block at each load point. The first check also showed that the model carries
 no derate, no uncertainty and none of the reset exceptions, and the check
-now compares on those terms.
+now compares on those terms. Every arc of both revisions then agreed with
+flat timing to 0.1 ps at all three corners, and the damaged copy of
+``make views-check-fault`` failed on both of its faults.
 
 5. Not checked
 --------------
@@ -137,8 +140,9 @@ signoff/pending has no rows for ``loure_tical_eco``. The GDS carries the
 flow's fill on the layers of the base flow, so ``drc`` and ``lvs`` fail on
 the missing fill as they do for the base, and no deck result for the ECO's
 own wiring exists. The frozen check does not count antenna diodes as added
-cells, so the goal counts them from the growth of ``placed_cells``; that
-formula has not yet been through a sign-off run. The floorplan check and the
+cells, so the goal counts them from the growth of ``placed_cells``. That
+formula (7) was judged only in a partial run (``--only
+design,bench,frozen,placement,size,goals``), after the whole run. The floorplan check and the
 four-state check were not run on the ECO database. The pin order has not
 been agreed with the readout block.
 
