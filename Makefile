@@ -78,9 +78,13 @@ ci-flow-fault:
 	! CHECK_MODE=func CHECK_SDC=tests/faults/unmatched_port.sdc CHECK_ODB=$(CI_ODB) \
 	    openroad -exit -no_init -threads $(FLOW_CORES) scripts/ci_flow_check.tcl
 
+# CHECK_SYNTH names the synthesized database, CHECK_COR_SIDE the edge of the
+# cor_* pins (north in the ECO revision).
+CHECK_COR_SIDE ?= east
+
 check-floorplan:
 	openroad -exit -no_init -python scripts/check_floorplan.py \
-	    --odb $(CHECK_ODB) --config $(FLOW_CONFIG)
+	    --odb $(CHECK_ODB) --config $(FLOW_CONFIG) --cor-side $(CHECK_COR_SIDE) $(if $(CHECK_SYNTH),--synth $(CHECK_SYNTH))
 
 # The check must fail on settings that break the targets.
 check-floorplan-fault:
@@ -262,7 +266,7 @@ SIGNOFF_ECO_OUT    := build/signoff/loure_tical_eco
 
 signoff-eco: eco
 	@status=0; \
-	signoff run $(SIGNOFF_ECO_CONFIG) -D base=$(ECO_BASE) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT) || status=1; \
+	signoff run $(SIGNOFF_ECO_CONFIG) -D base=$(ECO_BASE) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT) || status=1; \
 	for target in eco-check eco-check-fault; do \
 	  $(MAKE) --no-print-directory $$target || { echo "MISS $$target"; status=1; }; \
 	done; \
@@ -273,6 +277,8 @@ signoff-eco: eco
 	  grep -A2 '^CLOCK' build/eco/clock/$$corner.log || { echo "CLOCK FAIL $$corner: no verdict"; status=1; }; \
 	done; \
 	bash scripts/scan_shift.sh $(ECO_RESULTS)/6_final.odb build/eco/scan || { echo "MISS scan-shift"; status=1; }; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SYNTH=$(ECO_BASE)/1_synth.odb \
+	    CHECK_COR_SIDE=north || { echo "MISS check-floorplan"; status=1; }; \
 	for target in views-eco views-check-eco; do \
 	  $(MAKE) --no-print-directory $$target || { echo "MISS $$target"; status=1; }; \
 	done; \
@@ -328,6 +334,7 @@ views-base views-eco:
 	VIEWS_STEP=abstract VIEWS_ODB=$(VIEWS_ODB) VIEWS_REVISION=$(VIEWS_REVISION) VIEWS_OUT=$(VIEWS_DIR) \
 	  openroad -exit -no_init -threads 4 scripts/write_views.tcl > $(VIEWS_DIR)/abstract.log 2>&1
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/loure_tical.gds
+	sed 's/REVISION/$(VIEWS_REVISION)/g' doc/views_notes.txt > $(VIEWS_DIR)/loure_tical_notes.txt
 	ls $(VIEWS_DIR)
 
 # The LEF and pin order against the database, and each Liberty model against
@@ -379,12 +386,21 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_OWN := scan-shift scan-shift-fault clock-tree clock-tree-fault \
                fourstate fourstate-fault check-floorplan check-floorplan-fault fill-map-fault
 
+# Both revisions are built and judged: the base, its own checks and views,
+# then the ECO on the base's routed database, its sign-off, own checks and
+# views (signoff-eco).
+SIGNOFF_VIEWS := views-base views-check-base views-check-fault
+
 signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	for target in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$target CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || { echo "MISS $$target"; status=1; }; \
 	done; \
+	for target in $(SIGNOFF_VIEWS); do \
+	  $(MAKE) --no-print-directory $$target || { echo "MISS $$target"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory signoff-eco ECO_BASE=$(RESULTS) || { echo "MISS signoff-eco"; status=1; }; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

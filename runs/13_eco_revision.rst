@@ -55,14 +55,17 @@ item, among them::
    PASS  other pins unchanged         157 pins as in the base
    PASS  SRAMs in place               9 macros at their base place, orientation and status
 
-``signoff run signoff/loure_tical_eco.toml`` passed 25 checks, among them
-``frozen`` (clock tree, logic, outline and ports), ``equiv``, ``rtl``,
-``slack``, ``sdc``, ``routing`` and ``goals``. It failed ``antenna``,
-``electrical``, ``clocks``, ``drc`` and ``lvs`` on the same misses as the base
-(signoff/pending), and ``record``, since runs/signoff.csv has no row for the
-ECO yet. The verdict was SIGNOFF FAIL. The scan shift passed on all eight
-chains. The clock tree check passed at tt and ff and missed insertion and
-skew at ss, as the base does.
+The last ``make signoff-eco`` ran the whole ECO again with the base flow's
+fill on met1 to met4 and its fill layer map. ``signoff run
+signoff/loure_tical_eco.toml`` passed 27 checks, among them ``frozen``
+(clock tree, logic, outline and ports), ``equiv``, ``rtl``, ``slack``,
+``sdc``, ``routing``, ``drc``, ``lvs`` and ``goals``. It failed
+``antenna``, ``electrical`` and ``clocks`` on the misses of the run 10 base,
+and ``record``, since runs/signoff.csv has no row for the ECO yet. The
+verdict was SIGNOFF FAIL. The scan shift passed on all eight chains. The
+clock tree check passed at tt and ff and missed insertion and skew at ss, as
+the run 10 base does. The views of the ECO passed ``make views-check-eco`` at
+all three corners.
 
 3. Figures
 ----------
@@ -90,6 +93,7 @@ Nets rerouted (sign-off ``frozen``)     n/a                               136
 ``smp_clk`` insertion / skew, tt        2.179 / 0.480 ns                  2.183 / 0.485 ns
 ``smp_clk`` insertion / skew, ff        1.456 / 0.338 ns                  1.454 / 0.338 ns
 Antenna nets (sign-off)                 1 (net6545)                       1 (net6545)
+Power, workload (sign-off)              129.17 mW                         129.18 mW
 ======================================  ================================  ================================
 
 The worst setup slack of the block at the ECO budgets is on the ADC side,
@@ -130,16 +134,35 @@ now compares on those terms. Every arc of both revisions then agreed with
 flat timing to 0.1 ps at all three corners, and the damaged copy of
 ``make views-check-fault`` failed on both of its faults.
 
+The same scripts were then tried on the routed database of the base's run
+11, without change. The pins moved and the port nets needed no repair, but
+the detailed router stopped on DRT-1010 on wires of the base that it could
+not read::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(12.42, 103.02) end=(15.18, 103.29), layer met3 on net net150
+
+Each such wire turns a corner just ahead of its last point at a pin, and the
+router reads the two legs as one diagonal segment. Four attempts, each
+routing the named nets again from their guides, met 90 nets and still
+stopped. Routing again all 618 nets of that shape, found by decoding the
+wires, let the router run, but it then reported 6,277 nets whose pins their
+stored guides miss ("pin not visited"), 341,720 violations in its first
+pass, and crashed (``checkConnectivity break, net ctl_clk``). The stored
+guides of that database do not match its placement. The search of the wires
+was taken out again, and the stage keeps only the attempts on the nets that
+the router names. The ECO does not run on a base in that state.
+
+In the last ``make signoff-eco``, ``views-eco`` once stopped on "cannot read
+file" for the ss SPEF of the sign-off run, which was present, and passed when
+it was run again. The cause was not found.
+
 5. Not checked
 --------------
 
 The closed base does not exist yet, so no figure here is final, and the goal
 of at most 1,720 added or moved cells rests on the 57,337 placed cells of
-this base. Every miss of the base's sign-off run is still there, and
-signoff/pending has no rows for ``loure_tical_eco``. The GDS carries the
-flow's fill on the layers of the base flow, so ``drc`` and ``lvs`` fail on
-the missing fill as they do for the base, and no deck result for the ECO's
-own wiring exists. The frozen check does not count antenna diodes as added
+this base. Every miss of the run 10 base's sign-off run except the fill is still
+there, and signoff/pending has no rows for ``loure_tical_eco``. The frozen check does not count antenna diodes as added
 cells, so the goal counts them from the growth of ``placed_cells``. That
 formula (7) was judged only in a partial run (``--only
 design,bench,frozen,placement,size,goals``), after the whole run. The floorplan check and the
@@ -150,12 +173,14 @@ been agreed with the readout block.
 -----------
 
 The ECO and its checks run from the repository root on 4 threads. ``make
-eco`` took 18 min 31 s, and the sign-off run of ``make signoff-eco`` 32 min,
-scan shift and clock tree included. For this trial the base was a copy of
+eco`` took 18 min 31 s, and ``make signoff-eco`` 43 min 40 s after it, with
+the sign-off run, scan shift and clock tree, and 8 min 27 s more for the
+views and their check. For this trial the base was a copy of
 run 10's results in build/eco/base::
 
    make eco ECO_BASE=build/eco/base
    make -o eco signoff-eco ECO_BASE=build/eco/base
+   make views-check-fault RESULTS=$PWD/build/eco/base
    make eco-ports
    make eco-ports PORTS_ODB=build/eco/base/6_final.odb PORTS_SPEF_DIR=build/eco/base/parasitics
    make eco-check-fault ECO_BASE=build/eco/base

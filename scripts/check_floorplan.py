@@ -223,7 +223,7 @@ def check_keep_outs(check, block, boxes, dbu):
 # Pins
 # ----------------------------------------------------------------------------
 
-def check_pins(check, block, boxes, dbu):
+def check_pins(check, block, boxes, dbu, cor_side):
     die = box(block.getDieArea(), dbu)
     sides = {}
     unplaced = []
@@ -256,11 +256,11 @@ def check_pins(check, block, boxes, dbu):
         if name.startswith("adc_"):
             return "west"
         if name.startswith("cor_"):
-            return "east"
+            return cor_side
         return "south"
 
     wrong = [f"{name} {place[0]}" for name, place in sides.items() if place[0] != wanted(name)]
-    check.result("pin sides", not wrong, ", ".join(wrong[:8]) or "adc_* west, cor_* east, the rest south")
+    check.result("pin sides", not wrong, ", ".join(wrong[:8]) or f"adc_* west, cor_* {cor_side}, the rest south")
 
     if boxes:
         west, east = boxes["T1"][2], boxes["T2"][0]
@@ -385,6 +385,8 @@ def main():
     parser.add_argument("--odb", required=True, help="placed database")
     parser.add_argument("--synth", help="synthesized database (default: 1_synth.odb beside --odb)")
     parser.add_argument("--config", required=True, help="flow configuration")
+    parser.add_argument("--cor-side", default="east", choices=["east", "north"],
+                        help="edge of the corrected-sample pins: east in the base, north in the ECO revision")
     args = parser.parse_args()
 
     check = Checker()
@@ -402,7 +404,7 @@ def main():
     boxes = check_macros(check, block, dbu)
     if boxes:
         check_keep_outs(check, block, boxes, dbu)
-    check_pins(check, block, boxes, dbu)
+    check_pins(check, block, boxes, dbu, args.cor_side)
     check_scan(check, block)
 
     print(f"check_floorplan: {check.misses} misses")

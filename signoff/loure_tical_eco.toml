@@ -26,14 +26,15 @@ start  = "$base/6_final.odb"
 keep   = ["clock_tree", "logic", "outline", "ports"]
 reason = "the ECO moves the corrected-sample pins on the routed base and repairs only their nets; the tree, the logic, the outline and the port list stay as routed"
 
-# At most 3% of the base's 57,337 placed cells (logic cells and antenna
-# diodes, without taps, fill and macros, as the sign-off run counts them) may
-# be added or moved. The frozen check does not count added diodes, so cells
-# are counted as added from the growth of placed_cells, with the removed ones.
+# At most 3% of the signed-off base's 53,945 placed cells (run 12: logic
+# cells and antenna diodes, without taps, fill and macros, as the sign-off run
+# counts them) may be added or moved. The frozen check does not count added
+# diodes, so cells are counted as added from the growth of placed_cells, with
+# the removed ones.
 [[goal]]
 figure = "eco_cells_changed"
-value  = "cells_moved + cells_removed + placed_cells - 57337"
-max    = 1720
+value  = "cells_moved + cells_removed + placed_cells - 53945"
+max    = 1618
 
 # ----------------------------------------------------------------------------
 # Macros
