@@ -67,7 +67,9 @@ R7   At 46% the core is about 3,095 um   serious   The macros are placed from th
      wide. Four macros and three 60 um             core width, and the free corner is  scripts/check_floorplan.py,
      channels take 2,912 um and leave              at least 160 um, which holds 57     trial pin move on the base
      about 183 um of north edge, not               pins at a 2.76 um pitch.            floorplan
-     the 250 um planned.                                                               (passes, runs 08 and 10)
+     the 250 um planned.                                                               (passes, runs 08 and 10);
+                                                                                       routed ECO, 57 pins in 154.6 um
+                                                                                       (eco-check passes, run 13)
 
 R8   Capture at edge k and the output    minor     Latency is defined pin to pin. A    Bench runs swap (latency of
      register at k+6 put the result on             second partial-product stage is     each path) and workload

@@ -9,9 +9,10 @@ pulser marker, the control port, the clocks, the resets and the test ports
 enter from the south. The block is one flat level, ``loure_tical``, in
 sky130hd, and it is delivered in two revisions, the base and the ECO.
 
-Figures marked *trial* are from the routed database of run 10, on which the
-ECO scripts were tried, and from its ECO. They will change when the base is
-closed.
+The figures of the base come from run 12 (``make signoff`` from a clean clone
+of commit fd82e63) and its sign-off run, those of the ECO from run 13 (the ECO
+scripts of commit 28a49b6 on run 12's routed database) and its sign-off run.
+Both revisions ended SIGNOFF PASS.
 
 1 Clocks
 ========
@@ -38,18 +39,27 @@ The ADC capture and readout blocks must therefore balance their launch and
 capture registers to the same insertion, within the same 0.6 ns. The ECO
 leaves the tree as it is, so the figures hold for both revisions.
 
-The mean register arrivals from the sign-off run of each revision are listed
-below (trial). The tree of the trial database still misses insertion and skew
-at the slow corner, so the figures will change before the hand-off.
+The mean clock arrivals at the port registers (the 177 registers of
+``smp_clk`` and the 84 of ``ctl_clk`` that the ports reach in ``func``) are
+listed below, from the port-skew items of the sign-off run of each revision,
+on extracted parasitics. They are what the ADC capture and readout blocks
+balance to. Insertion and skew of the whole ``smp_clk`` tree, SRAM clock pins
+included, are given beneath, from the project's clock-tree check on the same
+parasitics. Arrivals at the SRAM pins rest on the typical-only SRAM view and
+are estimates.
 
-=========================  ==============  ==============  ==============
-Clock, revision            ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
-=========================  ==============  ==============  ==============
-``smp_clk``, base          3.55 ns         1.99 ns         1.32 ns
-``smp_clk``, ECO           3.55 ns         1.99 ns         1.32 ns
-``ctl_clk``, base          0.74 ns         0.42 ns         0.29 ns
-``ctl_clk``, ECO           0.74 ns         0.42 ns         0.29 ns
-=========================  ==============  ==============  ==============
+===============================  ==============  ==============  ==============
+Figure, revision                 ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
+===============================  ==============  ==============  ==============
+``smp_clk`` mean arrival, base   2.937 ns        1.643 ns        1.094 ns
+``smp_clk`` mean arrival, ECO    2.940 ns        1.645 ns        1.095 ns
+``ctl_clk`` mean arrival, base   0.763 ns        0.435 ns        0.296 ns
+``ctl_clk`` mean arrival, ECO    0.763 ns        0.435 ns        0.296 ns
+``smp_clk`` insertion, base      3.355 ns        1.881 ns        1.237 ns
+``smp_clk`` skew, base           0.532 ns        0.301 ns        0.185 ns
+``smp_clk`` insertion, ECO       3.360 ns        1.883 ns        1.238 ns
+``smp_clk`` skew, ECO            0.534 ns        0.303 ns        0.186 ns
+===============================  ==============  ==============  ==============
 
 3 Resets
 ========
@@ -92,7 +102,7 @@ South  ``smp_clk`` at x 1515.01 um, the           as the base
 =====  =========================================  ==========================================
 
 The ECO pins lie at the east end of the free north-east corner, whose 825 um
-of north edge east of the averager row hold them in 154.8 um (trial). The
+of north edge east of the averager row hold them in 154.6 um (run 13). The
 floorplan keeps that corner free of macros in both revisions. Each revision
 is delivered with its pin order file (section 9), which gives the edge,
 order, layer and centre of every signal pin and is the reference for the
@@ -116,19 +126,35 @@ Scan and test pins in ``shift``              both     18 ns (45%)       18 ns
 ===========================================  =======  ================  ========
 
 The budgets inside the block that follow from these delays are derived in
-the loure-tical specification, section 12. The worst slacks of the port
-paths at the ECO budgets are given in the record of the ECO revision (run 11).
+the loure-tical specification, section 12. The worst slacks of the port paths
+at the ECO budgets are given below, from eco/port_timing.tcl on the sign-off
+parasitics of each revision; TNS is 0 on every group. The base at its own
+budgets meets them within the sign-off run's +0.405 ns, whose worst path lies
+inside the block.
+
+===========================================  ==================  ==================
+Port paths, ECO budgets                      Base, run 12        ECO, run 13
+===========================================  ==================  ==================
+``adc_*`` setup at ss_100C_1v60, 6.0 ns      +1.272 ns           +1.270 ns
+``cor_*`` setup at ss_100C_1v60, 6.3 ns      +1.200 ns           +0.925 ns
+``adc_*`` hold at ff_n40C_1v95               +0.267 ns           +0.267 ns
+``cor_*`` hold at ff_n40C_1v95               +0.475 ns           +0.526 ns
+===========================================  ==================  ==================
 
 6 Power and IR drop
 ===================
 
 The supply pins of the block are its met5 straps, 1.6 um wide on a 27.2 um
 pitch, which are the width and pitch of the chip grid. The chip grid joins
-them directly. The block draws 129 mW in the workload of the sign-off run, of
-which 112 mW is in the SRAMs (trial, both revisions). The static drop inside
-the block is at most 3% per rail, with each SRAM at 8 mW and each rail fed
-at all of its 73 met5 pin shapes at the nominal supply. The drop was 0.06%
-(1.13 mV) on that assumption (trial). The drop of the chip grid up to the
+them directly. The sign-off run reports 136.7 mW for the workload at
+tt_025C_1v80 in the base (run 12) and 136.8 mW in the ECO (run 13). Of it,
+111.8 mW is charged to the nine SRAMs: 39.8 mW from the kit Liberty (energy
+on every clock edge, selected or not) plus the specification's allowance of
+8 mW a macro, so the SRAM share most likely counts the macro power twice, and
+it is an estimate either way. The static drop inside the block is judged at
+3% per rail, with each rail fed at all of its met5 pin shapes (73 for VDD, 78
+for VSS) at the nominal supply. The drop was 0.063% (1.13 mV) in both
+revisions on that assumption. The drop of the chip grid up to the
 pins adds to it and must be budgeted at the chip level.
 
 7 Routing layers, met5 and keep-outs
@@ -139,24 +165,29 @@ the horizontal supply straps. The SRAMs obstruct met1 to met4 over their
 whole area.
 
 The abstract obstructs met1 to met4 over the whole block, so the chip must
-route no wire across it below met5. Met5 is obstructed only where the block
-holds shapes on it, which are the supply straps alone once met5 holds no
-fill. The chip grid may then cross the block on met5 between the straps, and
-every chip net on met5 must keep the met5 spacing to them. While the
-database still carries met5 fill, as the trial database does, the abstract
-obstructs met5 over the whole block too.
+route no wire across it below met5. Met5 is not obstructed: the block holds
+no shape on met5 but its supply straps, which are pins of the abstract. The
+chip grid may cross the block on met5 between the straps, and every chip net
+on met5 must keep the met5 spacing to them.
 
 8 Fill
 ======
 
-The block fills met1 to met4 only and leaves met5 to the chip.
+The block fills met1 to met4 inside its core, after detailed routing, on the
+kit fill layers 36/28 (met1), 41/28 (met2), 34/28 (met3) and 51/28 (met4),
+and the fill is in the delivered GDS; the sign-off DRC reads it. There is no
+fill on met5, nor in the margin between the core and the die edge: the chip
+fills met5 over the block and the margin with its own rules. The abstract
+does not show the fill, which lies under the met1 to met4 obstruction.
 
 9 Views
 =======
 
 Each revision is delivered with the views listed below. ``make views`` builds
 them from the routed database and the sign-off run of each revision, and
-``make views-check`` checks them against the block.
+``make views-check`` checks them against the block. The sign-off result of each
+revision stays in its run folder (build/signoff/loure_tical/report.json and
+build/signoff/loure_tical_eco/report.json) and is not copied into the views.
 
 ===============  ================================================================
 View             Content
@@ -169,7 +200,8 @@ Netlist          Final Verilog netlist with the scan chains
 SPEF             Extracted parasitics of the final layout at each corner
 SDC              Constraints of the modes ``func`` and ``shift``
 Pin order        Edge, order, layer and centre of every signal pin
-Sign-off report  Result of the sign-off run of the revision
+Notes            loure_tical_notes.txt: the files, and the figures that rest
+                 on the typical-only SRAM view, marked as estimates
 ===============  ================================================================
 
 Each Liberty model is written in a session that holds only its own corner,

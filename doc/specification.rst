@@ -539,8 +539,9 @@ the instances are added or moved, and the SRAMs stay in place.
 
 The RTL is unchanged. The ECO database is proved equivalent to it and signed
 off with its own configuration, ``loure_tical_eco``, which has the same
-limits, a table of frozen items and the ECO budgets. The pin move is tried on
-the base floorplan before freeze.
+limits, a table of frozen items and the ECO budgets. The pin move was tried on
+the base floorplan before freeze (run 08). On the signed-off base it added,
+moved and resized no cell, and the ECO revision passed its sign-off (run 13).
 
 14 Sizing
 =========

@@ -28,6 +28,7 @@ Run  Record                            Stage       WNS ns   TNS ns   Hold ns  Ov
 10   `<10_first_route.rst>`_           6_final     -0.01    -0.03    +0.10    0         0        2,879,596
 11   `<11_pins_and_antennas.rst>`_     6_final     +0.09    0.00     +0.05    0         801      2,876,144
 12   `<12_base_signoff.rst>`_          6_final     +0.03    0.00     +0.09    0         0        2,902,060
+13   `<13_eco_revision.rst>`_          eco final   +0.02    0.00     +0.09    0         0        2,902,060
 ===  ================================  ==========  =======  =======  =======  ========  =======  ============
 
 Runs 01 and 02 placed a development netlist with the real ports and SRAMs,
@@ -42,7 +43,11 @@ The DRC figure of run 11 is the sign-off deck's (met3 minimum area and met2
 width), and its area is from placement.
 Run 12 is the clean-clone ``make signoff`` of the base revision, and its
 sign-off figures are in its record and in runs/signoff.csv. Its area is from
-the final report.
+the final report. Run 13 is the ECO revision on run 12's routed
+database; its timing is from the final report of the ECO's flow steps, at the
+ECO budgets, and its area is run 12's, since no cell changed. Its sign-off
+figures are in its record and in the ``loure_tical_eco`` rows of
+runs/signoff.csv.
 
 2. Commands
 -----------
