@@ -83,6 +83,18 @@ input failed as it must: scan shift through the eight chains (3,805 flops),
 the clock tree at all three corners on the sign-off parasitics, the four-state
 reset simulation, the floorplan and scan check and the fill map.
 
+Later, in the working checkout at commit 28a49b6, whose runs/signoff.csv
+holds this run's figures, ``signoff run signoff/loure_tical.toml --release``
+on this run's database (21 min at -j 4) ended::
+
+   SIGNOFF PASS loure_tical: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with ``lock`` (the limits file against its reference copy) and ``record``
+(18 figures against runs/signoff.csv) among the passed checks. The views of
+this database (``make views-base views-check-base views-check-fault``) passed
+the LEF and pin order check (215 items) and the Liberty check at each corner
+(836 arcs), with 0 misses, and the damaged copy failed as it must.
+
 4. Clock tree attempts
 ----------------------
 

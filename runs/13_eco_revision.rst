@@ -66,7 +66,12 @@ on 4 threads.
 
    SIGNOFF PASS loure_tical_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-with ``frozen`` (clock tree, logic, outline and ports: 0 changes each),
+and ``signoff run signoff/loure_tical_eco.toml --release`` on the same
+database (30 min at -j 4) ended::
+
+   SIGNOFF PASS loure_tical_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+each with ``frozen`` (clock tree, logic, outline and ports: 0 changes each),
 ``equiv``, ``rtl``, ``slack``, ``electrical``, ``antenna``, ``clocks``,
 ``routing``, ``drc``, ``lvs`` and ``goals`` (``eco_cells_changed`` 0, at most
 1,618) among them. Its 17 figures are the ``loure_tical_eco`` rows of

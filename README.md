@@ -31,7 +31,8 @@ Both revisions are **signed off**.
 - ECO: the ECO scripts of commit 28a49b6 on run 12's routed database (run 13,
   runs/13_eco_revision.rst); `signoff run signoff/loure_tical_eco.toml
   --record` on it ended `SIGNOFF PASS loure_tical_eco: 30 passed`, and
-  `--release` is listed below.
+  `signoff run signoff/loure_tical_eco.toml --release` on it ended `SIGNOFF
+  PASS loure_tical_eco: 31 passed; not applicable: rebuilt, levels, faults`.
 - The project's own checks passed on both databases: scan shift through all
   eight chains, the clock tree at every corner, the floorplan and scan check,
   the ECO check (pins, order, corner, SRAMs) and the views check (LEF and
