@@ -29,6 +29,7 @@ Run  Record                            Stage       WNS ns   TNS ns   Hold ns  Ov
 11   `<11_pins_and_antennas.rst>`_     6_final     +0.09    0.00     +0.05    0         801      2,876,144
 12   `<12_base_signoff.rst>`_          6_final     +0.03    0.00     +0.09    0         0        2,902,060
 13   `<13_eco_revision.rst>`_          eco final   +0.02    0.00     +0.09    0         0        2,902,060
+14   `<14_release_signoff.rst>`_       both final  +0.03    0.00     +0.09    0         0        2,902,060
 ===  ================================  ==========  =======  =======  =======  ========  =======  ============
 
 Runs 01 and 02 placed a development netlist with the real ports and SRAMs,
@@ -47,7 +48,9 @@ the final report. Run 13 is the ECO revision on run 12's routed
 database; its timing is from the final report of the ECO's flow steps, at the
 ECO budgets, and its area is run 12's, since no cell changed. Its sign-off
 figures are in its record and in the ``loure_tical_eco`` rows of
-runs/signoff.csv.
+runs/signoff.csv. Run 14 is ``make signoff`` of both revisions from a
+clean clone of commit 28a49b6; its base and ECO databases are byte-identical
+to those of runs 12 and 13, and its row gives the base's figures.
 
 2. Commands
 -----------

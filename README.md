@@ -39,8 +39,13 @@ Both revisions are **signed off**.
   pin order, and every Liberty arc against flat timing at each corner), each
   seen to fail on its deliberate bad input; the four-state reset check runs
   on the RTL, which both revisions share.
-- Run 14 is `make signoff` from a clean clone of commit 28a49b6, which builds
-  both revisions in one command; its result is in runs/README.rst.
+- Run 14 (runs/14_release_signoff.rst) is `make signoff` from a clean clone
+  of commit 28a49b6, which builds and judges both revisions in one command.
+  It ended `SIGNOFF PASS loure_tical: 29 passed` and `SIGNOFF PASS
+  loure_tical_eco: 30 passed` (`lock` is not applicable in a clone), with
+  every own check passing. Its two databases are byte-identical to those of
+  runs 12 and 13, and its sign-off figures equal theirs, so the figures below
+  are run 14's as well. Commit 28a49b6 carries the annotated tag `v1.0`.
 
 signoff/pending is empty: no target stands as a listed miss.
 
@@ -93,7 +98,8 @@ cells).
 
 Closed:
 - The base revision, signed off (run 12), and the ECO revision, signed off
-  (run 13), each with its own checks and views.
+  (run 13), each with its own checks and views; both again from one clean
+  `make signoff` (run 14, commit 28a49b6, tag `v1.0`).
 - The interface specification, the specification, the review table and the
   integration notes (doc/), with the figures of runs 12 and 13. RTL freeze
   at commit a4fc895; the ECO changes no RTL.
@@ -110,9 +116,6 @@ Closed:
   each seen to fail on a broken design (`make bench-assert-fault`).
 
 Open:
-- Run 14, the one-command `make signoff` of both revisions from a clean clone
-  of commit 28a49b6, and the tag `v1.0`: see runs/README.rst for whether it
-  ended, and with what.
 - One mutant survivor, the averager clock gate's enable stuck at 1. The bench
   cannot reach inside the design under sign-off (`design` fails such a bench),
   so the gate watch runs only in scripts/bench_assert.sh. A hand proof that
@@ -164,7 +167,8 @@ fault, and then `signoff-eco`: the ECO stage on the base's routed database,
 corner, the scan shift, the floorplan check with the `cor_*` pins on the north
 edge, and the ECO's views with their check. Any miss makes it exit non-zero.
 From a clean clone of commit fd82e63, when it built the base only, it took 1 h
-44 min with 8 flow threads (run 12). `SIGNOFF_FLAGS=--record` records the
+44 min with 8 flow threads (run 12). Building and judging both revisions from a clean clone of commit
+28a49b6 took 2 h 39 min and exited 0 (run 14). `SIGNOFF_FLAGS=--record` records the
 figures. Other targets: `make place`, `make cts`, `make route`, `make final`,
 `make eco`, `make views`, `make views-check`, `make eco-ports`, `make
 coverage`.
