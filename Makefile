@@ -117,17 +117,23 @@ coverage:
 fourstate:
 	bash scripts/fourstate.sh build/fourstate
 
-# The four-state check must fail on RTL whose read data lose their reset.
+# The four-state check must fail on RTL whose read data lose their reset
+# (in the functional start), and on RTL whose test-mode reset bypass drives no
+# reset (in the test-mode start).
 FAULT_COPY := build/fault_fourstate
 
 fourstate-fault:
 	rm -rf $(FAULT_COPY)
-	mkdir -p $(FAULT_COPY)
-	cp -r rtl scripts tests design.json $(FAULT_COPY)/
-	cd $(FAULT_COPY) && patch -p1 -s < tests/faults/ctl_rdata_no_reset.patch
-	cd $(FAULT_COPY) && ! bash scripts/fourstate.sh build/fourstate > fourstate.out 2>&1
-	grep -q '^FOURSTATE MISS' $(FAULT_COPY)/fourstate.out
-	@echo "fourstate-fault: the check failed on the deliberate bad input, as it must"
+	for fault in ctl_rdata_no_reset:functional_start test_bypass_no_reset:test_start; do \
+	  patch=$${fault%%:*}; run=$${fault##*:}; copy=$(FAULT_COPY)/$$patch; \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r rtl scripts tests design.json $$copy/ || exit 1; \
+	  (cd $$copy && patch -p1 -s < tests/faults/$$patch.patch) || exit 1; \
+	  if (cd $$copy && bash scripts/fourstate.sh build/fourstate > fourstate.out 2>&1); then \
+	    echo "fourstate-fault: $$patch passed the check"; exit 1; fi; \
+	  grep -q "^fourstate $$run: no PASS line" $$copy/fourstate.out || exit 1; \
+	  grep -q '^FOURSTATE MISS' $$copy/build/fourstate/run_$$run.log || exit 1; \
+	  echo "fourstate-fault: $$patch failed the $$run run, as it must"; \
+	done
 
 # Each chip-select assertion, and the gate watch, must fail on RTL broken for
 # it. A fault gives its patch and the text that its failure must print.

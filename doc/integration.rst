@@ -69,7 +69,11 @@ and released in any order. ``smp_rst_n`` acts synchronously, so ``smp_clk``
 must run while it is low. ``ctl_rst_n`` asserts asynchronously and needs
 ``ctl_clk`` only for its release. In functional operation both reset inputs go
 to synchronizers and need no timing relation to a clock. With ``test_mode`` at
-1 they drive the registers directly and are timed as test pins.
+1 they drive the registers directly and are timed as test pins. ``test_mode``
+is static: the chip changes it only while both resets are held low, and holds
+them low for their minimum lengths after the change (interface
+specification, section 7.3). The four-state check (``make fourstate``) runs
+that sequence from test mode to functional mode.
 
 The minimum lengths, the effect of a reset of one domain alone and the
 handling of a control access across a reset are given in the loure-tical
@@ -150,8 +154,12 @@ them directly. The sign-off run reports 136.7 mW for the workload at
 tt_025C_1v80 in the base (run 12) and 136.8 mW in the ECO (run 13). Of it,
 111.8 mW is charged to the nine SRAMs: 39.8 mW from the kit Liberty (energy
 on every clock edge, selected or not) plus the specification's allowance of
-8 mW a macro, so the SRAM share most likely counts the macro power twice, and
-it is an estimate either way. The static drop inside the block is judged at
+8 mW a macro, which the sign-off command adds to each instance of a macro by
+its documented rule (``signoff help layout``, section "power"). The
+specification (section 11) takes 8 mW as an SRAM's whole power, so the SRAM
+share counts the macro power about twice; the static drop below is judged at
+this higher power. It is an estimate either way, since the SRAM view is
+typical-only. The static drop inside the block is judged at
 3% per rail, with each rail fed at all of its met5 pin shapes (73 for VDD, 78
 for VSS) at the nominal supply. The drop was 0.063% (1.13 mV) in both
 revisions on that assumption. The drop of the chip grid up to the

@@ -376,3 +376,12 @@ edge after ``smp_rst_n`` falls. With the edges after its rise numbered e1, e2
 and so on as in section 3.3, ``cor_valid`` is 0 up to e8 and 1 from e8 on. The
 first valid output is the one of the cycle that ends at e2, whose window
 (cycles ending at e1, e2 and e3) was captured after the reset.
+
+``test_mode`` is a static control. It changes only while ``smp_rst_n`` and
+``ctl_rst_n`` are both 0 and have been 0 for their minimum low times
+(sections 7.1 and 7.2), and both stay 0 for those minimum low times after the
+change. Each domain's reset then selects between two asserted resets, and the
+domain leaves reset by the rules of the new mode. A change at any other time,
+for example within two clock edges of a reset release, is outside this
+specification: the reset of a domain can then end, or pulse, without its
+synchronizer, and the state after it is not defined.

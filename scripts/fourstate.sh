@@ -38,8 +38,20 @@ iverilog -g2012 -gno-assertions -o "$out/fourstate.vvp" -s fourstate_tb \
     "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
     $files tests/fourstate/fourstate_tb.v 2>&1 | tee "$out/compile.log"
 
-vvp -n "$out/fourstate.vvp" > "$out/run.log" 2>&1 || true
-grep -v "Reading\|Writing" "$out/run.log" | tail -20
-
-# The verdict line must be there and say PASS
-tail -n 5 "$out/run.log" | grep -q '^FOURSTATE PASS$'
+# Two runs: a functional start, and a start in test mode that is then taken
+# to functional mode under reset. Each must end with its own PASS line.
+status=0
+for run in functional_start test_start; do
+    args=""
+    [ "$run" = test_start ] && args="+TEST_START"
+    vvp -n "$out/fourstate.vvp" $args > "$out/run_$run.log" 2>&1 || true
+    grep -v "Reading\|Writing" "$out/run_$run.log" | tail -20
+    if grep -q "^FOURSTATE RUN $run\$" "$out/run_$run.log" &&
+       tail -n 5 "$out/run_$run.log" | grep -q '^FOURSTATE PASS$'; then
+        echo "fourstate $run: PASS"
+    else
+        echo "fourstate $run: no PASS line"
+        status=1
+    fi
+done
+exit $status

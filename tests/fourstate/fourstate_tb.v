@@ -1,6 +1,11 @@
 // ============================================================================
 // fourstate_tb.v   four-state check of the outputs after reset
 // ============================================================================
+// Two runs. By default the block starts in functional mode. With
+// +TEST_START it starts in test mode, is reset there, and is then taken to
+// functional mode under reset, as the interface specification, section 7.3,
+// allows: both resets 0 before the change and for their minimum low times
+// after it.
 `timescale 1ns/1ps
 
 module fourstate_tb;
@@ -53,7 +58,7 @@ module fourstate_tb;
 
   // Control outputs must be known, and data once the inputs are
   task check_known;
-    input [127:0] label;
+    input [255:0] label;
     input         with_data;
     begin
       if (^{ctl_ack, ctl_rdata} === 1'bx) begin
@@ -73,6 +78,12 @@ module fourstate_tb;
 
   // Reset with unknown data inputs
   initial begin
+    if ($test$plusargs("TEST_START")) begin
+      $display("FOURSTATE RUN test_start");
+      test_mode = 1'b1;
+    end else begin
+      $display("FOURSTATE RUN functional_start");
+    end
     #3;
     smp_rst_n = 1'b0;
     ctl_rst_n = 1'b0;
@@ -87,6 +98,20 @@ module fourstate_tb;
     pulse_mark = 1'b0;
     #300;
     check_known("idle inputs", 1'b1);
+
+    // Test mode to functional mode: resets 0 around the change
+    if (test_mode) begin
+      smp_rst_n = 1'b0;
+      ctl_rst_n = 1'b0;
+      #400;
+      test_mode = 1'b0;
+      #400;
+      check_known("test_mode fall under reset", 1'b1);
+      smp_rst_n = 1'b1;
+      ctl_rst_n = 1'b1;
+      #300;
+      check_known("functional after test mode", 1'b1);
+    end
 
     // One read of the identification register
     @(posedge ctl_clk);

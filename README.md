@@ -87,10 +87,12 @@ Power. The power check reports 136.7 mW for the workload at tt. Of it,
 macro 13.81 pJ on every edge of `clk0` and `clk1`, selected or not (4.56 mW
 each at 82.5 MHz), and the 256x32 macro 9.59 pJ (3.16 mW), 39.8 mW for the
 nine. The check then adds the 8 mW a macro that `power.macro_mw` of the
-specification's limits states, 72 mW for nine. The SRAM share is therefore
-the sum of the Liberty figure and the specification's allowance, and most
-likely counts the macro power twice. This reading comes from the figures
-(39.8 + 72.0 = 111.8 mW), not from the check's code. The standard cells draw
+specification's limits states, 72 mW for nine: `signoff help layout`
+(section "power") documents that figure as added to each instance of the
+macro. The SRAM share is therefore the sum of the Liberty figure and the
+specification's allowance (39.8 + 72.0 = 111.8 mW). The specification takes
+8 mW as an SRAM's whole power, so the report counts the SRAM power about
+twice, and the static drop is judged at that higher power. The standard cells draw
 the remaining 25.0 mW, 14.1 mW of it in the clock network (about 640 clock
 cells).
 
@@ -114,6 +116,12 @@ Closed:
 - 123 PDN-0110 warnings cut to 4, each explained in flow/pdn.tcl.
 - The chip-select assertions for write, read and log, and the gate watch,
   each seen to fail on a broken design (`make bench-assert-fault`).
+- `test_mode` is static: the interface specification (section 7.3) lets it
+  change only while both resets are held low. The four-state check runs that
+  sequence from test mode to functional mode as its second run, and fails on
+  RTL whose test-mode reset bypass drives no reset (`make fourstate-fault`).
+  A change outside that rule, such as one within two edges of a reset
+  release, is outside the specification and is not simulated.
 
 Open:
 - One mutant survivor, the averager clock gate's enable stuck at 1. The bench
@@ -125,13 +133,12 @@ Open:
   0.068 ns (0.066 ns). A refinement of
   the tree scripts was tried at the tree stage only and is not in the flow.
 - The power check adds the specification's 8 mW a macro to the Liberty power
-  of the SRAMs (above). This is read from the figures and not raised as a
-  tool fault.
+  of the SRAMs, as its help documents (above), so the reported power counts
+  the SRAMs about twice. The specification's 112 mW is an estimate, not a bar,
+  and the drop is judged at the higher power; no tool row is raised.
 - The ECO pin order has not been agreed with the readout block.
 - Two uncovered points are reached only in scan shift or never; no exclusion
   is listed, since coverage passes without one.
-- A `test_mode` change within two edges of a reset release is neither tested
-  nor documented.
 - In one `make views-eco` on an earlier database the ss SPEF could not be
   read once and was read on a second run; the cause was not found.
 
@@ -150,7 +157,8 @@ The test command, which `.ci/run` calls:
 
 It checks the model's cases, runs the bench, the mutants and coverage
 through `signoff`, the bench with assertions and its deliberate faults, the
-Icarus four-state check and its fault, the fill map's fault, the flow through
+Icarus four-state check (a functional start, and a start in test mode taken
+to functional mode under reset) and its two faults, the fill map's fault, the flow through
 global placement with its checks on unconstrained endpoints, unmatched
 constraints, macros and supplies, `signoff run --early` on the placed
 database, and the floorplan check and its fault. The flow lane and the
