@@ -265,6 +265,14 @@ eco-ports:
 	  grep '^PORTS' build/eco/ports_$$corner.log || { echo "PORTS FAIL $$corner: no figures"; exit 1; }; \
 	done
 
+# Signal nets whose wires differ from the base's, for the run record. Rule
+# markers that carry no shape are counted apart.
+eco-wires:
+	@mkdir -p build/eco
+	openroad -exit -no_init -python eco/wire_diff.py --base $(ECO_BASE)/6_final.odb \
+	    --eco $(ECO_RESULTS)/6_final.odb > build/eco/wire_diff.txt 2>&1
+	@grep '^WIRES' build/eco/wire_diff.txt || { echo "WIRES FAIL: no summary"; exit 1; }
+
 # Sign-off of the ECO database, then the own checks on it and its views. Scan
 # shift and the clock tree are judged as for the base, with logs of their own.
 SIGNOFF_ECO_CONFIG := signoff/loure_tical_eco.toml
@@ -273,7 +281,7 @@ SIGNOFF_ECO_OUT    := build/signoff/loure_tical_eco
 signoff-eco: eco
 	@status=0; \
 	signoff run $(SIGNOFF_ECO_CONFIG) -D base=$(ECO_BASE) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT) || status=1; \
-	for target in eco-check eco-check-fault; do \
+	for target in eco-check eco-check-fault eco-wires; do \
 	  $(MAKE) --no-print-directory $$target || { echo "MISS $$target"; status=1; }; \
 	done; \
 	mkdir -p build/eco/clock; \

@@ -44,11 +44,18 @@ The stage log reads::
    ECO cells: 0 added, 0 moved, 0 resized, of 99864
 
 The port nets of run 12 needed no repair at their new length: no cell was
-added, moved or resized. The detailed router rerouted 188 nets in all (the
-57 port nets and 131 other nets whose wiring differs from the base's), as
-sign-off's ``frozen`` counts them. Which of the router's passes moved the 131
-was not traced. ``make eco`` took 10 min 13 s
-on 4 threads.
+added, moved or resized. Sign-off's ``frozen`` reports 188 nets rerouted,
+by a rule that its help does not define. ``make eco-wires`` (eco/wire_diff.py)
+compares the decoded wires of every signal net of the two databases, and was
+run on them later, at the commit that added it::
+
+   WIRES compared 52387 signal nets, changed 57 (57 port nets, 0 internal), removed 0, added 0; same shapes with other rule markers 188
+
+New shapes are on the 57 port nets only. The other 188 nets are all clock
+nets with the tree's non-default rule: their points, vias and layers are the
+base's, and only the rule markers in their wire encoding differ, as written
+back by the ECO's detailed routing. ``make eco`` took 10 min 13 s on 4
+threads.
 
 ``make eco-check`` passed every item::
 
@@ -130,6 +137,7 @@ Design hold, ff, sign-off               +0.092 ns                         +0.092
 Cells added / moved / resized           n/a                               0 / 0 / 0 of 53,945 placed
 Goal ``eco_cells_changed``              n/a                               0 (at most 1,618)
 Nets rerouted (sign-off ``frozen``)     n/a                               188
+Nets with new shapes (``eco-wires``)    n/a                               57, all port nets
 ``smp_clk`` insertion / skew, ss        3.355 / 0.532 ns                  3.360 / 0.534 ns
 ``smp_clk`` insertion / skew, tt        1.881 / 0.301 ns                  1.883 / 0.303 ns
 ``smp_clk`` insertion / skew, ff        1.237 / 0.185 ns                  1.238 / 0.186 ns

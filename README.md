@@ -67,7 +67,7 @@ rest on their typical-only Liberty and are estimates.
 | Throughput | 4 samples per cycle | 4.0 | same RTL |
 | Estimator pass | at most 2,200 cycles | 2,096 cycles | same RTL |
 | Cells | planned 39,000, ceiling 78,000 | 48,534 after synthesis; 46,834 routed, buffers and ties aside | the same: 0 added, moved or resized |
-| ECO changes | at most 3% of 53,945 placed cells (1,618) | n/a | 0 cells; 188 nets rerouted (sign-off `frozen`) |
+| ECO changes | at most 3% of 53,945 placed cells (1,618) | n/a | 0 cells; 188 nets rerouted (sign-off `frozen`); new shapes on the 57 port nets only (`make eco-wires`) |
 | Frozen base | clock tree, logic, outline, ports | n/a | 0 changes each (sign-off `frozen`) |
 | Outline | 3:2, 46% at floorplan, die at most 6.121e6 um2 | 3029.9 x 2019.9 um (6.1201e6 um2), 48.5% routed | the same |
 | Free north-east corner | at least 160 um | 830 um of north edge | the 57 `cor_*` pins in 154.6 um of it, met2, 2.76 um pitch |
@@ -171,7 +171,8 @@ rebuilds the whole flow to GDS, runs `signoff run` on the base, then the own
 checks (`scan-shift`, `clock-tree`, `fourstate`, `check-floorplan`,
 `fill-map-fault` and their faults), the base's views with their check and its
 fault, and then `signoff-eco`: the ECO stage on the base's routed database,
-`signoff run` on the ECO, the ECO check and its fault, the clock tree at each
+`signoff run` on the ECO, the ECO check and its fault, the wire comparison
+with the base (`eco-wires`), the clock tree at each
 corner, the scan shift, the floorplan check with the `cor_*` pins on the north
 edge, and the ECO's views with their check. Any miss makes it exit non-zero.
 From a clean clone of commit fd82e63, when it built the base only, it took 1 h
