@@ -53,9 +53,11 @@ run on them later, at the commit that added it::
 
 New shapes are on the 57 port nets only. The other 188 nets are all clock
 nets with the tree's non-default rule: their points, vias and layers are the
-base's, and only the rule markers in their wire encoding differ, as written
-back by the ECO's detailed routing. ``make eco`` took 10 min 13 s on 4
-threads.
+base's, and only the rule markers in their wire encoding differ. The
+comparison gives the same line for 5_2_route.odb, the database that
+eco/eco.tcl writes, so the markers come from the ECO stage itself, before
+fill and GDS; which of its commands writes them was not traced. ``make eco``
+took 10 min 13 s on 4 threads.
 
 ``make eco-check`` passed every item::
 
