@@ -162,9 +162,9 @@ to functional mode under reset) and its two faults, the fill map's fault, the fl
 global placement with its checks on unconstrained endpoints, unmatched
 constraints, macros and supplies, `signoff run --early` on the placed
 database, and the floorplan check and its fault. The flow lane and the
-simulation lane run side by side. From a clean clone of commit c9b8db4, with
-an empty HOME, it took 12 min 24 s on this machine (15 cores), with an ECO
-routing run beside it.
+simulation lane run side by side. `.ci/run` from a clean clone of commit
+2f9a89d, with an empty HOME, took 15 min 05 s on this machine (15 cores, peak
+12.5 GB), with a 4-thread job beside it.
 
 `make signoff` builds and judges both revisions from a clean checkout. It
 rebuilds the whole flow to GDS, runs `signoff run` on the base, then the own
