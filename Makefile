@@ -135,6 +135,31 @@ fourstate-fault:
 	  echo "fourstate-fault: $$patch failed the $$run run, as it must"; \
 	done
 
+# Clock gate proof of the averager. The proof must fail with a counterexample
+# on the missed count when the averager counts markers outside ACCUMULATE,
+# and must fail undecided when DRAIN is cut to one cycle, whose counterexample
+# lies beyond the base case.
+GATE_FAULT := build/gate_proof/fault
+
+.PHONY: gate-proof gate-proof-fault
+
+gate-proof:
+	bash scripts/gate_proof/gate_proof.sh build/gate_proof
+
+gate-proof-fault:
+	rm -rf $(GATE_FAULT)
+	for fault in averager_missed_outside_accumulate:'^GATE PROOF counterexample port_missed at step [0-9]' \
+	             averager_write_gate_closed:'^GATE PROOF undecided: induction step fails'; do \
+	  patch=$${fault%%:*}; text=$${fault#*:}; copy=$(GATE_FAULT)/$$patch; \
+	  mkdir -p $$copy/scripts && cp -r rtl $$copy/ && cp -r scripts/gate_proof $$copy/scripts/ || exit 1; \
+	  patch -p1 -s -d $$copy < tests/faults/$$patch.patch || exit 1; \
+	  if bash $$copy/scripts/gate_proof/gate_proof.sh $$copy/build > $$copy/gate_proof.out 2>&1; then \
+	    echo "gate-proof-fault: $$patch passed the proof"; exit 1; fi; \
+	  grep -q "$$text" $$copy/gate_proof.out || exit 1; \
+	  grep -q '^GATE PROOF FAIL$$' $$copy/gate_proof.out || exit 1; \
+	  echo "gate-proof-fault: $$patch failed the proof, as it must"; \
+	done
+
 # Each chip-select assertion, and the gate watch, must fail on RTL broken for
 # it. A fault gives its patch and the text that its failure must print.
 ASSERT_FAULTS := $(addprefix bench-assert-fault-,write read log gate)
@@ -433,7 +458,8 @@ ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-flow-lane ci-sim-lane
 
 CI_FLOW_LANE := ci-flow ci-flow-fault early
-CI_SIM_LANE  := model bench mutants coverage bench-assert bench-assert-fault fourstate fourstate-fault fill-map-fault
+CI_SIM_LANE  := model bench mutants coverage bench-assert bench-assert-fault gate-proof gate-proof-fault \
+                fourstate fourstate-fault fill-map-fault
 
 ci-flow-lane:
 	$(MAKE) --no-print-directory -j 1 $(CI_FLOW_LANE)

@@ -169,6 +169,18 @@ after the next read run starts, by which time each has been loaded afresh
 through the open gate. The bench cannot tell the two apart at the pins, so the
 gate itself is watched in the runs of scripts/bench_assert.sh.
 
+``make gate-proof`` checks this claim formally. It compares the averager with
+a copy whose gate enable is tied to 1, both driven by the RTL sequencer from
+a common reset in functional mode, with the gate cell modelled as its latch
+and AND gate. Every averager output, the SRAM enables in every cycle and the
+SRAM addresses and write data whenever they are used are proved equal by
+k-induction, together with eight invariants of the pipeline and of DRAIN. The
+SRAM read words are free inputs shared by both copies, which is sound
+because a read word is used only as the addend of a write that follows a
+selected read of the same address, and that order is proved as well. The
+claim needs DRAIN: with ``accumulate`` and ``drain`` left free, the copies
+differ.
+
 5 Memories
 ==========
 

@@ -116,6 +116,11 @@ Closed:
 - 123 PDN-0110 warnings cut to 4, each explained in flow/pdn.tcl.
 - The chip-select assertions for write, read and log, and the gate watch,
   each seen to fail on a broken design (`make bench-assert-fault`).
+- The specification's claim that the averager's clock gate adds no behaviour
+  (doc/specification.rst, section 4) is proved formally by `make gate-proof`
+  (sby, k-induction, 6 s), against a copy with the gate enable tied to 1.
+  `make gate-proof-fault` shows it failing on two broken averagers: with a
+  counterexample on one, undecided on the other, and either way a FAIL.
 - `test_mode` is static: the interface specification (section 7.3) lets it
   change only while both resets are held low. The four-state check runs that
   sequence from test mode to functional mode as its second run, and fails on
@@ -124,11 +129,13 @@ Closed:
   release, is outside the specification and is not simulated.
 
 Open:
-- One mutant survivor, the averager clock gate's enable stuck at 1. The bench
-  cannot reach inside the design under sign-off (`design` fails such a bench),
-  so the gate watch runs only in scripts/bench_assert.sh. A hand proof that
-  the gate changes no port is in doc/specification.rst, section 4, and it is
-  not machine-checked.
+- One mutant survivor in sign-off's draw, the averager clock gate's enable
+  stuck at 1, which its analysis leaves undecided. The bench cannot reach
+  inside the design under sign-off (`design` fails such a bench), so the gate
+  watch runs only in scripts/bench_assert.sh. `make gate-proof` proves that
+  this mutant changes no averager output and no used SRAM pin (below), so no
+  test at the pins can catch it. The proof covers functional mode only, and
+  names the averager's registers, so an RTL change needs it updated.
 - Insertion at ss keeps 0.145 ns of margin (0.140 ns in the ECO) and skew
   0.068 ns (0.066 ns). A refinement of
   the tree scripts was tried at the tree stage only and is not in the flow.
@@ -146,8 +153,9 @@ Open:
 
 The project needs the machine's `signoff` command (its sign-off; only SIGNOFF
 PASS is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang
-built in), KLayout, Verilator 5, Icarus Verilog, Python 3 with pytest, and the
-sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
+built in), SymbiYosys (sby) with Yices, KLayout, Verilator 5, Icarus
+Verilog, Python 3 with pytest, and the sky130A PDK with sky130_fd_sc_hd and
+sky130_sram_macros under `$PDK_ROOT`.
 
 ## Commands
 
@@ -157,6 +165,7 @@ The test command, which `.ci/run` calls:
 
 It checks the model's cases, runs the bench, the mutants and coverage
 through `signoff`, the bench with assertions and its deliberate faults, the
+formal proof of the averager's clock gate and its faults, the
 Icarus four-state check (a functional start, and a start in test mode taken
 to functional mode under reset) and its two faults, the fill map's fault, the flow through
 global placement with its checks on unconstrained endpoints, unmatched
