@@ -30,6 +30,7 @@ Run  Record                            Stage       WNS ns   TNS ns   Hold ns  Ov
 12   `<12_base_signoff.rst>`_          6_final     +0.03    0.00     +0.09    0         0        2,902,060
 13   `<13_eco_revision.rst>`_          eco final   +0.02    0.00     +0.09    0         0        2,902,060
 14   `<14_release_signoff.rst>`_       both final  +0.03    0.00     +0.09    0         0        2,902,060
+15   `<15_signoff_own_checks.rst>`_    both final  +0.03    0.00     +0.09    0         0        2,902,060
 ===  ================================  ==========  =======  =======  =======  ========  =======  ============
 
 Runs 01 and 02 placed a development netlist with the real ports and SRAMs,
@@ -50,7 +51,9 @@ ECO budgets, and its area is run 12's, since no cell changed. Its sign-off
 figures are in its record and in the ``loure_tical_eco`` rows of
 runs/signoff.csv. Run 14 is ``make signoff`` of both revisions from a
 clean clone of commit 28a49b6; its base and ECO databases are byte-identical
-to those of runs 12 and 13, and its row gives the base's figures.
+to those of runs 12 and 13, and its row gives the base's figures. Run 15
+repeats run 14 from commit 5a5ff80 with two more own checks; its databases
+and figures are run 14's.
 
 2. Commands
 -----------

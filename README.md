@@ -46,6 +46,10 @@ Both revisions are **signed off**.
   every own check passing. Its two databases are byte-identical to those of
   runs 12 and 13, and its sign-off figures equal theirs, so the figures below
   are run 14's as well. Commit 28a49b6 carries the annotated tag `v1.0`.
+- Run 15 (runs/15_signoff_own_checks.rst) repeats it from a clean clone of
+  commit 5a5ff80, which adds the four-state check's test-mode run and the
+  ECO's wire comparison. It exited 0 with the same two verdicts, databases
+  byte-identical to run 14's, and every own check passing.
 
 signoff/pending is empty: no target stands as a listed miss.
 
@@ -181,14 +185,16 @@ checks (`scan-shift`, `clock-tree`, `fourstate`, `check-floorplan`,
 `fill-map-fault` and their faults), the base's views with their check and its
 fault, and then `signoff-eco`: the ECO stage on the base's routed database,
 `signoff run` on the ECO, the ECO check and its fault, the wire comparison
-with the base (`eco-wires`), the clock tree at each
-corner, the scan shift, the floorplan check with the `cor_*` pins on the north
-edge, and the ECO's views with their check. Any miss makes it exit non-zero.
-From a clean clone of commit fd82e63, when it built the base only, it took 1 h
-44 min with 8 flow threads (run 12). Building and judging both revisions from a clean clone of commit
-28a49b6 took 2 h 39 min and exited 0 (run 14). `SIGNOFF_FLAGS=--record` records the
-figures. Other targets: `make place`, `make cts`, `make route`, `make final`,
-`make eco`, `make views`, `make views-check`, `make eco-ports`, `make
+with the base (`eco-wires`), the clock tree at each corner, the scan shift,
+the floorplan check with the `cor_*` pins on the north edge, and the ECO's
+views with their check. Any miss makes it exit non-zero. From a clean clone
+of commit fd82e63, when it built the base only, it took 1 h 44 min with 8
+flow threads (run 12). Building and judging both revisions from a clean
+clone took 2 h 39 min at commit 28a49b6 (run 14) and 2 h 52 min at commit
+5a5ff80 with a 4-thread job beside it (run 15); both exited 0.
+`SIGNOFF_FLAGS=--record` records the figures. Other targets: `make place`,
+`make cts`, `make route`, `make final`, `make eco`, `make eco-wires`, `make
+views`, `make views-check`, `make eco-ports`, `make gate-proof`, `make
 coverage`.
 
 ## Layout of the repository
