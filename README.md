@@ -176,8 +176,10 @@ global placement with its checks on unconstrained endpoints, unmatched
 constraints, macros and supplies, `signoff run --early` on the placed
 database, and the floorplan check and its fault. The flow lane and the
 simulation lane run side by side. `.ci/run` from a clean clone of commit
-2f9a89d, with an empty HOME, took 15 min 05 s on this machine (15 cores, peak
-12.5 GB), with a 4-thread job beside it.
+ca28dce, with an empty HOME and nothing else running, took 16 min 52 s on
+this machine (15 cores, peak 12.5 GB) and exited 0. At commit 2f9a89d,
+before the gate proof and the four-state test-mode run, it took 15 min 05 s
+with a 4-thread job beside it.
 
 `make signoff` builds and judges both revisions from a clean checkout. It
 rebuilds the whole flow to GDS, runs `signoff run` on the base, then the own
