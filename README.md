@@ -137,9 +137,10 @@ Open:
   stuck at 1, which its analysis leaves undecided. The bench cannot reach
   inside the design under sign-off (`design` fails such a bench), so the gate
   watch runs only in scripts/bench_assert.sh. `make gate-proof` proves that
-  this mutant changes no averager output and no used SRAM pin (below), so no
-  test at the pins can catch it. The proof covers functional mode only, and
-  names the averager's registers, so an RTL change needs it updated.
+  this mutant changes no averager output and no used SRAM pin (above), so no
+  test at the pins can catch it. The proof covers functional mode only, takes
+  the sequencer's state decode into its harness, and names the averager's
+  registers, so an RTL change needs it updated.
 - Insertion at ss keeps 0.145 ns of margin (0.140 ns in the ECO) and skew
   0.068 ns (0.066 ns). A refinement of
   the tree scripts was tried at the tree stage only and is not in the flow.
