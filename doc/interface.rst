@@ -129,6 +129,12 @@ total. The reference model reproduces this exactly. The swap clears the
 pending flag. A swap that becomes pending in cycle t waits for the next
 record start.
 
+Each swap that is performed, by the estimator or by the control port,
+increments ``SWAP_COUNT`` (section 5.3) at the edge that ends cycle t, so the
+count is new from cycle t+1. A read of ``SWAP_COUNT`` that executes in cycle t
+returns the count before this swap. A cancelled swap is not performed and is
+not counted.
+
 4 Calibration sequence
 ======================
 
@@ -288,7 +294,7 @@ read 0.
 =============  ============  ====  ============================================================
 Address        Name          Type  Fields
 =============  ============  ====  ============================================================
-0x0000         ID            RO    0x4C540100
+0x0000         ID            RO    0x4C540101
 0x0001         CTRL          RW    0 LOOP, 1 SWAP (write 1, reads 0), 2 CANCEL (write 1, reads 0)
 0x0002         STATUS        RO    2:0 STATE, 4 PENDING, 5 ABORTED, 8 VALID (cor_valid), 31:16 MISSED
 0x0003         ERROR         W1C   0 SHADOW, 1 SWAP, 2 AVERAGER
@@ -296,6 +302,7 @@ Address        Name          Type  Fields
 0x0005         STEP          RW    5:0 OFFSET, 13:8 GAIN, 21:16 SKEW (shift counts, 0 to 47)
 0x0006         PASS_COUNT    RO    Completed passes
 0x0007         PASS_CYCLES   RO    Length of the last pass in cycles
+0x0008         SWAP_COUNT    RO    15:0 coefficient swaps performed, wraps from 65535 to 0
 0x0010+p       OFFSET[p]     RW    13:0 committed offset of path p (reads sign-extended)
 0x0014+p       GAIN[p]       RW    15:0 committed gain of path p
 0x0018+p       SKEW[p]       RW    15:0 committed skew of path p (reads sign-extended)
@@ -314,8 +321,8 @@ After a sample-domain reset the active and shadow sets and the committed
 state are the identity: all offsets 0, c[p][h] = 256 and other taps 0, gain
 0x4000, skew 0. The polynomial table resets to P0[h] = 0x4000 and all other
 entries 0, so a pass with zero residuals reproduces the identity taps.
-``CTRL``, ``ERROR``, ``AVG_CFG``, ``STEP``, the counters and ``MISSED`` reset
-to 0. Memory contents are kept.
+``CTRL``, ``ERROR``, ``AVG_CFG``, ``STEP``, the counters (``SWAP_COUNT``
+included) and ``MISSED`` reset to 0. Memory contents are kept.
 
 6 Clock gating and memories
 ===========================

@@ -539,6 +539,7 @@ def fir_random(timing):
 
     # state after the stream
     case.read(reference.ADDR_STATUS)
+    case.read(reference.ADDR_SWAP_COUNT)
     case.read(reference.ADDR_ERROR)
     case.read(reference.ADDR_CTRL)
     read_shadow(case)
@@ -548,8 +549,10 @@ def fir_random(timing):
     case.read(reference.ADDR_ID)
     case.write(reference.ADDR_PASS_COUNT, 5)
     case.read(reference.ADDR_PASS_COUNT)
+    case.write(reference.ADDR_SWAP_COUNT, 0xFFFFFFFF)
+    case.read(reference.ADDR_SWAP_COUNT)
     case.write(reference.ADDR_SHADOW + 6, 0x155)
-    for address in (0x0008, 0x001C, 0x0023, 0x0046, 0x0064, 0x0800,
+    for address in (0x0009, 0x0088, 0x001C, 0x0023, 0x0046, 0x0064, 0x0800,
                     0x2800, 0x3100, 0x4000, 0xFFFF):
         case.read(address)
     case.read(reference.ADDR_SHADOW + 5)
@@ -577,6 +580,7 @@ def fir_random(timing):
     case.read(reference.ADDR_STATUS)
     case.write(reference.ADDR_SHADOW, 0x3AA)
     case.read(reference.ADDR_SHADOW)
+    case.read(reference.ADDR_SWAP_COUNT)
     case.read(reference.ADDR_ERROR)
     return case
 
@@ -619,6 +623,7 @@ def swap_boundary(timing):
 
     case.read(reference.ADDR_STATUS)
     case.read(reference.ADDR_PASS_COUNT)
+    case.read(reference.ADDR_SWAP_COUNT)
     read_history(case, [1])
     read_estimator(case)
     read_shadow(case)
@@ -654,6 +659,7 @@ def avg_k0(timing):
     wait_for_swap(case)
     case.read(reference.ADDR_STATUS)
     case.read(reference.ADDR_PASS_COUNT)
+    case.read(reference.ADDR_SWAP_COUNT)
     case.read(reference.ADDR_PASS_CYCLES, 0xFFFFF000)
     read_history(case, [1, 2])
     read_shadow(case)
@@ -661,6 +667,7 @@ def avg_k0(timing):
 
     case.write(reference.ADDR_CTRL, reference.CTRL_CANCEL)
     case.read(reference.ADDR_STATUS)
+    case.read(reference.ADDR_SWAP_COUNT)
     read_averages(case, 0x3003)
     read_estimator(case)
     case.read(reference.ADDR_ERROR)
@@ -698,6 +705,7 @@ def avg_k8(timing):
     wait_for_swap(case)
     case.read(reference.ADDR_STATUS)
     case.read(reference.ADDR_PASS_COUNT)
+    case.read(reference.ADDR_SWAP_COUNT)
     case.read(reference.ADDR_PASS_CYCLES, 0xFFFFF000)
     read_history(case, [1])
     read_shadow(case)
@@ -705,6 +713,7 @@ def avg_k8(timing):
 
     case.write(reference.ADDR_CTRL, reference.CTRL_CANCEL)
     case.read(reference.ADDR_STATUS)
+    case.read(reference.ADDR_SWAP_COUNT)
     read_averages(case, 0x4003)
     read_estimator(case)
     case.read(reference.ADDR_ERROR)
@@ -749,6 +758,7 @@ def workload(timing):
 
     case.read(reference.ADDR_STATUS)
     case.read(reference.ADDR_PASS_COUNT)
+    case.read(reference.ADDR_SWAP_COUNT)
     case.read(reference.ADDR_PASS_CYCLES, 0xFFFFF000)
     read_history(case, [1, 2, 3])
     read_estimator(case)
@@ -782,6 +792,7 @@ def cancel(timing):
     wait_for_swap(case)
     case.read(reference.ADDR_STATUS)
     case.read(reference.ADDR_PASS_COUNT)
+    case.read(reference.ADDR_SWAP_COUNT)
     read_history(case, [1])
     read_shadow(case)
     read_estimator(case)
@@ -813,6 +824,7 @@ def cancel(timing):
     case.wait(3000)
     case.read(reference.ADDR_STATUS)
     case.read(reference.ADDR_PASS_COUNT)
+    case.read(reference.ADDR_SWAP_COUNT)
     case.read(reference.ADDR_ERROR)
 
     # Second segment: the restarted ACCUMULATE takes two windows, the pass
@@ -830,6 +842,7 @@ def cancel(timing):
 
     case.read(reference.ADDR_STATUS)
     case.read(reference.ADDR_PASS_COUNT)
+    case.read(reference.ADDR_SWAP_COUNT)
     case.read(reference.ADDR_PASS_CYCLES, 0xFFFFF000)
     read_history(case, [1, 2])
     read_shadow(case)

@@ -8,7 +8,7 @@ import os
 # Register map
 # ----------------------------------------------------------------------------
 
-ID_VALUE        = 0x4C540100
+ID_VALUE        = 0x4C540101
 
 ADDR_ID          = 0x0000
 ADDR_CTRL        = 0x0001
@@ -18,6 +18,7 @@ ADDR_AVG_CFG     = 0x0004
 ADDR_STEP        = 0x0005
 ADDR_PASS_COUNT  = 0x0006
 ADDR_PASS_CYCLES = 0x0007
+ADDR_SWAP_COUNT  = 0x0008
 ADDR_OFFSET      = 0x0010
 ADDR_GAIN        = 0x0014
 ADDR_SKEW        = 0x0018
@@ -45,6 +46,7 @@ ENTRIES          = 512
 HISTORY_WORDS    = 256
 POLL_LIMIT       = 200000
 MISSED_LIMIT     = 65535
+SWAP_COUNT_MASK  = 0xFFFF
 
 OP_END, OP_WRITE, OP_READ, OP_POLL, OP_WAIT, OP_STREAM = range(6)
 
@@ -190,6 +192,7 @@ class Model:
         self.step_shifts = 0
         self.pass_count = 0
         self.pass_cycles = 0
+        self.swap_count = 0
         self.missed = 0
 
         self.state = IDLE
@@ -291,6 +294,7 @@ class Model:
             self.candidate = None
         if self.state == WAIT:
             self.state = IDLE
+        self.swap_count = (self.swap_count + 1) & SWAP_COUNT_MASK
         self.log("swap")
 
     # ------------------------------------------------------------------------
@@ -424,9 +428,9 @@ class Model:
 
     def decode(self, address):
         """Returns (name, index) or (None, None) for an unmapped address."""
-        if address < 0x0008:
+        if address <= ADDR_SWAP_COUNT:
             names = ["ID", "CTRL", "STATUS", "ERROR", "AVG_CFG", "STEP",
-                     "PASS_COUNT", "PASS_CYCLES"]
+                     "PASS_COUNT", "PASS_CYCLES", "SWAP_COUNT"]
             return names[address], 0
         if 0x0010 <= address < 0x001C:
             names = ["OFFSET", "GAIN", "SKEW"]
@@ -539,6 +543,8 @@ class Model:
             return self.pass_count
         if name == "PASS_CYCLES":
             return self.pass_cycles
+        if name == "SWAP_COUNT":
+            return self.swap_count
         if name == "OFFSET":
             return word(self.committed.offsets[index])
         if name == "GAIN":

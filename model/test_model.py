@@ -115,6 +115,63 @@ def test_estimator_update():
 
 
 # ----------------------------------------------------------------------------
+# Swap count
+# ----------------------------------------------------------------------------
+
+def test_swap_count():
+    model = reference.Model()
+    assert model.read(reference.ADDR_SWAP_COUNT) == 0
+
+    # a frame with no swap pending counts nothing
+    model.step(frame=1)
+    assert model.read(reference.ADDR_SWAP_COUNT) == 0
+
+    load_set(model, [0, 0, 256, 0, 0, 0], [1, 2, 3, 4])
+    model.step(frame=1)
+    model.step(frame=1)
+    assert model.read(reference.ADDR_SWAP_COUNT) == 1
+
+    # cancelled, then refused outside IDLE
+    model.write(reference.ADDR_CTRL, reference.CTRL_SWAP)
+    model.write(reference.ADDR_CTRL, reference.CTRL_CANCEL)
+    model.step(frame=1)
+    assert model.read(reference.ADDR_SWAP_COUNT) == 1
+    model.write(reference.ADDR_SWAP_COUNT, 0xFFFFFFFF)
+    assert model.read(reference.ADDR_SWAP_COUNT) == 1
+    assert model.read(reference.ADDR_ERROR) == 0
+
+    # wraps from 65535 to 0, upper half 0
+    model.swap_count = 0xFFFF
+    model.write(reference.ADDR_CTRL, reference.CTRL_SWAP)
+    model.step(frame=1)
+    assert model.read(reference.ADDR_SWAP_COUNT) == 0
+
+    model.write(reference.ADDR_CTRL, reference.CTRL_SWAP)
+    model.step(frame=1)
+    assert model.read(reference.ADDR_SWAP_COUNT) == 1
+    model.reset()
+    assert model.read(reference.ADDR_SWAP_COUNT) == 0
+    assert model.read(reference.ADDR_ID) == 0x4C540101
+
+
+def test_swap_count_estimator():
+    model = reference.Model()
+    for p in range(4):
+        for i in range(reference.ENTRIES):
+            model.write(reference.ADDR_TEMPLATE + reference.ENTRIES * p + i, 0)
+    model.write(reference.ADDR_CTRL, reference.CTRL_LOOP)
+    for t in range(600):
+        model.step(mark=int(t == 10))
+    model.poll(reference.ADDR_STATUS, reference.WAIT | 0x10, 0x1F)
+    assert model.read(reference.ADDR_SWAP_COUNT) == 0
+
+    model.write(reference.ADDR_CTRL, 0)
+    model.step(frame=1)
+    assert model.read(reference.ADDR_STATUS) & 0x17 == reference.IDLE
+    assert model.read(reference.ADDR_SWAP_COUNT) == 1
+
+
+# ----------------------------------------------------------------------------
 # Committed cases
 # ----------------------------------------------------------------------------
 

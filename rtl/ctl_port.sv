@@ -46,6 +46,11 @@ module ctl_port #(
   input  logic         cor_valid,
   input  logic [15:0]  missed,
 
+  // record start and swap state, for SWAP_COUNT
+  input  logic         adc_frame,
+  input  logic         swap_armed,
+  input  logic         swap_done,
+
   // read data
   input  logic [31:0]  unit_rdata,
   input  logic [9:0]   shadow_tap,
@@ -158,6 +163,7 @@ module ctl_port #(
   logic decode_template;
   logic decode_average;
   logic decode_history;
+  logic decode_swap_count;
 
   assign regs_page       = (hold_addr[15:7] == 9'd0);
   assign decode_local    = regs_page & (hold_addr[6:3] == 4'd0);
@@ -168,6 +174,9 @@ module ctl_port #(
   assign decode_template = (hold_addr[15:11] == 5'b00010);
   assign decode_average  = (hold_addr[15:11] == 5'b00100);
   assign decode_history  = (hold_addr[15:8] == 8'h30);
+
+  // SWAP_COUNT, the one register of the page outside the local decoder
+  assign decode_swap_count = regs_page & (hold_addr[6:0] == 7'h08);
 
   // PASS_COUNT, PASS_CYCLES, estimator state and polynomial table
   assign decode_unit = (decode_local & (hold_addr[2:1] == 2'b11)) | decode_state | decode_poly;
@@ -197,6 +206,7 @@ module ctl_port #(
   logic is_template;
   logic is_average;
   logic is_history;
+  logic is_swap_count;
   logic read_wait_q;
   logic read_ready_q;
   logic busy;
@@ -255,6 +265,7 @@ module ctl_port #(
       is_template <= decode_template;
       is_average  <= decode_average;
       is_history  <= decode_history;
+      is_swap_count <= decode_swap_count;
     end
 
   // ==========================================================================
@@ -315,6 +326,25 @@ module ctl_port #(
   );
 
   // ==========================================================================
+  // Swap counter
+  // ==========================================================================
+
+  // Counts the coefficient swaps, estimator and control-port swaps alike, at
+  // the edge that performs each one, and wraps. swap_now repeats the capture
+  // unit's swap condition. A read in that cycle returns the count before the
+  // swap.
+  logic [15:0] swap_count_q;
+  logic        swap_now;
+
+  assign swap_now = adc_frame & swap_armed & ~swap_done;
+
+  always_ff @(posedge clk)
+    if (rst)
+      swap_count_q <= 16'd0;
+    else if (swap_now)
+      swap_count_q <= swap_count_q + 16'd1;
+
+  // ==========================================================================
   // Memory operations
   // ==========================================================================
 
@@ -351,6 +381,8 @@ module ctl_port #(
       register_value = {{22{shadow_tap[9]}}, shadow_tap};
     else if (is_offset)
       register_value = {{18{shadow_offset[13]}}, shadow_offset};
+    else if (is_swap_count)
+      register_value = {16'd0, swap_count_q};
     else
       register_value = 32'd0;
 

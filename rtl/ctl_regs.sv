@@ -34,7 +34,7 @@ module ctl_regs (
   output logic [31:0] read_value
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4C54_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4C54_0101;
 
   logic        loop_q;
   logic [3:0]  k_q;

@@ -30,7 +30,7 @@ module loure_tical_tb;
   localparam int TAPS = 4;
   localparam int H    = (TAPS + 1) / 2 - 1;
 
-  localparam bit [31:0] ID_VALUE = 32'h4C54_0100;
+  localparam bit [31:0] ID_VALUE = 32'h4C54_0101;
 
   localparam bit [15:0] REG_ID          = 16'h0000;
   localparam bit [15:0] REG_CTRL        = 16'h0001;
@@ -40,6 +40,7 @@ module loure_tical_tb;
   localparam bit [15:0] REG_STEP        = 16'h0005;
   localparam bit [15:0] REG_PASS_COUNT  = 16'h0006;
   localparam bit [15:0] REG_PASS_CYCLES = 16'h0007;
+  localparam bit [15:0] REG_SWAP_COUNT  = 16'h0008;
 
   localparam bit [31:0] CTRL_LOOP   = 32'h1;
   localparam bit [31:0] CTRL_SWAP   = 32'h2;
@@ -342,6 +343,7 @@ module loure_tical_tb;
   int     bank_tap    [2][4][8];
   bit     bank_cur           = 1'b0;
   bit     model_pending      = 1'b0;
+  int     model_swaps        = 0;
   longint valid_from         = FAR;
   longint valid_until        = FAR;
   int     scoreboard_misses  = 0;
@@ -432,6 +434,7 @@ module loure_tical_tb;
   function automatic void model_reset_fall();
     valid_until   = cycle + 2;
     model_pending = 1'b0;
+    model_swaps   = 0;
     avg_track     = 1'b0;
     model_identity();
   endfunction
@@ -447,6 +450,7 @@ module loure_tical_tb;
     if (frame && model_pending) begin
       bank_cur      = !bank_cur;
       model_pending = 1'b0;
+      model_swaps++;
     end
     for (int p = 0; p < 4; p++) begin
       sample_ring[slot][p] = int'(saturate(4 * sign_extend(longint'(data[12 * p +: 12]), 12) - bank_offset[bank_cur][p], 14));
@@ -1019,6 +1023,7 @@ module loure_tical_tb;
     add_access(OP_READ, REG_STEP, 32'h0, '1);
     add_access(OP_READ, REG_PASS_COUNT, 32'h0, '1);
     add_access(OP_READ, REG_PASS_CYCLES, 32'h0, '1);
+    add_access(OP_READ, REG_SWAP_COUNT, 32'h0, '1);
     for (int p = 0; p < 4; p++) begin
       add_access(OP_READ, offset_addr(p), 32'h0, '1);
       add_access(OP_READ, gain_addr(p), 32'h4000, '1);
@@ -1053,6 +1058,16 @@ module loure_tical_tb;
     model_stage();
   endtask
 
+  // Swaps counted since the last sample-domain reset, bits 31:16 at 0
+  function automatic void queue_swap_count();
+    add_access(OP_READ, REG_SWAP_COUNT, 32'(model_swaps % 65536), '1);
+  endfunction
+
+  task automatic check_swap_count(string what);
+    queue_swap_count();
+    run_script(what);
+  endtask
+
   // Control-port swap at a frame, LOOP cleared
   task automatic swap_now(int delay);
     add_access(OP_WRITE, REG_CTRL, CTRL_SWAP, '0);
@@ -1063,6 +1078,7 @@ module loure_tical_tb;
     inject_frame = 1'b1;
     wait_smp(1);
     add_access(OP_READ, REG_STATUS, IDLE, STATUS_PENDING | STATUS_STATE);
+    queue_swap_count();
     run_script("swap done");
   endtask
 
@@ -1333,6 +1349,11 @@ module loure_tical_tb;
 
   // ---- fir ------------------------------------------------------------------
 
+  bit [31:0] swap_count_writes [4] = '{32'h0000_0000, 32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0001_0000};
+
+  bit [15:0] swap_count_aliases [8] = '{
+    16'h0009, 16'h000C, 16'h0088, 16'h0108, 16'h0408, 16'h0808, 16'h4008, 16'h8008};
+
   task automatic run_fir();
     longint at;
     start_bench();
@@ -1378,9 +1399,173 @@ module loure_tical_tb;
       check_impulse_response(p, at, "fir");
     end
     group_end();
+
+    group_begin("fir swap count");
+    check(model_swaps == 12, $sformatf("fir run performed %0d swaps, expected 12", model_swaps));
+    foreach (swap_count_writes[k]) begin
+      add_access(OP_WRITE, REG_SWAP_COUNT, swap_count_writes[k], '0);
+      queue_swap_count();
+    end
+    foreach (swap_count_aliases[k])
+      add_access(OP_READ, swap_count_aliases[k], 32'h0, '1);
+    add_access(OP_READ, REG_ERROR, 32'h0, '1);
+    run_script("write to SWAP_COUNT");
+    for (int k = 0; k < 3; k++) begin
+      inject_frame = 1'b1;
+      wait_smp(5);
+    end
+    add_access(OP_READ, REG_STATUS, IDLE, STATUS_STATE | STATUS_PENDING);
+    queue_swap_count();
+    run_script("frames with no swap pending");
+
+    // Frames in three cycles in a row take one swap. The sets are equal, so
+    // the reference does not follow it.
+    write_reg(REG_CTRL, CTRL_SWAP);
+    for (int k = 0; k < 3; k++) begin
+      inject_frame = 1'b1;
+      wait_smp(1);
+    end
+    model_swaps++;
+    add_access(OP_READ, REG_STATUS, IDLE, STATUS_STATE | STATUS_PENDING);
+    queue_swap_count();
+    run_script("frames in a row");
+    group_end();
   endtask
 
   // ---- swap -----------------------------------------------------------------
+
+  // The ports do not show the cycle in which an access executes, so three
+  // sweeps place it against a frame instead. Every access is launched from
+  // a ctl_clk edge 2.0 ns to 3.6 ns after a smp_clk edge. The next five
+  // ctl_clk edges then stay at least 0.9 ns clear of smp_clk, so each
+  // access executes the same number of cycles after its launch.
+  localparam int SWEEP = 16;
+
+  task automatic access_aligned(bit we, bit [15:0] addr, bit [31:0] data, output longint at);
+    real phase;
+    int  ticks = 0;
+    access_wait();
+    do begin
+      ctl_tick();
+      ticks++;
+      phase = ctl_tick_time - CTL_SKEW - smp_edge_time;
+    end while ((ctl_ack !== 1'b0 || phase < 2.0 || phase > 3.6) && ticks < 64);
+    if (ticks == 64)
+      miss("no ctl_clk edge 2.0 ns to 3.6 ns after a smp_clk edge in 64 cycles");
+    at = cycle;
+    access_start(we, addr, data, ACK_EDGES);
+  endtask
+
+  task automatic frame_after_access(bit we, bit [15:0] addr, bit [31:0] data, int k, output int offset);
+    longint at;
+    access_aligned(we, addr, data, at);
+    wait_smp(k);
+    inject_frame = 1'b1;
+    wait_smp(1);
+    offset = int'(inject_cycle - at);
+    access_wait();
+  endtask
+
+  // Frame offset at which the outcome changes, which it must do once
+  function automatic int outcome_edge(bit outcome [SWEEP], int offsets [SWEEP], string what);
+    int edge_at = -1;
+    int changes = 0;
+    for (int k = 1; k < SWEEP; k++)
+      if (outcome[k] != outcome[k - 1]) begin
+        changes++;
+        edge_at = offsets[k];
+      end
+    check(changes == 1, $sformatf("%s: outcome changes %0d times over frame offsets %0d to %0d, expected once",
+                                  what, changes, offsets[0], offsets[SWEEP - 1]));
+    return edge_at;
+  endfunction
+
+  task automatic swap_cycle_sweeps();
+    bit        read_new   [SWEEP];
+    bit        cancel_met [SWEEP];
+    bit        request_in [SWEEP];
+    int        offsets    [SWEEP];
+    int        count;
+    int        read_edge;
+    int        cancel_edge;
+    int        request_edge;
+    bit [31:0] data;
+
+    // Read of SWAP_COUNT, a control-port swap pending
+    for (int k = 0; k < SWEEP; k++) begin
+      write_reg(REG_CTRL, CTRL_SWAP);
+      count = model_swaps;
+      frame_after_access(1'b0, REG_SWAP_COUNT, 32'h0, k, offsets[k]);
+      data = master_rdata;
+      check(data == 32'(count) || data == 32'(count + 1),
+            $sformatf("SWAP_COUNT read around the swap at frame offset %0d gave %0d, expected %0d or %0d",
+                      offsets[k], data, count, count + 1));
+      read_new[k] = (data == 32'(count + 1));
+      model_swaps++;
+      add_access(OP_READ, REG_STATUS, IDLE, STATUS_STATE | STATUS_PENDING);
+      queue_swap_count();
+      run_script($sformatf("read sweep, frame offset %0d", offsets[k]));
+    end
+
+    // CTRL.CANCEL, a control-port swap pending
+    for (int k = 0; k < SWEEP; k++) begin
+      write_reg(REG_CTRL, CTRL_SWAP);
+      count = model_swaps;
+      frame_after_access(1'b1, REG_CTRL, CTRL_CANCEL, k, offsets[k]);
+      read_reg(REG_SWAP_COUNT, data);
+      check(data == 32'(count) || data == 32'(count + 1),
+            $sformatf("SWAP_COUNT after a cancel at frame offset %0d is %0d, expected %0d or %0d",
+                      offsets[k], data, count, count + 1));
+      cancel_met[k] = (data == 32'(count));
+      if (!cancel_met[k])
+        model_swaps++;
+      add_access(OP_READ, REG_STATUS, IDLE, STATUS_STATE | STATUS_PENDING);
+      add_access(OP_READ, REG_ERROR, 32'h0, '1);
+      queue_swap_count();
+      inject_frame = 1'b1;
+      wait_smp(2);
+      run_script($sformatf("cancel sweep, frame offset %0d", offsets[k]));
+    end
+
+    // CTRL.SWAP with nothing pending, any swap it leaves pending cancelled
+    for (int k = 0; k < SWEEP; k++) begin
+      count = model_swaps;
+      frame_after_access(1'b1, REG_CTRL, CTRL_SWAP, k, offsets[k]);
+      read_reg(REG_SWAP_COUNT, data);
+      check(data == 32'(count) || data == 32'(count + 1),
+            $sformatf("SWAP_COUNT after a swap request at frame offset %0d is %0d, expected %0d or %0d",
+                      offsets[k], data, count, count + 1));
+      request_in[k] = (data == 32'(count + 1));
+      if (request_in[k]) begin
+        model_swaps++;
+        add_access(OP_READ, REG_STATUS, IDLE, STATUS_STATE | STATUS_PENDING);
+      end else begin
+        add_access(OP_READ, REG_STATUS, IDLE | STATUS_PENDING, STATUS_STATE | STATUS_PENDING);
+        add_access(OP_WRITE, REG_CTRL, CTRL_CANCEL, '0);
+        add_access(OP_READ, REG_STATUS, IDLE, STATUS_STATE | STATUS_PENDING);
+      end
+      queue_swap_count();
+      run_script($sformatf("request sweep, frame offset %0d", offsets[k]));
+    end
+
+    read_edge    = outcome_edge(read_new, offsets, "SWAP_COUNT read");
+    cancel_edge  = outcome_edge(cancel_met, offsets, "CTRL.CANCEL");
+    request_edge = outcome_edge(request_in, offsets, "CTRL.SWAP");
+    $display("swap cycle: read returns the old count from frame offset %0d, cancel stops the swap from %0d, request is taken from %0d",
+             read_edge, cancel_edge, request_edge);
+
+    // An access that executes in cycle x changes the pending flag from x+1,
+    // and a frame in t swaps only if the flag was set in t-1. A cancel or a
+    // request in x therefore acts on frames from x+2 on, and a read in x must
+    // return the old count for a frame in x. Reads and writes launched alike
+    // are taken to execute in the same cycle, which the ports cannot show.
+    check(cancel_edge == request_edge,
+          $sformatf("cancel stops the swap from frame offset %0d, but a request is taken from %0d",
+                    cancel_edge, request_edge));
+    check(read_edge == cancel_edge - 2,
+          $sformatf("SWAP_COUNT read returns the old count from frame offset %0d, expected %0d",
+                    read_edge, cancel_edge - 2));
+  endtask
 
   task automatic run_swap();
     int     latency;
@@ -1411,6 +1596,12 @@ module loure_tical_tb;
       inject_frame = 1'b1;
       wait_smp(30);
     end
+    group_end();
+
+    // Active and shadow sets are equal from here on, so the swaps of the
+    // sweeps leave cor_data as it is and the reference does not follow them.
+    group_begin("swap count at the swap cycle");
+    swap_cycle_sweeps();
     group_end();
   endtask
 
@@ -1461,6 +1652,9 @@ module loure_tical_tb;
     run_script("averager cancel");
     check_gates("IDLE after a cancel", 1'b0, 1'b0, 20);
     read_pass_cycles();
+    inject_frame = 1'b1;
+    wait_smp(2);
+    queue_swap_count();
     for (int p = 0; p < 4; p++)
       foreach (avg_entries[e])
         add_access(OP_READ, average_addr(p, avg_entries[e]), 32'(avg_sum[p][avg_entries[e]]), '1);
@@ -1510,6 +1704,7 @@ module loure_tical_tb;
     wait_smp(1);
     poll_state(ACCUMULATE);
     add_access(OP_READ, REG_STATUS, ACCUMULATE, STATUS_STATE | STATUS_PENDING | STATUS_MISSED);
+    queue_swap_count();
     run_script("after the swap");
     group_end();
 
@@ -1538,6 +1733,7 @@ module loure_tical_tb;
       add_access(OP_READ, gain_addr(p), 32'h4000, '1);
       add_access(OP_READ, skew_addr(p), 32'h0, '1);
     end
+    queue_swap_count();
     run_script("committed state before the pass");
     wait_smp(30);
     inject_mark = 1'b1;
@@ -1571,6 +1767,7 @@ module loure_tical_tb;
     wait_smp(40);
     add_access(OP_READ, REG_STATUS, IDLE, STATUS_STATE | STATUS_PENDING);
     add_access(OP_READ, REG_PASS_COUNT, 32'h1, '1);
+    queue_swap_count();
     run_script("frame after cancel");
     group_end();
 
@@ -1587,6 +1784,7 @@ module loure_tical_tb;
     wait_smp(1);
     poll_state(ACCUMULATE);
     add_access(OP_READ, REG_ERROR, 32'h0, '1);
+    queue_swap_count();
     run_script("swap then ACCUMULATE");
     wait_smp(30);
     group_end();
@@ -1595,7 +1793,7 @@ module loure_tical_tb;
   // ---- ctl ------------------------------------------------------------------
 
   bit [15:0] unmapped [32] = '{
-    16'h0008, 16'h000F, 16'h001C, 16'h001F, 16'h0023, 16'h0038, 16'h003F, 16'h0046,
+    16'h0009, 16'h000F, 16'h001C, 16'h001F, 16'h0023, 16'h0038, 16'h003F, 16'h0046,
     16'h0047, 16'h005F, 16'h0064, 16'h007F, 16'h0081, 16'h0104, 16'h0401, 16'h0FFF,
     16'h1800, 16'h1FFF, 16'h2800, 16'h2FFF, 16'h3100, 16'h3FFF, 16'h4000, 16'h4004,
     16'h5001, 16'h8001, 16'h8004, 16'h9010, 16'hA000, 16'hB000, 16'hC040, 16'hFFFF};
@@ -1717,7 +1915,9 @@ module loure_tical_tb;
     add_access(OP_WRITE, REG_STATUS, 32'hFFFF_FFFF, '0);
     add_access(OP_WRITE, REG_PASS_COUNT, 32'hFFFF_FFFF, '0);
     add_access(OP_WRITE, REG_PASS_CYCLES, 32'hFFFF_FFFF, '0);
+    add_access(OP_WRITE, REG_SWAP_COUNT, 32'hFFFF_FFFF, '0);
     add_access(OP_READ, REG_ID, ID_VALUE, '1);
+    add_access(OP_READ, REG_SWAP_COUNT, 32'h0, '1);
     add_access(OP_READ, REG_STATUS, STATUS_VALID, '1);
     add_access(OP_READ, REG_PASS_COUNT, 32'h0, '1);
     add_access(OP_READ, REG_PASS_CYCLES, 32'h0, '1);
@@ -1779,6 +1979,10 @@ module loure_tical_tb;
     add_access(OP_WRITE, REG_CTRL, CTRL_CANCEL, '0);
     add_access(OP_READ, REG_STATUS, IDLE, STATUS_STATE | STATUS_PENDING);
     run_script("swap pending without a frame");
+    inject_frame = 1'b1;
+    wait_smp(2);
+    queue_swap_count();
+    run_script("frame after the cancel");
     group_end();
 
     group_begin("ctl outcomes outside IDLE");
@@ -1879,6 +2083,7 @@ module loure_tical_tb;
       add_access(OP_READ, REG_ERROR, 32'h0, '1);
       add_access(OP_WRITE, REG_CTRL, CTRL_CANCEL, '0);
       add_access(OP_READ, REG_STATUS, IDLE, STATUS_STATE | STATUS_PENDING);
+      queue_swap_count();
       run_script("pass end");
       group_end();
     end
@@ -1979,6 +2184,7 @@ module loure_tical_tb;
     add_access(OP_READ, average_addr(0, 511), 32'h0, '1);
     add_access(OP_READ, REG_ERROR, ERROR_AVERAGER, '1);
     add_access(OP_WRITE, REG_ERROR, ERROR_AVERAGER, '0);
+    queue_swap_count();
     run_script("first pass");
     read_pass_cycles();
     group_end();
@@ -1997,6 +2203,7 @@ module loure_tical_tb;
       add_access(OP_READ, offset_addr(p), sign_extend32(offset_of[p], 14), '1);
     add_access(OP_READ, REG_STATUS, ACCUMULATE, STATUS_STATE | STATUS_PENDING);
     add_access(OP_WRITE, REG_CTRL, 32'h0, '0);
+    queue_swap_count();
     run_script("after the estimator swap");
     dc_data = dc_pack(1);
     wait_smp(60);
@@ -2024,6 +2231,7 @@ module loure_tical_tb;
     read_pass_cycles();
     inject_frame = 1'b1;
     wait_smp(30);
+    check_swap_count("frame after the cancelled pass");
     group_end();
 
     // Residuals large enough to clip the new offset at both ends of its range.
@@ -2063,6 +2271,7 @@ module loure_tical_tb;
     add_access(OP_READ, REG_STATUS, IDLE, STATUS_STATE | STATUS_PENDING);
     for (int p = 0; p < 4; p++)
       add_access(OP_READ, offset_addr(p), sign_extend32(committed[p], 14), '1);
+    queue_swap_count();
     run_script("third pass");
     group_end();
 
@@ -2094,6 +2303,8 @@ module loure_tical_tb;
       inject_frame = 1'b1;
       access_wait();
       wait_smp(4);
+      model_swaps++;
+      queue_swap_count();
       add_access(OP_READ, REG_ERROR, ERROR_SWAP, '1);
       add_access(OP_READ, REG_STATUS, ACCUMULATE, STATUS_STATE | STATUS_PENDING);
       add_access(OP_READ, REG_CTRL, CTRL_LOOP, '1);
@@ -2133,7 +2344,9 @@ module loure_tical_tb;
     add_access(OP_READ, REG_PASS_COUNT, 32'd18, '1);
     for (int p = 0; p < 4; p++)
       add_access(OP_READ, offset_addr(p), sign_extend32(set_offset[p], 14), '1);
+    queue_swap_count();
     run_script("swap at w+1");
+    check(model_swaps == 16, $sformatf("estimator run performed %0d swaps, expected 16", model_swaps));
     group_end();
   endtask
 
@@ -2219,6 +2432,18 @@ module loure_tical_tb;
       run_script("status after the reset");
       check_valid_edge();
     end
+    group_end();
+
+    // A frame in every cycle around the release finds no swap to perform
+    group_begin("reset_smp frames across the release");
+    frame_permille = 1000;
+    smp_reset_pulse(2.0 * smp_period, 0.5 * smp_period);
+    wait_smp(20);
+    frame_permille = 0;
+    add_access(OP_READ, REG_STATUS, IDLE, STATUS_STATE | STATUS_PENDING | STATUS_ABORTED);
+    queue_swap_count();
+    run_script("frames across the release");
+    check_valid_edge();
     group_end();
 
     group_begin("reset_smp acknowledged access not replayed");
@@ -2317,6 +2542,17 @@ module loure_tical_tb;
     rnd_data      = 1'b1;
     clip_permille = 20;
 
+    // SWAP_COUNT is a sample-domain register
+    group_begin("reset_ctl swap count kept");
+    swap_now(3);
+    wait_ctl(3);
+    wait_apart_ctl();
+    ctl_reset_pulse(2.0 * ctl_period);
+    master_now = 1'b1;
+    access(1'b0, REG_SWAP_COUNT, 32'h0, CTL_RESET_EDGES);
+    check(master_rdata == 32'd1, $sformatf("SWAP_COUNT right after a control reset is 0x%08h, expected 1", master_rdata));
+    group_end();
+
     group_begin("reset_ctl held write");
     write_reg(template_addr(3, 200), 32'h0BAD_0200);
     start_pass(0);
@@ -2358,6 +2594,7 @@ module loure_tical_tb;
 
     group_begin("reset_ctl sweep over a write");
     ctl_reset_sweep(20, 1'b0);
+    check_swap_count("after the control resets");
     group_end();
   endtask
 
