@@ -6,11 +6,22 @@ FLOW_WORK   := $(CURDIR)/build/flow
 FLOW_CONFIG := $(CURDIR)/flow/config.mk
 FLOW_CORES  ?= 8
 
+# The flow's base variant is release 1.0's base, built from the 1.0 RTL kept
+# in release/1.0. Logic revision 1.1 reaches the layout only as a functional
+# ECO on that routed database.
+RELEASE_1_0 := release/1.0
+BASE_FILES   = $(shell python3 -c "import json; print(' '.join('$(CURDIR)/$(RELEASE_1_0)/' + f for f in json.load(open('design.json'))['files']))")
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-       DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
+       DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
+       $(if $(filter base,$(FLOW_VARIANT)),VERILOG_FILES="$(BASE_FILES)")
 
 FLOW_VARIANT ?= base
 RESULTS      := $(FLOW_WORK)/results/sky130hd/loure_tical/$(FLOW_VARIANT)
+
+# Routed databases of the 1.1 revisions: the base (functional ECO) and the
+# north revision (I/O ECO on it)
+FUNC_RESULTS := build/func/flow/results/sky130hd/loure_tical/func
 LOGS         := $(FLOW_WORK)/logs/sky130hd/loure_tical/$(FLOW_VARIANT)
 KIT_VIEWS    := $(FLOW_WORK)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
@@ -22,6 +33,8 @@ KIT_VIEWS    := $(FLOW_WORK)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 all: place
 
 SIGNOFF_CONFIG := signoff/loure_tical.toml
+
+include mk/sram_slew.mk
 
 # ----------------------------------------------------------------------------
 # Flow stages
@@ -194,7 +207,7 @@ fill-map-fault:
 	grep -q 'gives met2 fill 69/28, the kit 41/28' build/fill_fault/out.txt
 	@echo "fill-map-fault: the map failed on the deliberate bad input, as it must"
 
-SCAN_ODB ?= $(RESULTS)/6_final.odb
+SCAN_ODB ?= $(FUNC_RESULTS)/6_final.odb
 
 scan-shift:
 	bash scripts/scan_shift.sh $(SCAN_ODB) build/scan
@@ -213,7 +226,7 @@ scan-shift-fault:
 
 # Insertion delay and skew of smp_clk, SRAM clock pins included, at each
 # corner. CLOCK_SPEF_DIR names a folder of CORNER.spef files to use.
-CLOCK_ODB    ?= $(RESULTS)/6_final.odb
+CLOCK_ODB    ?= $(FUNC_RESULTS)/6_final.odb
 CLOCK_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 clock-tree:
@@ -244,7 +257,7 @@ clock-tree-fault:
 # base's route repair ahead of the fillers is left out, because it would
 # repair nets far from the ECO, which does its own repair on the nets it
 # touches.
-ECO_BASE    ?= build/flow/results/sky130hd/loure_tical/base
+ECO_BASE    ?= $(FUNC_RESULTS)
 ECO_WORK    := $(CURDIR)/build/eco/flow
 ECO_RESULTS := build/eco/flow/results/sky130hd/loure_tical/eco
 ECO_REPORTS := build/eco/flow/reports/sky130hd/loure_tical/eco
@@ -316,12 +329,74 @@ signoff-eco: eco
 	  grep -A2 '^CLOCK' build/eco/clock/$$corner.log || { echo "CLOCK FAIL $$corner: no verdict"; status=1; }; \
 	done; \
 	bash scripts/scan_shift.sh $(ECO_RESULTS)/6_final.odb build/eco/scan || { echo "MISS scan-shift"; status=1; }; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SYNTH=$(ECO_BASE)/1_synth.odb \
+	$(MAKE) --no-print-directory sram-slew SRAM_SLEW_ODB=$(ECO_RESULTS)/6_final.odb SRAM_SLEW_SPEF_DIR=$(SIGNOFF_ECO_OUT)/parasitics \
+	    SRAM_SLEW_SDC=eco/func.sdc SRAM_SLEW_OUT=build/eco/sramslew || { echo "MISS sram-slew"; status=1; }; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SYNTH=$(SYNTH_1_1_ODB) \
 	    CHECK_COR_SIDE=north || { echo "MISS check-floorplan"; status=1; }; \
 	for target in views-eco views-check-eco; do \
 	  $(MAKE) --no-print-directory $$target || { echo "MISS $$target"; status=1; }; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Release 1.0 base and the functional ECO of logic revision 1.1
+# ----------------------------------------------------------------------------
+
+# MD5 of release 1.0's routed base database (RELEASES.md)
+RELEASE_1_0_BASE_MD5 := ac7bc1ae3fb9b0fa8ef41c56a3e72039
+
+.PHONY: release-1.0-base release-1.0-check synth-1.1 func-eco func-patch func-route
+
+release-1.0-base: final
+
+release-1.0-check:
+	@sum=$$(md5sum $(RESULTS)/6_final.odb | cut -d' ' -f1); \
+	if [ "$$sum" = "$(RELEASE_1_0_BASE_MD5)" ]; then \
+	  echo "RELEASE 1.0 base rebuilt byte-identical ($$sum)"; \
+	else \
+	  echo "RELEASE 1.0 base differs: $$sum, release $(RELEASE_1_0_BASE_MD5)"; exit 1; \
+	fi
+
+# The 1.1 RTL, synthesized with the flow's own settings
+SYNTH_1_1     := $(FLOW_WORK)/results/sky130hd/loure_tical/v11/1_2_yosys.v
+SYNTH_1_1_ODB := $(FLOW_WORK)/results/sky130hd/loure_tical/v11/1_synth.odb
+
+synth-1.1: kit
+	$(ORFS) FLOW_VARIANT=v11 synth
+
+FUNC_WORK    := $(CURDIR)/build/func/flow
+FUNC_REPORTS := build/func/flow/reports/sky130hd/loure_tical/func
+FUNC_LOGS    := build/func/flow/logs/sky130hd/loure_tical/func
+FUNC_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FUNC_WORK) \
+            KIT_DIR=$(FLOW_WORK)/kit NUM_CORES=$(ECO_CORES) FLOW_VARIANT=func PRE_FILLCELL_TCL=
+CELL_LIB_TT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+# SRAM input pins are repaired to this slew within the ECO
+FUNC_SRAM_SLEW ?= 0.5
+
+func-eco: func-patch func-route
+	$(FUNC_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# The patch takes the changed registers' cones of the 1.1 netlist into the
+# routed 1.0 base, flat, with the flow's cell views.
+func-patch: kit synth-1.1
+	@mkdir -p $(FUNC_RESULTS) $(FUNC_REPORTS) $(FUNC_LOGS)
+	yosys -q -l $(FUNC_LOGS)/flatten.log -p "read_liberty -lib $(CELL_LIB_TT); \
+	  $(foreach lib,$(wildcard $(FLOW_WORK)/kit/*_TT_1p8V_25C.lib),read_liberty -lib $(lib);) \
+	  read_verilog $(SYNTH_1_1); hierarchy -top loure_tical; setattr -mod -unset keep_hierarchy; \
+	  flatten -separator / -noscopeinfo; opt_clean -purge; write_json $(FUNC_RESULTS)/1_2_yosys_flat.json"
+	openroad -exit -no_init -python eco/func_patch.py --base $(RESULTS)/6_final.odb \
+	    --netlist $(FUNC_RESULTS)/1_2_yosys_flat.json --liberty $(CELL_LIB_TT) --out $(FUNC_RESULTS)/5_0_patch.odb \
+	    --report $(FUNC_REPORTS)/func_patch.rpt --touched $(FUNC_RESULTS)/touched.txt > $(FUNC_LOGS)/func_patch.log 2>&1 || \
+	  { grep '^PATCH [^ ]' $(FUNC_LOGS)/func_patch.log; exit 1; }
+	@grep '^PATCH [^ ]' $(FUNC_LOGS)/func_patch.log
+
+func-route: kit
+	FUNC_BASE_ODB=$(RESULTS)/6_final.odb FUNC_EDITS=$(FUNC_RESULTS)/touched_edits.tcl FUNC_RESULTS=$(FUNC_RESULTS) FUNC_REPORTS=$(FUNC_REPORTS) \
+	  FUNC_TOUCHED=$(FUNC_RESULTS)/touched.txt FUNC_CELLS=$(FUNC_RESULTS)/touched_cells.txt FUNC_SRAM_SLEW=$(FUNC_SRAM_SLEW) \
+	  openroad -exit -no_init -threads $(ECO_CORES) eco/func_eco.tcl > $(FUNC_LOGS)/func_eco.log 2>&1 || \
+	  { grep '^FUNC' $(FUNC_LOGS)/func_eco.log; exit 1; }
+	@grep '^FUNC' $(FUNC_LOGS)/func_eco.log
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -337,10 +412,10 @@ VIEWS_OUT := build/views
 views: views-base views-eco
 
 views-base views-check-base: VIEWS_REVISION = base
-views-base views-check-base: VIEWS_ODB      = $(RESULTS)/6_final.odb
+views-base views-check-base: VIEWS_ODB      = $(FUNC_RESULTS)/6_final.odb
 views-base views-check-base: VIEWS_FUNC     = constraints/func.sdc
 views-base views-check-base: VIEWS_SPEF     = $(SIGNOFF_OUT)/parasitics
-views-base:                  VIEWS_GDS      = $(RESULTS)/6_final.gds
+views-base:                  VIEWS_GDS      = $(FUNC_RESULTS)/6_final.gds
 views-eco views-check-eco:   VIEWS_REVISION = eco
 views-eco views-check-eco:   VIEWS_ODB      = $(ECO_RESULTS)/6_final.odb
 views-eco views-check-eco:   VIEWS_FUNC     = eco/func.sdc
@@ -398,7 +473,7 @@ views-check-base views-check-eco:
 VIEWS_FAULT := build/views_fault
 
 views-check-fault: VIEWS_REVISION = base
-views-check-fault: VIEWS_ODB      = $(RESULTS)/6_final.odb
+views-check-fault: VIEWS_ODB      = $(FUNC_RESULTS)/6_final.odb
 views-check-fault: VIEWS_FUNC     = constraints/func.sdc
 views-check-fault:
 	rm -rf $(VIEWS_FAULT)
@@ -418,28 +493,31 @@ views-check-fault:
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_ODB) -j 8 --out build/signoff/early
 
-# The whole sign-off from the netlist to the GDS, then the project's own
-# checks. A failing step does not stop the others.
+# The whole sign-off: release 1.0's base is built again from its RTL and
+# compared with its release database, the functional ECO makes the 1.1 base
+# on it, and each 1.1 revision is judged with its own checks and views (the
+# north revision in signoff-eco). A failing step does not stop the others.
 SIGNOFF_OUT   := build/signoff/loure_tical
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN := scan-shift scan-shift-fault clock-tree clock-tree-fault \
-               fourstate fourstate-fault check-floorplan check-floorplan-fault fill-map-fault
-
-# Both revisions are built and judged: the base, its own checks and views,
-# then the ECO on the base's routed database, its sign-off, own checks and
-# views (signoff-eco).
+               fourstate fourstate-fault fill-map-fault sram-slew sram-slew-fault
 SIGNOFF_VIEWS := views-base views-check-base views-check-fault
 
 signoff: final
 	@status=0; \
+	$(MAKE) --no-print-directory release-1.0-check || { echo "MISS release-1.0-check"; status=1; }; \
+	$(MAKE) --no-print-directory func-eco || { echo "MISS func-eco"; exit 1; }; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	for target in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$target CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || { echo "MISS $$target"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FUNC_RESULTS)/6_final.odb CHECK_SYNTH=$(SYNTH_1_1_ODB) \
+	    || { echo "MISS check-floorplan"; status=1; }; \
+	$(MAKE) --no-print-directory check-floorplan-fault CHECK_ODB=$(RESULTS)/3_place.odb || { echo "MISS check-floorplan-fault"; status=1; }; \
 	for target in $(SIGNOFF_VIEWS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "MISS $$target"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory signoff-eco ECO_BASE=$(RESULTS) || { echo "MISS signoff-eco"; status=1; }; \
+	$(MAKE) --no-print-directory signoff-eco || { echo "MISS signoff-eco"; status=1; }; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

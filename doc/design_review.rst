@@ -138,3 +138,21 @@ S5   Cancelling a pending swap left the  serious   The estimator commits its new
      active coefficients, and the next             discards it and returns to IDLE.
      pass updated from the wrong state.
 ===  ==================================  ========  ==================================  ============================
+
+3 Changes after release
+=======================
+
+Changes made after release 1.0 are entered below in the same form. A change
+reaches the layout as an ECO on the routed database of the release.
+
+===  ==================================  ========  ==================================  ============================
+No.  Failing case                        Severity  Fix                                 Cover
+===  ==================================  ========  ==================================  ============================
+C1   The readout software could not      moderate  Logic revision 1.1: the read-only   Bench runs swap, estimator,
+     tell which coefficient set                    register ``SWAP_COUNT`` (0x0008)    cancel, ctl, fir, reset_smp
+     corrected a record. ``PASS_COUNT``            counts every swap performed, at     and reset_ctl; equivalence
+     counts passes, but a cancelled                its record start, and ``ID`` reads  of the functional ECO with
+     pass or a control-port swap breaks            0x4C540101. It reaches the layout   the 1.1 synthesized netlist
+     the link between passes and                   as a functional ECO on release      and the 1.1 RTL (sign-off
+     coefficient sets.                             1.0's routed base.                  ``equiv`` and ``rtl``)
+===  ==================================  ========  ==================================  ============================

@@ -555,6 +555,32 @@ limits, a table of frozen items and the ECO budgets. The pin move was tried on
 the base floorplan before freeze (run 08). On the signed-off base it added,
 moved and resized no cell, and the ECO revision passed its sign-off (run 13).
 
+13.1 Logic revision 1.1
+----------------------
+
+Release 1.1 adds the read-only register ``SWAP_COUNT`` (loure-tical interface
+specification, sections 3.4 and 5.3) and sets ``ID`` to 0x4C540101. The count
+is kept in the control port's sample side. Its strobe repeats the capture
+unit's swap condition (``adc_frame`` with the armed swap and no swap in the
+previous cycle), so it counts in the cycle whose closing edge performs the
+swap, and a read that executes in that cycle returns the count before it. A
+decode flag ``is_swap_count`` is registered with the other targets of an
+access, and the read multiplexer takes the count after every other register.
+
+Revision 1.1 reaches the layout as a functional ECO on release 1.0's routed
+base, not as a new run of the flow. The 1.1 RTL is synthesized with the
+flow's settings, and the changed registers' fan-in cones of that netlist are
+taken into the routed 1.0 database. Nets of the cone that are equal in
+function to a net of the base are joined to that net, so only the changed
+logic is new, and the gates that are left without loads are removed. The new
+flops are scan flops, stitched into the existing chains, and their clock
+pins join the leaf nets of ``smp_clk`` next to them. Every other cell stays
+in place and only the nets whose pins changed are routed again. The bound is
+1% of 1.0's 53,945 placed cells (539) for the patch, and 3% (1,618) together
+with the repair of the SRAM input slew.
+
+The north revision of 1.1 is the I/O ECO of section 13, run on the 1.1 base.
+
 14 Sizing
 =========
 
@@ -579,10 +605,12 @@ from 4 to 8.
 15 RTL freeze
 =============
 
-The RTL is frozen at commit a4fc895, the last change that the first full pass
-called for (the chip-select assertions, which synthesis does not see; the
+The RTL of release 1.0 was frozen at commit a4fc895, the last change that
+the first full pass called for (the chip-select assertions, which synthesis does not see; the
 placed database is unchanged by it). After freeze an RTL change needs a reason
-from a report, a review or a failing test, written in its commit. The figures
+from a report, a review or a failing test, written in its commit. The one
+change since is the interface change of release 1.1 (section 13.1), commit
+59046b4. The figures
 that fix the outline are listed below.
 
 ==============================  ==========================  ===================================

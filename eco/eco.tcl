@@ -368,6 +368,37 @@ foreach net [$block getNets] {
 }
 note "detailed routing: $wireless nets without wires, [llength $touched] touched by the ECO"
 
+# The router writes every net back, and on a net with a non-default rule it
+# puts the rule on every path, the tapered pin-access paths of the base too.
+# The wires of these nets are therefore copied to their global wires, which
+# the router leaves alone, and put back after routing where the shapes are
+# unchanged, to keep the clock wires of the base as they are.
+set ruled {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[$net getGlobalWire] ne "NULL"} {
+    stop "net [$net getName] already has a global wire"
+  }
+  [odb::dbWire_create $net 1] append [$net getWire]
+  lappend ruled $net
+}
+note "detailed routing: wires of [llength $ruled] nets with a non-default rule held"
+
+# Wire entries without rule markers (opcode 3 in the low five bits) and
+# without the default-width flag (0x40) of a path that has no rule
+proc wire_shapes {wire} {
+  set entries {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    set opcode [$wire getOpcode $i]
+    if {($opcode & 0x1f) != 3} {
+      lappend entries [expr {$opcode & ~0x40}] [$wire getData $i]
+    }
+  }
+  return $entries
+}
+
 # The router can stop on a wire of the base that it cannot read (DRT-1010,
 # a wire that is not orthogonal). That net then loses its wire, to be routed
 # again from its guide, and the router starts over.
@@ -441,6 +472,23 @@ if {$violations != 0 || [llength $antenna_new]} {
 # ----------------------------------------------------------------------------
 # Results for the flow's fill and GDS steps
 # ----------------------------------------------------------------------------
+
+# Held wires back on the unchanged nets
+set restored 0
+set reshaped {}
+foreach net $ruled {
+  set copy [$net getGlobalWire]
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [wire_shapes $wire] eq [wire_shapes $copy]} {
+    odb::dbWire_destroy $wire
+    [odb::dbWire_create $net] append $copy
+    incr restored
+  } else {
+    lappend reshaped [$net getName]
+  }
+  odb::dbWire_destroy $copy
+}
+note "non-default rule nets: $restored wires put back, [llength $reshaped] rerouted [lrange $reshaped 0 4]"
 
 write_db $results/5_2_route.odb
 write_sdc -no_timestamp $results/5_1_grt.sdc

@@ -1,0 +1,589 @@
+# ============================================================================
+# func_eco.tcl   placement and routing of the functional patch
+# ============================================================================
+
+set project [file normalize [file join [file dirname [info script]] ..]]
+set base_odb $::env(FUNC_BASE_ODB)
+set edits    $::env(FUNC_EDITS)
+set results $::env(FUNC_RESULTS)
+set reports $::env(FUNC_REPORTS)
+set touched_list $::env(FUNC_TOUCHED)
+set cells_list   $::env(FUNC_CELLS)
+set sram_limit   [expr {[info exists ::env(FUNC_SRAM_SLEW)] ? $::env(FUNC_SRAM_SLEW) : ""}]
+if {![info exists ::env(LOURE_CONSTRAINTS)]} {
+  set ::env(LOURE_CONSTRAINTS) $project/constraints
+}
+
+file mkdir $results $reports
+set report [open $reports/func_eco.rpt w]
+
+proc note {text} {
+  puts $::report $text
+  flush $::report
+  puts "FUNC $text"
+}
+
+proc stop {text} {
+  note "FAIL $text"
+  close $::report
+  exit 1
+}
+
+proc flow_setting {name} {
+  if {![regexp -line "^export\\s+$name\\s*=\\s*(\\S+)" $::flow_settings -> value]} {
+    stop "$name not found in flow/config.mk"
+  }
+  return $value
+}
+
+proc read_names {path} {
+  set source [open $path]
+  set names [split [string trim [read $source]] \n]
+  close $source
+  return $names
+}
+
+set config [open $project/flow/config.mk]
+set flow_settings [read $config]
+close $config
+
+# ----------------------------------------------------------------------------
+# Design, views and constraints
+# ----------------------------------------------------------------------------
+
+set kit   $project/build/flow/kit
+set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set srams [glob -nocomplain $kit/sky130_sram_*_TT_1p8V_25C.lib]
+if {[llength $srams] != 2} {
+  stop "[llength $srams] SRAM Liberty files under $kit, 2 expected"
+}
+
+define_corners slow fast
+foreach lib [concat $cells/sky130_fd_sc_hd__ss_100C_1v60.lib $srams] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $cells/sky130_fd_sc_hd__ff_n40C_1v95.lib $srams] {
+  read_liberty -corner fast $lib
+}
+if {![file exists $base_odb]} {
+  stop "base database $base_odb not found"
+}
+read_db $base_odb
+
+set ::clock_tree_built 1
+read_sdc $project/constraints/flow.sdc
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+# Clock cells stay out of the repair, so that nothing it adds can be taken
+# for part of the frozen tree.
+set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clk*}
+
+set min_layer [flow_setting MIN_ROUTING_LAYER]
+set max_layer [flow_setting MAX_ROUTING_LAYER]
+set_routing_layers -signal $min_layer-$max_layer
+set_routing_layers -clock  [flow_setting MIN_CLK_ROUTING_LAYER]-$max_layer
+source $project/flow/pre_global_route.tcl
+
+# The base's routes already fill the capacity that the flow's adjustments
+# leave, so at those settings the incremental router detours the patch nets
+# by hundreds of microns around the control port. The patch is routed with
+# less held back, and the detailed router finds the tracks.
+set patch_adjustment [expr {[info exists ::env(FUNC_ADJUSTMENT)] ? $::env(FUNC_ADJUSTMENT) : "0.20 0.15 0.05 0.05"}]
+foreach layer {met1 met2 met3 met4} value $patch_adjustment {
+  set_global_routing_layer_adjustment $layer $value
+}
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Base state
+# ----------------------------------------------------------------------------
+
+set before {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  dict set before [$inst getName] [concat [$inst getLocation] [[$inst getMaster] getName]]
+}
+note [format "base %d instances without filler cells, from %s" [dict size $before] $base_odb]
+
+check_antennas -report_file $reports/base_antennas.rpt
+set antenna_file [open $reports/base_antennas.rpt]
+set base_antennas [lsort -unique [regexp -all -inline -line {^Net: \S+} [read $antenna_file]]]
+close $antenna_file
+
+# The flow fills again after routing, so metal fill and filler cells go first.
+set fills [$block getFills]
+foreach fill $fills {
+  odb::dbFill_destroy $fill
+}
+remove_fillers
+note "removed [llength $fills] fill shapes and the filler cells"
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+
+# The edits of the patch stage are made again here, inside the incremental
+# routing session, so that the router sees every changed net.
+set full_route [info exists ::env(FUNC_FULL_ROUTE)]
+if {!$full_route} {
+  global_route -start_incremental
+}
+
+set db [ord::get_db]
+source $edits
+
+set patch_cells {}
+foreach name [read_names $cells_list] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    stop "patch cell $name not in the database"
+  }
+  lappend patch_cells $inst
+}
+set touched {}
+foreach name [read_names $touched_list] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    stop "touched net $name not in the database"
+  }
+  lappend touched $net
+}
+set removed 0
+foreach name [dict keys $before] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+note "patch: [llength $patch_cells] cells added, $removed removed, [llength $touched] nets touched"
+
+# ----------------------------------------------------------------------------
+# Placement of the patch
+# ----------------------------------------------------------------------------
+
+# Every base cell is locked, so that the legalizer moves only the patch cells
+# into free sites next to where the patch put them.
+proc legalize {movable} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {$inst ni $movable && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  source $::project/flow/placement_padding.tcl
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  check_placement -verbose
+}
+
+set start {}
+foreach inst $patch_cells {
+  dict set start [$inst getName] [$inst getLocation]
+}
+legalize $patch_cells
+set distance 0
+set farthest 0
+foreach inst $patch_cells {
+  lassign [dict get $start [$inst getName]] x y
+  lassign [$inst getLocation] new_x new_y
+  set step [expr {abs($new_x - $x) + abs($new_y - $y)}]
+  set distance [expr {$distance + $step}]
+  set farthest [expr {max($farthest, $step)}]
+}
+set dbu [$block getDbUnitsPerMicron]
+note [format "legalized %d patch cells, mean move %.1f um, largest %.1f um" [llength $patch_cells] \
+  [expr {$distance / double([llength $patch_cells]) / $dbu}] [expr {$farthest / double($dbu)}]]
+
+# Each touched net is connected again, which marks it for the incremental
+# router, and loses its wire.
+proc mark_for_routing {nets} {
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+mark_for_routing $touched
+
+# The patch lies in the most crowded region of the base, below the history
+# SRAM, where the base's own guides use the whole global-routing capacity. The
+# router then sends patch nets around the region, up to millimetres for a net
+# whose pins are 300 um apart, although the detailed routes of the base leave
+# tracks free there. Guides that leave the pins' box by more than a margin are
+# therefore replaced by that box on every routing layer, within which the
+# detailed router finds the tracks.
+set guide_layers {li1 met1 met2 met3 met4}
+set guide_margin [expr {round(20 * [$block getDbUnitsPerMicron])}]
+
+proc straighten_guides {nets} {
+  set tech [ord::get_db_tech]
+  set replaced 0
+  foreach net $nets {
+    set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    if {$x1 < $x0} {
+      continue
+    }
+    set x0 [expr {int($x0) - $::guide_margin}]
+    set y0 [expr {int($y0) - $::guide_margin}]
+    set x1 [expr {int($x1) + $::guide_margin}]
+    set y1 [expr {int($y1) + $::guide_margin}]
+    set inside 1
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {[$box xMin] < $x0 || [$box yMin] < $y0 || [$box xMax] > $x1 || [$box yMax] > $y1} {
+        set inside 0
+        break
+      }
+    }
+    if {$inside} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    set layers $::guide_layers
+    for {set i 0} {$i < [llength $layers]} {incr i} {
+      set layer [$tech findLayer [lindex $layers $i]]
+      set via [$tech findLayer [lindex $layers [expr {min($i + 1, [llength $layers] - 1)}]]]
+      set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+      if {$i == 0} {
+        $guide setIsConnectedToTerm 1
+      }
+    }
+    incr replaced
+  }
+  return $replaced
+}
+
+set route_options [expr {[info exists ::env(FUNC_ROUTE_OPTIONS)] ? $::env(FUNC_ROUTE_OPTIONS) : ""}]
+
+proc incremental_route {label} {
+  utl::teeStringBegin
+  global_route -end_incremental -verbose {*}$::route_options
+  set route_log [utl::teeStringEnd]
+  set rerouted 0
+  regexp {rerouting (\d+) nets} $route_log -> rerouted
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
+    set overflow "?"
+  }
+  note "$label: $rerouted nets rerouted, overflow $overflow"
+  if {$overflow ne "0" && "-allow_congestion" ni $::route_options} {
+    stop "global route overflow $overflow"
+  }
+}
+if {$full_route} {
+  source [string map {_edits.tcl _late_edits.tcl} $edits]
+  utl::teeStringBegin
+  global_route -verbose {*}$route_options
+  set route_log [utl::teeStringEnd]
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
+    set overflow "?"
+  }
+  note "global route of every net, wires kept: overflow $overflow"
+  if {$overflow ne "0"} {
+    stop "global route overflow $overflow"
+  }
+} else {
+  incremental_route "first incremental route"
+  source [string map {_edits.tcl _late_edits.tcl} $edits]
+}
+note "guides of [straighten_guides $touched] touched nets replaced by their pins' box"
+
+# ----------------------------------------------------------------------------
+# Timing of the patch
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set endpoints {}
+foreach inst $patch_cells {
+  if {[[$inst getMaster] isSequential]} {
+    foreach pin {D DE} {
+      if {[$inst findITerm $pin] ne "NULL"} {
+        lappend endpoints [get_pins "[$inst getName]/$pin"]
+      }
+    }
+  }
+}
+foreach name [read_names [string map {.txt _endpoints.txt} $touched_list]] {
+  lappend endpoints [get_pins $name]
+}
+note "[llength $endpoints] patch endpoints"
+proc patch_timing {label} {
+  foreach {corner kind} {slow max fast min} {
+    utl::redirectStringBegin
+    report_checks -path_delay $kind -corner $corner -to $::endpoints -group_path_count 1
+    set text [utl::redirectStringEnd]
+    set slack "?"
+    regexp {(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $text -> slack
+    set worst [sta::worst_slack_cmd $kind]
+    note [format "%s %s %s: worst slack into the patch %s ns, design %.3f ns" $label $corner \
+      [expr {$kind eq "max" ? "setup" : "hold"}] $slack $worst]
+  }
+  report_checks -path_delay max -corner slow -to $::endpoints -group_path_count 3 -fields {slew cap fanout} \
+    -digits 3 > $::reports/patch_setup_$label.rpt
+  report_checks -path_delay min -corner fast -to $::endpoints -group_path_count 3 -digits 3 \
+    > $::reports/patch_hold_$label.rpt
+}
+patch_timing placed
+
+write_db $results/5_1_patch_grt.odb
+if {[info exists ::env(FUNC_STOP)]} {
+  close $report
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Repair of the touched nets and the SRAM inputs
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+
+# Only the touched nets may change here, so every other net is held.
+set held {}
+foreach net [$block getNets] {
+  if {$net ni $touched && ![$net isSpecial] && ![$net isDoNotTouch]} {
+    lappend held $net
+    $net setDoNotTouch 1
+  }
+}
+repair_design -slew_margin [flow_setting SLEW_MARGIN] -cap_margin [flow_setting CAP_MARGIN]
+foreach net $held {
+  $net setDoNotTouch 0
+}
+
+proc changed_cells {} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {$inst in $::patch_cells || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    if {![dict exists $::before $name] || [[$inst getMaster] getName] ne [lindex [dict get $::before $name] 2]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+set patch_repair [changed_cells]
+note "repair of the touched nets: [llength $patch_repair] cells added or resized"
+
+set sram_repair {}
+if {$sram_limit ne ""} {
+  source $project/eco/sram_slew.tcl
+  set sram_repair [sram_slew_repair $sram_limit]
+  note "SRAM input slew repair to $sram_limit ns: [llength $sram_repair] cells added or resized"
+}
+
+set repaired [changed_cells]
+if {[llength $repaired]} {
+  legalize $repaired
+  set nets {}
+  foreach inst $repaired {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  mark_for_routing $nets
+  foreach net $nets {
+    if {$net ni $touched} {
+      lappend touched $net
+    }
+  }
+}
+incremental_route "second incremental route"
+note "guides of [straighten_guides $touched] touched nets replaced by their pins' box"
+
+estimate_parasitics -placement
+patch_timing routed_globally
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+set wireless 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr wireless
+  }
+}
+note "detailed routing: $wireless nets without wires, [llength $touched] touched by the ECO"
+
+# The router writes every net back, and on a net with a non-default rule it
+# puts the rule on every path, the tapered pin-access paths of the base too.
+# The wires of these nets are therefore copied to their global wires, which
+# the router leaves alone, and put back after routing where the shapes are
+# unchanged, to keep the clock wires of the base as they are.
+set ruled {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[$net getGlobalWire] ne "NULL"} {
+    stop "net [$net getName] already has a global wire"
+  }
+  [odb::dbWire_create $net 1] append [$net getWire]
+  lappend ruled $net
+}
+note "detailed routing: wires of [llength $ruled] nets with a non-default rule held"
+
+# Wire entries without rule markers (opcode 3 in the low five bits) and
+# without the default-width flag (0x40) of a path that has no rule
+proc wire_shapes {wire} {
+  set entries {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    set opcode [$wire getOpcode $i]
+    if {($opcode & 0x1f) != 3} {
+      lappend entries [expr {$opcode & ~0x40}] [$wire getData $i]
+    }
+  }
+  return $entries
+}
+
+# The router can stop on a wire of the base that it cannot read (DRT-1010,
+# a wire that is not orthogonal). That net then loses its wire, to be routed
+# again from its guide, and the router starts over.
+proc route_details {} {
+  global block reports results touched
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/func_route_drc.rpt -output_maze $results/func_maze.log -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return [drt::detailed_route_num_drvs]
+    }
+    set unread {}
+    foreach {-> name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $log] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend unread $name
+        if {$net ni $touched} {
+          lappend touched $net
+        }
+      }
+    }
+    if {[llength $unread] == 0} {
+      stop "detailed routing stopped: $message"
+    }
+    note "detailed routing attempt $attempt stopped on [llength $unread] unreadable wires, first [lindex $unread 0]"
+  }
+  stop "detailed routing stopped after [incr attempt -1] attempts"
+}
+
+set violations [route_details]
+note "detailed routing: $violations violations"
+if {$violations != 0} {
+  stop "$violations router violations"
+}
+
+proc new_antennas {report} {
+  check_antennas -report_file $report
+  set antenna_file [open $report]
+  set nets [lsort -unique [regexp -all -inline -line {^Net: \S+} [read $antenna_file]]]
+  close $antenna_file
+  set found {}
+  foreach net $nets {
+    if {$net ni $::base_antennas} {
+      lappend found [lindex $net 1]
+    }
+  }
+  return $found
+}
+
+set round 0
+set antenna_new [new_antennas $reports/func_antennas.rpt]
+note "antennas: [llength $base_antennas] nets in the base, [llength $antenna_new] new after routing $antenna_new"
+while {[llength $antenna_new] && $round < 3} {
+  incr round
+  repair_antennas
+  set violations [route_details]
+  set antenna_new [new_antennas $reports/func_antennas.rpt]
+  note "antenna round $round: $violations router violations, [llength $antenna_new] new antenna nets $antenna_new"
+}
+if {$violations != 0 || [llength $antenna_new]} {
+  stop "$violations router violations and [llength $antenna_new] new antenna nets after $round rounds"
+}
+
+# ----------------------------------------------------------------------------
+# Results for the flow's fill and GDS steps
+# ----------------------------------------------------------------------------
+
+# Held wires back on the unchanged nets
+set restored 0
+set reshaped {}
+foreach net $ruled {
+  set copy [$net getGlobalWire]
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [wire_shapes $wire] eq [wire_shapes $copy]} {
+    odb::dbWire_destroy $wire
+    [odb::dbWire_create $net] append $copy
+    incr restored
+  } else {
+    lappend reshaped [$net getName]
+  }
+  odb::dbWire_destroy $copy
+}
+note "non-default rule nets: $restored wires put back, [llength $reshaped] rerouted [lrange $reshaped 0 4]"
+
+write_db $results/5_2_route.odb
+write_sdc -no_timestamp $results/5_1_grt.sdc
+
+set added 0
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  if {![dict exists $before $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $before $name] x y master
+  lassign [$inst getLocation] new_x new_y
+  if {$new_x != $x || $new_y != $y} {
+    incr moved
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    incr resized
+  }
+}
+set removed 0
+foreach name [dict keys $before] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+note "cells against the base: $added added ([llength $patch_cells] of the patch), $removed removed, $moved moved, $resized resized, of [dict size $before]"
+note "written $results/5_2_route.odb"
+close $report

@@ -45,7 +45,9 @@ Both revisions are **signed off**.
   loure_tical_eco: 30 passed` (`lock` is not applicable in a clone), with
   every own check passing. Its two databases are byte-identical to those of
   runs 12 and 13, and its sign-off figures equal theirs, so the figures below
-  are run 14's as well. Commit 28a49b6 carries the annotated tag `v1.0`.
+  are run 14's as well. Release 1.0 is commit 28a49b6, as RELEASES.md
+  records; the repository carries no git tag (an earlier README named a tag
+  `v1.0` that the landed repository never held).
 - Run 15 (runs/15_signoff_own_checks.rst) repeats it from a clean clone of
   commit 5a5ff80, which adds the four-state check's test-mode run and the
   ECO's wire comparison. It exited 0 with the same two verdicts, databases
@@ -105,7 +107,7 @@ cells).
 Closed:
 - The base revision, signed off (run 12), and the ECO revision, signed off
   (run 13), each with its own checks and views; both again from one clean
-  `make signoff` (run 14, commit 28a49b6, tag `v1.0`).
+  `make signoff` (run 14, commit 28a49b6, release 1.0 in RELEASES.md).
 - The interface specification, the specification, the review table and the
   integration notes (doc/), with the figures of runs 12 and 13. RTL freeze
   at commit a4fc895; the ECO changes no RTL.
