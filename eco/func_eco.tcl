@@ -280,6 +280,42 @@ proc straighten_guides {nets} {
   return $replaced
 }
 
+# The incremental router also rips up and reroutes nets of the base around
+# the patch, destroying their wires, the clock trunk among them. Every wire
+# of the base is therefore copied to its net's global wire before each
+# round, and put back where the router took it, so that only the nets whose
+# pins changed are routed again.
+proc hold_wires {} {
+  set held 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[$net getGlobalWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getGlobalWire]
+    }
+    [odb::dbWire_create $net 1] append [$net getWire]
+    incr held
+  }
+  return $held
+}
+
+proc restore_wires {} {
+  set restored {}
+  foreach net [$::block getNets] {
+    set copy [$net getGlobalWire]
+    if {$copy eq "NULL"} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      [odb::dbWire_create $net] append $copy
+      lappend restored [$net getName]
+    }
+    odb::dbWire_destroy $copy
+  }
+  return $restored
+}
+
 set route_options [expr {[info exists ::env(FUNC_ROUTE_OPTIONS)] ? $::env(FUNC_ROUTE_OPTIONS) : ""}]
 
 proc incremental_route {label} {
@@ -309,7 +345,10 @@ if {$full_route} {
     stop "global route overflow $overflow"
   }
 } else {
+  hold_wires
   incremental_route "first incremental route"
+  set restored [restore_wires]
+  note "wires of [llength $restored] base nets that the router took put back [lrange $restored 0 4]"
   source [string map {_edits.tcl _late_edits.tcl} $edits]
 }
 note "guides of [straighten_guides $touched] touched nets replaced by their pins' box"
@@ -402,7 +441,7 @@ if {$sram_limit ne ""} {
 
 set repaired [changed_cells]
 if {[llength $repaired]} {
-  legalize $repaired
+  legalize [concat $patch_cells $repaired]
   set nets {}
   foreach inst $repaired {
     foreach iterm [$inst getITerms] {
@@ -419,7 +458,10 @@ if {[llength $repaired]} {
     }
   }
 }
+hold_wires
 incremental_route "second incremental route"
+set restored [restore_wires]
+note "wires of [llength $restored] base nets that the router took put back [lrange $restored 0 4]"
 note "guides of [straighten_guides $touched] touched nets replaced by their pins' box"
 
 estimate_parasitics -placement

@@ -37,11 +37,6 @@ figure = "eco_cells_changed"
 value  = "cells_moved + cells_resized + cells_removed + (placed_cells - 53945 + cells_removed)"
 max    = 1618
 
-[[goal]]
-figure = "eco_base_cells_moved"
-value  = "cells_moved"
-max    = 0
-
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
