@@ -175,7 +175,7 @@ gate-proof-fault:
 
 # Each chip-select assertion, and the gate watch, must fail on RTL broken for
 # it. A fault gives its patch and the text that its failure must print.
-ASSERT_FAULTS := $(addprefix bench-assert-fault-,write read log gate)
+ASSERT_FAULTS := $(addprefix bench-assert-fault-,write read log gate swapcount)
 
 bench-assert-fault-write: FAULT_PATCH = averager_write_gate_closed.patch
 bench-assert-fault-write: FAULT_TEXT  = gate_closed_write
@@ -185,6 +185,8 @@ bench-assert-fault-log:   FAULT_PATCH = estimator_log_gate_closed.patch
 bench-assert-fault-log:   FAULT_TEXT  = gate_closed_log
 bench-assert-fault-gate:  FAULT_PATCH = averager_gate_open.patch
 bench-assert-fault-gate:  FAULT_TEXT  = averager gated clock rose
+bench-assert-fault-swapcount: FAULT_PATCH = swap_count_double_step.patch
+bench-assert-fault-swapcount: FAULT_TEXT  = 0x0008 read 0x
 
 .PHONY: bench-assert-fault $(ASSERT_FAULTS)
 bench-assert-fault: $(ASSERT_FAULTS)

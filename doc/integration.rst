@@ -253,3 +253,21 @@ that rests on it is an estimate. These are the timing arcs through the SRAMs
 at the slow and fast corners, including the clock arrivals and the
 clock-to-output delays of the outputs that the SRAMs feed, the SRAM power and
 the static drop.
+
+10 Release 1.1
+==============
+
+Release 1.1 changes the logic only. Its register map adds ``SWAP_COUNT`` at
+word address 0x0008, and ``ID`` reads 0x4C540101 (loure-tical interface
+specification, sections 3.4 and 5.3). Readout software can pair each record
+with the coefficient set that corrected it by reading ``SWAP_COUNT`` with the
+record. Ports, pins, pin order, latency, throughput and pass length are those
+of release 1.0, and so are the pin order files. Each 1.1 revision has views
+of its own, written and checked as in section 9, because the ECO changes
+the timing inside the block.
+
+The 1.1 base is a functional ECO on release 1.0's routed base, and the 1.1
+north revision is the I/O ECO of section 4 run on the 1.1 base. The state of
+each, and the run that signed it off, are listed in RELEASES.md. Until a 1.1
+revision is signed off there, the figures of sections 1 to 9 are release
+1.0's.

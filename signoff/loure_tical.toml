@@ -25,7 +25,8 @@ gds   = "$func/6_final.gds"
 [frozen]
 start  = "$base/6_final.odb"
 keep   = ["clock_tree", "outline", "ports", "pins"]
-reason = "the functional ECO adds the SWAP_COUNT logic and the new ID to the routed 1.0 base; the tree, the outline, the ports and their pins stay as routed"
+except = ["u_ctl/swap_count_q*", "u_ctl/is_swap_count*"]
+reason = "the functional ECO adds the SWAP_COUNT logic and the new ID to the routed 1.0 base; the tree, the outline, the ports and their pins stay as routed, and the 17 new scan flops of SWAP_COUNT join existing smp_clk leaf nets as new clock sinks, with no clock cell added, moved or resized"
 
 # At most 1% of 1.0's 53,945 placed cells (539) for the functional patch,
 # and 3% (1,618) with the SRAM input slew repair, which the ECO stage counts

@@ -6,34 +6,33 @@ include = "signoff/loure_tical_eco.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The north revision is the I/O ECO on the routed 1.1 base. Its RTL is the
+# 1.1 RTL, so the 1.1 synthesized netlist is the reference for equivalence.
 [vars]
-base = "build/flow/results/sky130hd/loure_tical/base"
+base = "build/func/flow/results/sky130hd/loure_tical/func"
 eco  = "build/eco/flow/results/sky130hd/loure_tical/eco"
 
-# The RTL is that of the base, so the base's synthesized netlist is the
-# reference for equivalence.
 [files]
-synth = "$base/1_2_yosys.v"
+synth = "build/flow/results/sky130hd/loure_tical/v11/1_2_yosys.v"
 odb   = "$eco/6_final.odb"
 gds   = "$eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
-# Frozen base
+# Frozen 1.1 base
 # ----------------------------------------------------------------------------
 
 [frozen]
 start  = "$base/6_final.odb"
 keep   = ["clock_tree", "logic", "outline", "ports"]
-reason = "the ECO moves the corrected-sample pins on the routed base and repairs only their nets; the tree, the logic, the outline and the port list stay as routed"
+reason = "the ECO moves the corrected-sample pins on the routed 1.1 base and repairs only their nets; the tree, the logic, the outline and the port list stay as routed"
 
-# At most 3% of the signed-off base's 53,945 placed cells (run 12: logic
-# cells and antenna diodes, without taps, fill and macros, as the sign-off run
-# counts them) may be added or moved. The frozen check does not count added
-# diodes, so cells are counted as added from the growth of placed_cells, with
-# the removed ones.
+# At most 3% of the placed cells may be added, removed, moved or resized. The
+# bound is 3% of release 1.0's 53,945 placed cells (1,618), which is below 3%
+# of the 1.1 base's, since that base has more cells. The frozen check does not
+# count added antenna diodes, which the ECO stage reports itself.
 [[goal]]
 figure = "eco_cells_changed"
-value  = "cells_moved + cells_removed + placed_cells - 53945"
+value  = "cells_moved + cells_removed + cells_added + cells_resized"
 max    = 1618
 
 # ----------------------------------------------------------------------------
