@@ -31,6 +31,7 @@ Run  Record                            Stage       WNS ns   TNS ns   Hold ns  Ov
 13   `<13_eco_revision.rst>`_          eco final   +0.02    0.00     +0.09    0         0        2,902,060
 14   `<14_release_signoff.rst>`_       both final  +0.03    0.00     +0.09    0         0        2,902,060
 15   `<15_signoff_own_checks.rst>`_    both final  +0.03    0.00     +0.09    0         0        2,902,060
+16   `<16_functional_eco.rst>`_        1.1 patch   -0.49    n/a      +0.50    0         not run  not recorded
 ===  ================================  ==========  =======  =======  =======  ========  =======  ============
 
 Runs 01 and 02 placed a development netlist with the real ports and SRAMs,
@@ -53,7 +54,10 @@ runs/signoff.csv. Run 14 is ``make signoff`` of both revisions from a
 clean clone of commit 28a49b6; its base and ECO databases are byte-identical
 to those of runs 12 and 13, and its row gives the base's figures. Run 15
 repeats run 14 from commit 5a5ff80 with two more own checks; its databases
-and figures are run 14's.
+and figures are run 14's. Run 16 is the functional ECO of revision 1.1 on
+run 15's base; its slacks are into the patch only, with placement parasitics
+after the second global route, and its detailed routing had not converged
+when it was recorded.
 
 2. Commands
 -----------

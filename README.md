@@ -55,9 +55,61 @@ Both revisions are **signed off**.
 
 signoff/pending is empty: no target stands as a listed miss.
 
+## Release 1.1 (in progress, not signed off)
+
+Logic revision 1.1 adds the read-only register `SWAP_COUNT` (0x0008), which
+counts the coefficient swaps performed, and sets `ID` to 0x4C540101
+(doc/interface.rst, sections 3.4 and 5.3; commit 59046b4). It reaches the
+layout as a functional ECO on release 1.0's routed base (doc/specification.rst,
+section 13.1), and the north revision of 1.1 is the I/O ECO on that. What
+stands, at the commit that records run 16:
+
+- The 1.1 RTL passes the bench (twelve runs, with the new SWAP_COUNT checks),
+  the mutants (29 of 30 and 20 of 20) and coverage (99.68% of lines, 99.33%
+  of branches), and the model's cases are regenerated for it.
+- The 1.0 RTL is kept in release/1.0, and the flow's base is built from it:
+  its synthesis gave run 15's 1_synth.odb byte for byte. The whole 1.0 flow
+  has not been run again from release/1.0 in a clean clone.
+- The functional patch (run 16): 268 cells added and none removed against
+  the 1% bound of 539, with 57 repair cells on the touched nets and 115 for
+  the SRAM input slew, 440 in all against 1,618. On the patch's netlist,
+  sign-off's `equiv` (against the 1.1 synthesized netlist), `rtl`, `frozen`,
+  `gatesim`, `size`, `structure` and `crossings` passed. The 17 new scan
+  flops are in the chains (3,822 flops, `SCAN PASS`).
+- Not reached: the patch's detailed routing had not converged (424
+  violations after twelve iterations when run 16 was recorded), so the 1.1
+  base has no routed database, GDS, sign-off or views, and the 1.1 north
+  revision has not been built. Release 1.1 is therefore not signed off, and
+  RELEASES.md lists it as not released.
+
+The review's findings on 1.0 are answered as follows:
+
+- Releases are listed in RELEASES.md with commit, content, run and verdicts;
+  no git tag is used.
+- SRAM input slew: `make sram-slew` (scripts/sram_slew.tcl) reports the worst
+  slew at every SRAM input (clocks aside) at each corner and fails over
+  0.5 ns. On release 1.0's base with its sign-off parasitics, 69 of 511 pins
+  are over 0.5 ns at ss (worst 1.237 ns at the history SRAM's `din0[18]`),
+  25 at tt (0.753 ns) and 1 at ff (0.506 ns). An SDC cannot hold single
+  macro pins: OpenSTA refuses `set_max_transition` on cells and pins
+  (STA-0100) and ignores it on library cells, so the 0.5 ns bound is held by
+  the ECO's repair (eco/sram_slew.tcl, 115 cells in run 16) and judged by
+  `make sram-slew` in both revisions' sign-off targets, while the constraints
+  keep the design-wide 1.5 ns. The repair has not yet been judged on
+  extracted parasitics.
+- Clock wires in the I/O ECO: the detailed router writes back every net, and
+  on a net with a non-default rule it puts the rule marker on every path, the
+  base's tapered pin-access paths too; that is the source of the 188 clock
+  nets that `frozen` counted as rerouted. eco/eco.tcl and eco/func_eco.tcl
+  now hold those wires across detailed routing and put them back where their
+  shapes are unchanged. On a copy of release 1.0's base the I/O ECO then left
+  all 188 clock wires byte-identical (`make eco-wires`: changed 57, same
+  shapes with other rule markers 0); this was run outside `make eco`, whose
+  sign-off with the change has not been run.
+
 ## Targets and results
 
-Figures of the base come from run 12 (clean clone of commit fd82e63, RTL
+The figures below are release 1.0's. Figures of the base come from run 12 (clean clone of commit fd82e63, RTL
 frozen at commit a4fc895), those of the ECO from run 13 (commit 28a49b6 on
 run 12's database). Sign-off figures are from `signoff run` with extracted
 parasitics, 5% OCV and a 10% derate on the SRAMs. Slacks through the SRAMs
@@ -105,6 +157,11 @@ cells).
 ## What is closed and what is open
 
 Closed:
+- Release 1.0, listed in RELEASES.md.
+- The 1.1 RTL with its bench, model, mutants and coverage; the functional
+  patch's netlist proved against the 1.1 netlist and RTL (run 16).
+- The source of the 188 clock nets that `frozen` counted as rerouted in the
+  I/O ECO, and the stage change that keeps their wires.
 - The base revision, signed off (run 12), and the ECO revision, signed off
   (run 13), each with its own checks and views; both again from one clean
   `make signoff` (run 14, commit 28a49b6, release 1.0 in RELEASES.md).
@@ -135,6 +192,22 @@ Closed:
   release, is outside the specification and is not simulated.
 
 Open:
+- Release 1.1 is not signed off: the functional ECO's detailed routing did
+  not converge in run 16, and the 1.1 base's routed database, its sign-off,
+  views and own checks, and the whole 1.1 north revision are still to come.
+  The worst setup path into the patch read -0.49 ns with placement
+  parasitics (the `ctl_clk` address crossing into `result_q[0]`); it has not
+  been judged with extracted parasitics.
+- The bench's check of a read in the swap cycle rests on two readings that
+  the ports cannot show: that an access executing in cycle x changes the
+  pending flag from x+1, and that a read and a write launched alike execute
+  in the same cycle. The wrap of `SWAP_COUNT` from 65535 to 0 is not
+  simulated (about 65,536 swaps, three times the whole bench), and no run
+  counts past about 43, so a counter bit above bit 5 stuck at 0 would not be
+  caught.
+- The SRAM input repair to 0.5 ns is judged only on global-route estimates
+  so far; on the 1.0 base, extracted slew came out up to 1.34 times that
+  estimate at single pins.
 - One mutant survivor in sign-off's draw, the averager clock gate's enable
   stuck at 1, which its analysis leaves undecided. The bench cannot reach
   inside the design under sign-off (`design` fails such a bench), so the gate
@@ -184,19 +257,22 @@ this machine (15 cores, peak 12.5 GB) and exited 0. At commit 2f9a89d,
 before the gate proof and the four-state test-mode run, it took 15 min 05 s
 with a 4-thread job beside it.
 
-`make signoff` builds and judges both revisions from a clean checkout. It
-rebuilds the whole flow to GDS, runs `signoff run` on the base, then the own
-checks (`scan-shift`, `clock-tree`, `fourstate`, `check-floorplan`,
-`fill-map-fault` and their faults), the base's views with their check and its
-fault, and then `signoff-eco`: the ECO stage on the base's routed database,
-`signoff run` on the ECO, the ECO check and its fault, the wire comparison
-with the base (`eco-wires`), the clock tree at each corner, the scan shift,
-the floorplan check with the `cor_*` pins on the north edge, and the ECO's
-views with their check. Any miss makes it exit non-zero. From a clean clone
-of commit fd82e63, when it built the base only, it took 1 h 44 min with 8
-flow threads (run 12). Building and judging both revisions from a clean
-clone took 2 h 39 min at commit 28a49b6 (run 14) and 2 h 52 min at commit
-5a5ff80 with a 4-thread job beside it (run 15); both exited 0.
+`make signoff` builds release 1.0's base from release/1.0 with the flow to
+GDS and compares it with the release database (`release-1.0-check`), makes
+the 1.1 base by the functional ECO on it (`func-eco`: `synth-1.1`,
+`func-patch`, `func-route`, then the flow's fill and GDS steps), runs
+`signoff run` on the 1.1 base, then the own checks (`scan-shift`,
+`clock-tree`, `fourstate`, `fill-map-fault`, `sram-slew` and their faults,
+`check-floorplan`), the base's views with their check and its fault, and
+then `signoff-eco`: the I/O ECO on the 1.1 base, its sign-off, the ECO check
+and its fault, the wire comparison (`eco-wires`), the clock tree at each
+corner, the scan shift, the SRAM slew, the floorplan check with the `cor_*`
+pins on the north edge, and its views with their check. Any miss makes it
+exit non-zero. In this form it has not been run end to end: run 16 ran its
+functional ECO stages by hand and stopped in detailed routing. Release 1.0's
+`make signoff`, which built and judged the two 1.0 revisions, took 2 h 39 min
+from a clean clone of commit 28a49b6 (run 14) and 2 h 52 min at commit
+5a5ff80 (run 15); both exited 0.
 `SIGNOFF_FLAGS=--record` records the figures. Other targets: `make place`,
 `make cts`, `make route`, `make final`, `make eco`, `make eco-wires`, `make
 views`, `make views-check`, `make eco-ports`, `make gate-proof`, `make
