@@ -252,10 +252,9 @@ global placement with its checks on unconstrained endpoints, unmatched
 constraints, macros and supplies, `signoff run --early` on the placed
 database, and the floorplan check and its fault. The flow lane and the
 simulation lane run side by side. `.ci/run` from a clean clone of commit
-ca28dce, with an empty HOME and nothing else running, took 16 min 52 s on
-this machine (15 cores, peak 12.5 GB) and exited 0. At commit 2f9a89d,
-before the gate proof and the four-state test-mode run, it took 15 min 05 s
-with a 4-thread job beside it.
+3da1f6d, with an empty HOME, took 14 min 19 s on this machine and exited 0,
+with a 12-thread routing job running beside it. At commit ca28dce, with
+nothing else running, it took 16 min 52 s (peak 12.5 GB).
 
 `make signoff` builds release 1.0's base from release/1.0 with the flow to
 GDS and compares it with the release database (`release-1.0-check`), makes
