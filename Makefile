@@ -12,9 +12,9 @@ FLOW_CORES  ?= 8
 RELEASE_1_0 := release/1.0
 BASE_FILES   = $(shell python3 -c "import json; print(' '.join('$(CURDIR)/$(RELEASE_1_0)/' + f for f in json.load(open('design.json'))['files']))")
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-       DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
-       $(if $(filter base,$(FLOW_VARIANT)),VERILOG_FILES="$(BASE_FILES)")
+ORFS_RTL = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+           DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
+ORFS     = $(ORFS_RTL) $(if $(filter base,$(FLOW_VARIANT)),VERILOG_FILES="$(BASE_FILES)")
 
 FLOW_VARIANT ?= base
 RESULTS      := $(FLOW_WORK)/results/sky130hd/loure_tical/$(FLOW_VARIANT)
@@ -364,7 +364,7 @@ SYNTH_1_1     := $(FLOW_WORK)/results/sky130hd/loure_tical/v11/1_2_yosys.v
 SYNTH_1_1_ODB := $(FLOW_WORK)/results/sky130hd/loure_tical/v11/1_synth.odb
 
 synth-1.1: kit
-	$(ORFS) FLOW_VARIANT=v11 synth
+	$(ORFS_RTL) FLOW_VARIANT=v11 synth
 
 FUNC_WORK    := $(CURDIR)/build/func/flow
 FUNC_REPORTS := build/func/flow/reports/sky130hd/loure_tical/func
