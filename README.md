@@ -76,8 +76,9 @@ stands, at the commit that records run 16:
   sign-off's `equiv` (against the 1.1 synthesized netlist), `rtl`, `frozen`,
   `gatesim`, `size`, `structure` and `crossings` passed. The 17 new scan
   flops are in the chains (3,822 flops, `SCAN PASS`).
-- Not reached: the patch's detailed routing had not converged (424
-  violations after twelve iterations when run 16 was recorded), so the 1.1
+- Not reached: the patch's detailed routing did not converge (206
+  violations after 16 iterations, 408 after the 17th, when run 16 was
+  recorded), so the 1.1
   base has no routed database, GDS, sign-off or views, and the 1.1 north
   revision has not been built. Release 1.1 is therefore not signed off, and
   RELEASES.md lists it as not released.
