@@ -141,20 +141,27 @@ The detailed router was still in its repair iterations when the run was
 recorded. Its violation counts after each iteration (DRT-0199) were 9,063,
 4,752, 5,389, 3,000, 1,971, 1,634, 1,462, 1,047, 720, 644, 508, 424, 380,
 343, 302, 270, 206 and then 408, mostly met1 to met4 shorts in the patch
-region. The routed
-database, its fill and GDS, the sign-off of the 1.1 base and the whole 1.1
-north revision were not reached. The picture below is the patch's placement
+region, and then 134, 85, 1, 1 and 0::
+
+   FUNC detailed routing: 0 violations
+   FUNC antennas: 0 nets in the base, 21 new after routing {ctl_addr[10]} eco11_net_103 ...
+
+The first antenna round (``repair_antennas`` and the router again) was
+running when the run was recorded (1,269 violations after its first pass,
+then 578, 510, 122 and 31). The
+database after the antenna rounds, its fill and GDS, the sign-off of the
+1.1 base and the whole 1.1 north revision were not reached. The picture below is the patch's placement
 (patch cells highlighted, 320 um across, the history SRAM on the right),
 from scripts/patch_image.tcl on the first-route database.
 
 .. image:: img/patch_placed_run16.png
 
-The violations fell by a tenth to a fifth an iteration and then rose again,
-so the router is not converging at a useful rate. The patch's gates are 1.1 nodes whose cones
+The router took 22 iterations and about 110 minutes on 12 threads to clear
+the patch region. The patch's gates are 1.1 nodes whose cones
 reach back into the 1.1 read multiplexer (4 to 13 gates for each bit of
 ``result_q``), and all of them sit in the crowded region. A taking of the
 cones that chose nodes already made for other bits as free gave the same 251
-gates. The next attempt therefore has to put less wire there: the counter
+gates. A later attempt can put less wire there: the counter
 and its decode can lie outside the region, next to the sparse rows north of
 it, and only the sixteen joining gates and their select need to sit beside
 ``result_q``.

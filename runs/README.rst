@@ -56,7 +56,7 @@ to those of runs 12 and 13, and its row gives the base's figures. Run 15
 repeats run 14 from commit 5a5ff80 with two more own checks; its databases
 and figures are run 14's. Run 16 is the functional ECO of revision 1.1 on
 run 15's base; its slacks are into the patch only, with placement parasitics
-after the second global route, and its detailed routing had not converged
+after the second global route, and its antenna repair was still routing
 when it was recorded.
 
 2. Commands

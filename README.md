@@ -76,9 +76,9 @@ stands, at the commit that records run 16:
   sign-off's `equiv` (against the 1.1 synthesized netlist), `rtl`, `frozen`,
   `gatesim`, `size`, `structure` and `crossings` passed. The 17 new scan
   flops are in the chains (3,822 flops, `SCAN PASS`).
-- Not reached: the patch's detailed routing did not converge (206
-  violations after 16 iterations, 408 after the 17th, when run 16 was
-  recorded), so the 1.1
+- Not reached: the patch's detailed routing took 22 iterations to reach 0
+  violations, and its first antenna round (21 new antenna nets) was still
+  routing when run 16 was recorded, so the 1.1
   base has no routed database, GDS, sign-off or views, and the 1.1 north
   revision has not been built. Release 1.1 is therefore not signed off, and
   RELEASES.md lists it as not released.
@@ -193,8 +193,10 @@ Closed:
   release, is outside the specification and is not simulated.
 
 Open:
-- Release 1.1 is not signed off: the functional ECO's detailed routing did
-  not converge in run 16, and the 1.1 base's routed database, its sign-off,
+- Release 1.1 is not signed off. In run 16 the functional ECO's detailed
+  routing reached 0 violations after 22 iterations, but its first antenna
+  round was still routing when the run was recorded, and the 1.1 base's
+  routed database, its sign-off,
   views and own checks, and the whole 1.1 north revision are still to come.
   The worst setup path into the patch read -0.49 ns with placement
   parasitics (the `ctl_clk` address crossing into `result_q[0]`); it has not
@@ -253,7 +255,7 @@ global placement with its checks on unconstrained endpoints, unmatched
 constraints, macros and supplies, `signoff run --early` on the placed
 database, and the floorplan check and its fault. The flow lane and the
 simulation lane run side by side. `.ci/run` from a clean clone of commit
-3da1f6d, with an empty HOME, took 14 min 19 s on this machine and exited 0,
+e2ac654, with an empty HOME, took 13 min 34 s on this machine and exited 0,
 with a 12-thread routing job running beside it. At commit ca28dce, with
 nothing else running, it took 16 min 52 s (peak 12.5 GB).
 
@@ -269,7 +271,7 @@ and its fault, the wire comparison (`eco-wires`), the clock tree at each
 corner, the scan shift, the SRAM slew, the floorplan check with the `cor_*`
 pins on the north edge, and its views with their check. Any miss makes it
 exit non-zero. In this form it has not been run end to end: run 16 ran its
-functional ECO stages by hand and stopped in detailed routing. Release 1.0's
+functional ECO stages by hand and was recorded during the antenna repair. Release 1.0's
 `make signoff`, which built and judged the two 1.0 revisions, took 2 h 39 min
 from a clean clone of commit 28a49b6 (run 14) and 2 h 52 min at commit
 5a5ff80 (run 15); both exited 0.
