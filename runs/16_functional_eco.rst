@@ -148,7 +148,7 @@ region, and then 134, 85, 1, 1 and 0::
 
 The first antenna round (``repair_antennas`` and the router again) was
 running when the run was recorded (1,269 violations after its first pass,
-then 578, 510, 122 and 31). The
+then 578, 510, 122, 31 and 10). The
 database after the antenna rounds, its fill and GDS, the sign-off of the
 1.1 base and the whole 1.1 north revision were not reached. The picture below is the patch's placement
 (patch cells highlighted, 320 um across, the history SRAM on the right),
