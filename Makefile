@@ -366,11 +366,13 @@ SYNTH_1_1_ODB := $(FLOW_WORK)/results/sky130hd/loure_tical/v11/1_synth.odb
 synth-1.1: kit
 	$(ORFS_RTL) FLOW_VARIANT=v11 synth
 
+# The patch's detailed routing is pinned to 12 threads, the count of run 16.
+FUNC_CORES   ?= 12
 FUNC_WORK    := $(CURDIR)/build/func/flow
 FUNC_REPORTS := build/func/flow/reports/sky130hd/loure_tical/func
 FUNC_LOGS    := build/func/flow/logs/sky130hd/loure_tical/func
 FUNC_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FUNC_WORK) \
-            KIT_DIR=$(FLOW_WORK)/kit NUM_CORES=$(ECO_CORES) FLOW_VARIANT=func PRE_FILLCELL_TCL=
+            KIT_DIR=$(FLOW_WORK)/kit NUM_CORES=$(FUNC_CORES) FLOW_VARIANT=func PRE_FILLCELL_TCL=
 CELL_LIB_TT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 # SRAM input pins are repaired to this slew within the ECO
@@ -396,7 +398,7 @@ func-patch: kit synth-1.1
 func-route: kit
 	FUNC_BASE_ODB=$(RESULTS)/6_final.odb FUNC_EDITS=$(FUNC_RESULTS)/touched_edits.tcl FUNC_RESULTS=$(FUNC_RESULTS) FUNC_REPORTS=$(FUNC_REPORTS) \
 	  FUNC_TOUCHED=$(FUNC_RESULTS)/touched.txt FUNC_CELLS=$(FUNC_RESULTS)/touched_cells.txt FUNC_SRAM_SLEW=$(FUNC_SRAM_SLEW) \
-	  openroad -exit -no_init -threads $(ECO_CORES) eco/func_eco.tcl > $(FUNC_LOGS)/func_eco.log 2>&1 || \
+	  openroad -exit -no_init -threads $(FUNC_CORES) eco/func_eco.tcl > $(FUNC_LOGS)/func_eco.log 2>&1 || \
 	  { grep '^FUNC' $(FUNC_LOGS)/func_eco.log; exit 1; }
 	@grep '^FUNC' $(FUNC_LOGS)/func_eco.log
 

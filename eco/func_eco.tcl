@@ -285,10 +285,10 @@ proc straighten_guides {nets} {
 # of the base is therefore copied to its net's global wire before each
 # round, and put back where the router took it, so that only the nets whose
 # pins changed are routed again.
-proc hold_wires {} {
+proc hold_wires {{skip {}}} {
   set held 0
   foreach net [$::block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || $net in $skip} {
       continue
     }
     if {[$net getGlobalWire] ne "NULL"} {
@@ -300,11 +300,11 @@ proc hold_wires {} {
   return $held
 }
 
-proc restore_wires {} {
+proc restore_wires {{skip {}}} {
   set restored {}
   foreach net [$::block getNets] {
     set copy [$net getGlobalWire]
-    if {$copy eq "NULL"} {
+    if {$copy eq "NULL" || $net in $skip} {
       continue
     }
     if {[$net getWire] eq "NULL"} {
@@ -541,8 +541,22 @@ proc route_details {} {
   stop "detailed routing stopped after [incr attempt -1] attempts"
 }
 
+# State for a restart from the routed database (FUNC_RESUME)
+set state [open $results/func_state.tcl w]
+puts $state "# Written by eco/func_eco.tcl before detailed routing"
+puts $state [list set before $before]
+puts $state [list set base_antennas $base_antennas]
+set names {}
+foreach net $touched {
+  lappend names [$net getName]
+}
+puts $state [list set touched_names $names]
+close $state
+
 set violations [route_details]
 note "detailed routing: $violations violations"
+write_db $results/5_2_drt.odb
+note "written $results/5_2_drt.odb"
 if {$violations != 0} {
   stop "$violations router violations"
 }
@@ -564,10 +578,71 @@ proc new_antennas {report} {
 set round 0
 set antenna_new [new_antennas $reports/func_antennas.rpt]
 note "antennas: [llength $base_antennas] nets in the base, [llength $antenna_new] new after routing $antenna_new"
+# The router inside repair_antennas rips up nets of the base as the
+# incremental router does, and sends the repaired nets around the crowded
+# region. Base wires are therefore held across the repair and put back, the
+# nets that got a diode are routed again from their pins' box, and the held
+# wires of the non-default-rule nets stay as they are.
+proc diode_names {} {
+  set names {}
+  foreach inst [$::block getInsts] {
+    if {[string match *diode* [[$inst getMaster] getName]]} {
+      dict set names [$inst getName] 1
+    }
+  }
+  return $names
+}
+
+proc antenna_repair {round} {
+  global block ruled touched
+  set diodes [diode_names]
+  hold_wires $ruled
+  repair_antennas
+  set repaired {}
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![string match *diode* [[$inst getMaster] getName]] || [dict exists $diodes [$inst getName]]} {
+      continue
+    }
+    incr added
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $repaired} {
+        lappend repaired $net
+      }
+    }
+  }
+  foreach net $repaired {
+    if {$net in $ruled} {
+      stop "antenna repair touched the non-default-rule net [$net getName]"
+    }
+    if {[$net getGlobalWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getGlobalWire]
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {$net ni $touched} {
+      lappend touched $net
+    }
+  }
+  set restored [restore_wires $ruled]
+  note "antenna round $round: $added diodes on [llength $repaired] nets, wires of [llength $restored] other nets put back [lrange $restored 0 4]"
+  note "antenna round $round: guides of [straighten_guides $repaired] repaired nets replaced by their pins' box"
+  set wireless 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr wireless
+    }
+  }
+  note "antenna round $round: $wireless nets without wires"
+}
+
 while {[llength $antenna_new] && $round < 3} {
   incr round
-  repair_antennas
+  antenna_repair $round
   set violations [route_details]
+  write_db $results/5_2_antenna_$round.odb
   set antenna_new [new_antennas $reports/func_antennas.rpt]
   note "antenna round $round: $violations router violations, [llength $antenna_new] new antenna nets $antenna_new"
 }
