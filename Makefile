@@ -347,7 +347,7 @@ signoff-eco: eco
 # MD5 of release 1.0's routed base database (RELEASES.md)
 RELEASE_1_0_BASE_MD5 := ac7bc1ae3fb9b0fa8ef41c56a3e72039
 
-.PHONY: release-1.0-base release-1.0-check synth-1.1 func-eco func-patch func-route
+.PHONY: release-1.0-base release-1.0-check synth-1.1 func-eco func-patch func-route func-gds
 
 release-1.0-base: final
 
@@ -379,6 +379,10 @@ CELL_LIB_TT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd_
 FUNC_SRAM_SLEW ?= 0.5
 
 func-eco: func-patch func-route
+	$(MAKE) --no-print-directory func-gds
+
+# Fill, reports and GDS of the routed patch, by the flow's own steps
+func-gds:
 	$(FUNC_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # The patch takes the changed registers' cones of the 1.1 netlist into the

@@ -15,7 +15,7 @@ if {![info exists ::env(LOURE_CONSTRAINTS)]} {
 }
 
 file mkdir $results $reports
-set report [open $reports/func_eco.rpt w]
+set report [open $reports/func_eco.rpt [expr {[info exists ::env(FUNC_RESUME)] ? "a" : "w"}]]
 
 proc note {text} {
   puts $::report $text
@@ -65,10 +65,15 @@ foreach lib [concat $cells/sky130_fd_sc_hd__ss_100C_1v60.lib $srams] {
 foreach lib [concat $cells/sky130_fd_sc_hd__ff_n40C_1v95.lib $srams] {
   read_liberty -corner fast $lib
 }
-if {![file exists $base_odb]} {
-  stop "base database $base_odb not found"
+# FUNC_RESUME names a database that this stage wrote after detailed routing
+# with no violation (5_2_drt.odb); the stage then goes on from its antenna
+# rounds, with the state that it wrote beside it.
+set resume [info exists ::env(FUNC_RESUME)]
+set start_odb [expr {$resume ? $::env(FUNC_RESUME) : $base_odb}]
+if {![file exists $start_odb]} {
+  stop "database $start_odb not found"
 }
-read_db $base_odb
+read_db $start_odb
 
 set ::clock_tree_built 1
 read_sdc $project/constraints/flow.sdc
@@ -97,72 +102,12 @@ foreach layer {met1 met2 met3 met4} value $patch_adjustment {
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Base state
+# Procedures and settings of the stage
 # ----------------------------------------------------------------------------
 
-set before {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    continue
-  }
-  dict set before [$inst getName] [concat [$inst getLocation] [[$inst getMaster] getName]]
-}
-note [format "base %d instances without filler cells, from %s" [dict size $before] $base_odb]
-
-check_antennas -report_file $reports/base_antennas.rpt
-set antenna_file [open $reports/base_antennas.rpt]
-set base_antennas [lsort -unique [regexp -all -inline -line {^Net: \S+} [read $antenna_file]]]
-close $antenna_file
-
-# The flow fills again after routing, so metal fill and filler cells go first.
-set fills [$block getFills]
-foreach fill $fills {
-  odb::dbFill_destroy $fill
-}
-remove_fillers
-note "removed [llength $fills] fill shapes and the filler cells"
-
-# ----------------------------------------------------------------------------
-# Patch
-# ----------------------------------------------------------------------------
-
-# The edits of the patch stage are made again here, inside the incremental
-# routing session, so that the router sees every changed net.
-set full_route [info exists ::env(FUNC_FULL_ROUTE)]
-if {!$full_route} {
-  global_route -start_incremental
-}
-
-set db [ord::get_db]
-source $edits
-
-set patch_cells {}
-foreach name [read_names $cells_list] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    stop "patch cell $name not in the database"
-  }
-  lappend patch_cells $inst
-}
-set touched {}
-foreach name [read_names $touched_list] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    stop "touched net $name not in the database"
-  }
-  lappend touched $net
-}
-set removed 0
-foreach name [dict keys $before] {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-  }
-}
-note "patch: [llength $patch_cells] cells added, $removed removed, [llength $touched] nets touched"
-
-# ----------------------------------------------------------------------------
-# Placement of the patch
-# ----------------------------------------------------------------------------
+set guide_layers {li1 met1 met2 met3 met4}
+set guide_margin [expr {round(20 * [$block getDbUnitsPerMicron])}]
+set route_options [expr {[info exists ::env(FUNC_ROUTE_OPTIONS)] ? $::env(FUNC_ROUTE_OPTIONS) : ""}]
 
 # Every base cell is locked, so that the legalizer moves only the patch cells
 # into free sites next to where the patch put them.
@@ -183,24 +128,6 @@ proc legalize {movable} {
   check_placement -verbose
 }
 
-set start {}
-foreach inst $patch_cells {
-  dict set start [$inst getName] [$inst getLocation]
-}
-legalize $patch_cells
-set distance 0
-set farthest 0
-foreach inst $patch_cells {
-  lassign [dict get $start [$inst getName]] x y
-  lassign [$inst getLocation] new_x new_y
-  set step [expr {abs($new_x - $x) + abs($new_y - $y)}]
-  set distance [expr {$distance + $step}]
-  set farthest [expr {max($farthest, $step)}]
-}
-set dbu [$block getDbUnitsPerMicron]
-note [format "legalized %d patch cells, mean move %.1f um, largest %.1f um" [llength $patch_cells] \
-  [expr {$distance / double([llength $patch_cells]) / $dbu}] [expr {$farthest / double($dbu)}]]
-
 # Each touched net is connected again, which marks it for the incremental
 # router, and loses its wire.
 proc mark_for_routing {nets} {
@@ -214,17 +141,6 @@ proc mark_for_routing {nets} {
     }
   }
 }
-mark_for_routing $touched
-
-# The patch lies in the most crowded region of the base, below the history
-# SRAM, where the base's own guides use the whole global-routing capacity. The
-# router then sends patch nets around the region, up to millimetres for a net
-# whose pins are 300 um apart, although the detailed routes of the base leave
-# tracks free there. Guides that leave the pins' box by more than a margin are
-# therefore replaced by that box on every routing layer, within which the
-# detailed router finds the tracks.
-set guide_layers {li1 met1 met2 met3 met4}
-set guide_margin [expr {round(20 * [$block getDbUnitsPerMicron])}]
 
 proc straighten_guides {nets} {
   set tech [ord::get_db_tech]
@@ -316,8 +232,6 @@ proc restore_wires {{skip {}}} {
   return $restored
 }
 
-set route_options [expr {[info exists ::env(FUNC_ROUTE_OPTIONS)] ? $::env(FUNC_ROUTE_OPTIONS) : ""}]
-
 proc incremental_route {label} {
   utl::teeStringBegin
   global_route -end_incremental -verbose {*}$::route_options
@@ -332,47 +246,7 @@ proc incremental_route {label} {
     stop "global route overflow $overflow"
   }
 }
-if {$full_route} {
-  source [string map {_edits.tcl _late_edits.tcl} $edits]
-  utl::teeStringBegin
-  global_route -verbose {*}$route_options
-  set route_log [utl::teeStringEnd]
-  if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
-    set overflow "?"
-  }
-  note "global route of every net, wires kept: overflow $overflow"
-  if {$overflow ne "0"} {
-    stop "global route overflow $overflow"
-  }
-} else {
-  hold_wires
-  incremental_route "first incremental route"
-  set restored [restore_wires]
-  note "wires of [llength $restored] base nets that the router took put back [lrange $restored 0 4]"
-  source [string map {_edits.tcl _late_edits.tcl} $edits]
-}
-note "guides of [straighten_guides $touched] touched nets replaced by their pins' box"
 
-# ----------------------------------------------------------------------------
-# Timing of the patch
-# ----------------------------------------------------------------------------
-
-estimate_parasitics -placement
-
-set endpoints {}
-foreach inst $patch_cells {
-  if {[[$inst getMaster] isSequential]} {
-    foreach pin {D DE} {
-      if {[$inst findITerm $pin] ne "NULL"} {
-        lappend endpoints [get_pins "[$inst getName]/$pin"]
-      }
-    }
-  }
-}
-foreach name [read_names [string map {.txt _endpoints.txt} $touched_list]] {
-  lappend endpoints [get_pins $name]
-}
-note "[llength $endpoints] patch endpoints"
 proc patch_timing {label} {
   foreach {corner kind} {slow max fast min} {
     utl::redirectStringBegin
@@ -389,32 +263,6 @@ proc patch_timing {label} {
   report_checks -path_delay min -corner fast -to $::endpoints -group_path_count 3 -digits 3 \
     > $::reports/patch_hold_$label.rpt
 }
-patch_timing placed
-
-write_db $results/5_1_patch_grt.odb
-if {[info exists ::env(FUNC_STOP)]} {
-  close $report
-  exit 0
-}
-
-# ----------------------------------------------------------------------------
-# Repair of the touched nets and the SRAM inputs
-# ----------------------------------------------------------------------------
-
-global_route -start_incremental
-
-# Only the touched nets may change here, so every other net is held.
-set held {}
-foreach net [$block getNets] {
-  if {$net ni $touched && ![$net isSpecial] && ![$net isDoNotTouch]} {
-    lappend held $net
-    $net setDoNotTouch 1
-  }
-}
-repair_design -slew_margin [flow_setting SLEW_MARGIN] -cap_margin [flow_setting CAP_MARGIN]
-foreach net $held {
-  $net setDoNotTouch 0
-}
 
 proc changed_cells {} {
   set found {}
@@ -429,73 +277,6 @@ proc changed_cells {} {
   }
   return $found
 }
-set patch_repair [changed_cells]
-note "repair of the touched nets: [llength $patch_repair] cells added or resized"
-
-set sram_repair {}
-if {$sram_limit ne ""} {
-  source $project/eco/sram_slew.tcl
-  set sram_repair [sram_slew_repair $sram_limit]
-  note "SRAM input slew repair to $sram_limit ns: [llength $sram_repair] cells added or resized"
-}
-
-set repaired [changed_cells]
-if {[llength $repaired]} {
-  legalize [concat $patch_cells $repaired]
-  set nets {}
-  foreach inst $repaired {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
-        lappend nets $net
-      }
-    }
-  }
-  mark_for_routing $nets
-  foreach net $nets {
-    if {$net ni $touched} {
-      lappend touched $net
-    }
-  }
-}
-hold_wires
-incremental_route "second incremental route"
-set restored [restore_wires]
-note "wires of [llength $restored] base nets that the router took put back [lrange $restored 0 4]"
-note "guides of [straighten_guides $touched] touched nets replaced by their pins' box"
-
-estimate_parasitics -placement
-patch_timing routed_globally
-
-# ----------------------------------------------------------------------------
-# Detailed routing
-# ----------------------------------------------------------------------------
-
-set wireless 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr wireless
-  }
-}
-note "detailed routing: $wireless nets without wires, [llength $touched] touched by the ECO"
-
-# The router writes every net back, and on a net with a non-default rule it
-# puts the rule on every path, the tapered pin-access paths of the base too.
-# The wires of these nets are therefore copied to their global wires, which
-# the router leaves alone, and put back after routing where the shapes are
-# unchanged, to keep the clock wires of the base as they are.
-set ruled {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
-    continue
-  }
-  if {[$net getGlobalWire] ne "NULL"} {
-    stop "net [$net getName] already has a global wire"
-  }
-  [odb::dbWire_create $net 1] append [$net getWire]
-  lappend ruled $net
-}
-note "detailed routing: wires of [llength $ruled] nets with a non-default rule held"
 
 # Wire entries without rule markers (opcode 3 in the low five bits) and
 # without the default-width flag (0x40) of a path that has no rule
@@ -541,24 +322,288 @@ proc route_details {} {
   stop "detailed routing stopped after [incr attempt -1] attempts"
 }
 
-# State for a restart from the routed database (FUNC_RESUME)
-set state [open $results/func_state.tcl w]
-puts $state "# Written by eco/func_eco.tcl before detailed routing"
-puts $state [list set before $before]
-puts $state [list set base_antennas $base_antennas]
-set names {}
-foreach net $touched {
-  lappend names [$net getName]
-}
-puts $state [list set touched_names $names]
-close $state
+if {!$resume} {
+  # ----------------------------------------------------------------------------
+  # Base state
+  # ----------------------------------------------------------------------------
 
-set violations [route_details]
-note "detailed routing: $violations violations"
-write_db $results/5_2_drt.odb
-note "written $results/5_2_drt.odb"
-if {$violations != 0} {
-  stop "$violations router violations"
+  set before {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    dict set before [$inst getName] [concat [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  note [format "base %d instances without filler cells, from %s" [dict size $before] $base_odb]
+
+  check_antennas -report_file $reports/base_antennas.rpt
+  set antenna_file [open $reports/base_antennas.rpt]
+  set base_antennas [lsort -unique [regexp -all -inline -line {^Net: \S+} [read $antenna_file]]]
+  close $antenna_file
+
+  # The flow fills again after routing, so metal fill and filler cells go first.
+  set fills [$block getFills]
+  foreach fill $fills {
+    odb::dbFill_destroy $fill
+  }
+  remove_fillers
+  note "removed [llength $fills] fill shapes and the filler cells"
+
+  # ----------------------------------------------------------------------------
+  # Patch
+  # ----------------------------------------------------------------------------
+
+  # The edits of the patch stage are made again here, inside the incremental
+  # routing session, so that the router sees every changed net.
+  set full_route [info exists ::env(FUNC_FULL_ROUTE)]
+  if {!$full_route} {
+    global_route -start_incremental
+  }
+
+  set db [ord::get_db]
+  source $edits
+
+  set patch_cells {}
+  foreach name [read_names $cells_list] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      stop "patch cell $name not in the database"
+    }
+    lappend patch_cells $inst
+  }
+  set touched {}
+  foreach name [read_names $touched_list] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      stop "touched net $name not in the database"
+    }
+    lappend touched $net
+  }
+  set removed 0
+  foreach name [dict keys $before] {
+    if {[$block findInst $name] eq "NULL"} {
+      incr removed
+    }
+  }
+  note "patch: [llength $patch_cells] cells added, $removed removed, [llength $touched] nets touched"
+
+  # ----------------------------------------------------------------------------
+  # Placement of the patch
+  # ----------------------------------------------------------------------------
+
+  set start {}
+  foreach inst $patch_cells {
+    dict set start [$inst getName] [$inst getLocation]
+  }
+  legalize $patch_cells
+  set distance 0
+  set farthest 0
+  foreach inst $patch_cells {
+    lassign [dict get $start [$inst getName]] x y
+    lassign [$inst getLocation] new_x new_y
+    set step [expr {abs($new_x - $x) + abs($new_y - $y)}]
+    set distance [expr {$distance + $step}]
+    set farthest [expr {max($farthest, $step)}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  note [format "legalized %d patch cells, mean move %.1f um, largest %.1f um" [llength $patch_cells] \
+    [expr {$distance / double([llength $patch_cells]) / $dbu}] [expr {$farthest / double($dbu)}]]
+
+  mark_for_routing $touched
+
+  # The patch lies in the most crowded region of the base, below the history
+  # SRAM, where the base's own guides use the whole global-routing capacity. The
+  # router then sends patch nets around the region, up to millimetres for a net
+  # whose pins are 300 um apart, although the detailed routes of the base leave
+  # tracks free there. Guides that leave the pins' box by more than a margin are
+  # therefore replaced by that box on every routing layer, within which the
+  # detailed router finds the tracks.
+
+  if {$full_route} {
+    source [string map {_edits.tcl _late_edits.tcl} $edits]
+    utl::teeStringBegin
+    global_route -verbose {*}$route_options
+    set route_log [utl::teeStringEnd]
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
+      set overflow "?"
+    }
+    note "global route of every net, wires kept: overflow $overflow"
+    if {$overflow ne "0"} {
+      stop "global route overflow $overflow"
+    }
+  } else {
+    hold_wires
+    incremental_route "first incremental route"
+    set restored [restore_wires]
+    note "wires of [llength $restored] base nets that the router took put back [lrange $restored 0 4]"
+    source [string map {_edits.tcl _late_edits.tcl} $edits]
+  }
+  note "guides of [straighten_guides $touched] touched nets replaced by their pins' box"
+
+  # ----------------------------------------------------------------------------
+  # Timing of the patch
+  # ----------------------------------------------------------------------------
+
+  estimate_parasitics -placement
+
+  set endpoints {}
+  foreach inst $patch_cells {
+    if {[[$inst getMaster] isSequential]} {
+      foreach pin {D DE} {
+        if {[$inst findITerm $pin] ne "NULL"} {
+          lappend endpoints [get_pins "[$inst getName]/$pin"]
+        }
+      }
+    }
+  }
+  foreach name [read_names [string map {.txt _endpoints.txt} $touched_list]] {
+    lappend endpoints [get_pins $name]
+  }
+  note "[llength $endpoints] patch endpoints"
+  patch_timing placed
+
+  write_db $results/5_1_patch_grt.odb
+  if {[info exists ::env(FUNC_STOP)]} {
+    close $report
+    exit 0
+  }
+
+  # ----------------------------------------------------------------------------
+  # Repair of the touched nets and the SRAM inputs
+  # ----------------------------------------------------------------------------
+
+  global_route -start_incremental
+
+  # Only the touched nets may change here, so every other net is held.
+  set held {}
+  foreach net [$block getNets] {
+    if {$net ni $touched && ![$net isSpecial] && ![$net isDoNotTouch]} {
+      lappend held $net
+      $net setDoNotTouch 1
+    }
+  }
+  repair_design -slew_margin [flow_setting SLEW_MARGIN] -cap_margin [flow_setting CAP_MARGIN]
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+
+  set patch_repair [changed_cells]
+  note "repair of the touched nets: [llength $patch_repair] cells added or resized"
+
+  set sram_repair {}
+  if {$sram_limit ne ""} {
+    source $project/eco/sram_slew.tcl
+    set sram_repair [sram_slew_repair $sram_limit]
+    note "SRAM input slew repair to $sram_limit ns: [llength $sram_repair] cells added or resized"
+  }
+
+  set repaired [changed_cells]
+  if {[llength $repaired]} {
+    legalize [concat $patch_cells $repaired]
+    set nets {}
+    foreach inst $repaired {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+          lappend nets $net
+        }
+      }
+    }
+    mark_for_routing $nets
+    foreach net $nets {
+      if {$net ni $touched} {
+        lappend touched $net
+      }
+    }
+  }
+  hold_wires
+  incremental_route "second incremental route"
+  set restored [restore_wires]
+  note "wires of [llength $restored] base nets that the router took put back [lrange $restored 0 4]"
+  note "guides of [straighten_guides $touched] touched nets replaced by their pins' box"
+
+  estimate_parasitics -placement
+  patch_timing routed_globally
+
+  # ----------------------------------------------------------------------------
+  # Detailed routing
+  # ----------------------------------------------------------------------------
+
+  set wireless 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr wireless
+    }
+  }
+  note "detailed routing: $wireless nets without wires, [llength $touched] touched by the ECO"
+
+  # The router writes every net back, and on a net with a non-default rule it
+  # puts the rule on every path, the tapered pin-access paths of the base too.
+  # The wires of these nets are therefore copied to their global wires, which
+  # the router leaves alone, and put back after routing where the shapes are
+  # unchanged, to keep the clock wires of the base as they are.
+  set ruled {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[$net getGlobalWire] ne "NULL"} {
+      stop "net [$net getName] already has a global wire"
+    }
+    [odb::dbWire_create $net 1] append [$net getWire]
+    lappend ruled $net
+  }
+  note "detailed routing: wires of [llength $ruled] nets with a non-default rule held"
+
+  # State for a restart from the routed database (FUNC_RESUME)
+  set state [open $results/func_state.tcl w]
+  puts $state "# Written by eco/func_eco.tcl before detailed routing"
+  puts $state [list set before $before]
+  puts $state [list set base_antennas $base_antennas]
+  set names {}
+  foreach net $touched {
+    lappend names [$net getName]
+  }
+  puts $state [list set touched_names $names]
+  close $state
+
+  set violations [route_details]
+  note "detailed routing: $violations violations"
+  if {$violations != 0} {
+    stop "$violations router violations"
+  }
+  write_db $results/5_2_drt.odb
+  note "written $results/5_2_drt.odb"
+} else {
+  source $results/func_state.tcl
+  set patch_cells {}
+  foreach name [read_names $cells_list] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      stop "patch cell $name not in the database"
+    }
+    lappend patch_cells $inst
+  }
+  set touched {}
+  foreach name $touched_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      stop "touched net $name not in the database"
+    }
+    lappend touched $net
+  }
+  set ruled {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getGlobalWire] ne "NULL"} {
+      lappend ruled $net
+    }
+  }
+  set violations 0
+  note "resumed from $start_odb: [llength $patch_cells] patch cells, [llength $touched] touched nets, [llength $ruled] held non-default-rule wires"
+  if {[info exists ::env(FUNC_STOP)]} {
+    close $report
+    exit 0
+  }
 }
 
 proc new_antennas {report} {
