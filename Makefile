@@ -406,6 +406,24 @@ func-route: kit
 	  { grep '^FUNC' $(FUNC_LOGS)/func_eco.log; exit 1; }
 	@grep '^FUNC' $(FUNC_LOGS)/func_eco.log
 
+# Worst setup and hold paths into and out of the functional patch at each
+# corner, with the sign-off run's parasitics, for the run record
+PATCH_TIMING_ODB  ?= $(FUNC_RESULTS)/6_final.odb
+PATCH_TIMING_SPEF ?= $(SIGNOFF_OUT)/parasitics
+PATCH_TIMING_SDC  ?= constraints/func.sdc
+PATCH_TIMING_OUT  ?= build/func/timing
+
+.PHONY: patch-timing
+patch-timing:
+	@mkdir -p $(PATCH_TIMING_OUT); status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  PATCH_ODB=$(PATCH_TIMING_ODB) PATCH_SPEF=$(PATCH_TIMING_SPEF)/$$corner.spef PATCH_SDC=$(PATCH_TIMING_SDC) \
+	    PATCH_CORNER=$$corner PATCH_CELLS=$(FUNC_RESULTS)/touched_cells.txt PATCH_ENDPOINTS=$(FUNC_RESULTS)/touched_endpoints.txt \
+	    PATCH_OUT=$(PATCH_TIMING_OUT) openroad -exit -no_init -threads 4 scripts/patch_timing.tcl \
+	    > $(PATCH_TIMING_OUT)/$$corner.log 2>&1 || status=1; \
+	  grep '^PATCHTIME' $(PATCH_TIMING_OUT)/$$corner.log || { echo "PATCHTIME FAIL $$corner: no figures"; status=1; }; \
+	done; exit $$status
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
