@@ -269,7 +269,7 @@ ECO_CORES   ?= 4
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ECO_WORK) \
            KIT_DIR=$(FLOW_WORK)/kit NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco PRE_FILLCELL_TCL=
 
-.PHONY: eco eco-check eco-check-fault eco-ports signoff-eco
+.PHONY: eco eco-check eco-check-fault eco-ports signoff-eco eco-wires func-wires
 
 eco: kit
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
@@ -312,6 +312,13 @@ eco-wires:
 	openroad -exit -no_init -python eco/wire_diff.py --base $(ECO_BASE)/6_final.odb \
 	    --eco $(ECO_RESULTS)/6_final.odb > build/eco/wire_diff.txt 2>&1
 	@grep '^WIRES' build/eco/wire_diff.txt || { echo "WIRES FAIL: no summary"; exit 1; }
+
+# The same comparison between release 1.0's base and the 1.1 base
+func-wires:
+	@mkdir -p build/func
+	openroad -exit -no_init -python eco/wire_diff.py --base $(RESULTS)/6_final.odb \
+	    --eco $(FUNC_RESULTS)/6_final.odb > build/func/wire_diff.txt 2>&1
+	@grep '^WIRES' build/func/wire_diff.txt || { echo "WIRES FAIL: no summary"; exit 1; }
 
 # Sign-off of the ECO database, then the own checks on it and its views. Scan
 # shift and the clock tree are judged as for the base, with logs of their own.
@@ -526,7 +533,7 @@ early:
 SIGNOFF_OUT   := build/signoff/loure_tical
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN := scan-shift scan-shift-fault clock-tree clock-tree-fault \
-               fourstate fourstate-fault fill-map-fault sram-slew sram-slew-fault
+               fourstate fourstate-fault fill-map-fault sram-slew sram-slew-fault func-wires patch-timing
 SIGNOFF_VIEWS := views-base views-check-base views-check-fault
 
 signoff: final

@@ -58,6 +58,22 @@ def routing(block):
     return nets
 
 
+# The pins of each signal net, with each instance's master, place and
+# orientation and each port's box, and the net's kind
+def pins(block):
+    nets = {}
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        terms = {(iterm.getInst().getName(), iterm.getMTerm().getName(), iterm.getInst().getMaster().getName(),
+                  tuple(iterm.getInst().getLocation()), iterm.getInst().getOrient()) for iterm in net.getITerms()}
+        for bterm in net.getBTerms():
+            box = bterm.getBBox()
+            terms.add(("PIN", bterm.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        nets[net.getName()] = (frozenset(terms), net.getSigType())
+    return nets
+
+
 base = load(args.base)
 eco = load(args.eco)
 base_nets = routing(base)
@@ -81,9 +97,21 @@ for name in only_base:
 for name in only_eco:
     print("ADDED", name)
 
+# A changed net whose pins are the same in both databases was rerouted
+# although nothing on it changed.
+base_pins = pins(base)
+eco_pins = pins(eco)
+same_pins = [name for name in changed if base_pins[name][0] == eco_pins[name][0]]
+for name in same_pins:
+    print("SAME PINS", eco_pins[name][1].lower(), name)
+clock_changed = [name for name in changed if eco_pins[name][1] == "CLOCK"]
+clock_same = [name for name in same_pins if eco_pins[name][1] == "CLOCK"]
+
 port_count = sum(1 for name in changed if name in ports)
 print(f"WIRES compared {len(base_nets)} signal nets, changed {len(changed)} "
       f"({port_count} port nets, {len(changed) - port_count} internal), "
       f"removed {len(only_base)}, added {len(only_eco)}; "
       f"same shapes with other rule markers {len(markers)}")
+print(f"WIRES changed nets with the same pins {len(same_pins)}, of them clock nets {len(clock_same)}; "
+      f"clock nets changed {len(clock_changed)}")
 sys.exit(0)
