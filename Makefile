@@ -27,7 +27,7 @@ KIT_VIEWS    := $(FLOW_WORK)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
 .PHONY: all kit synth floorplan place cts route final clean-flow
 .PHONY: ci-flow ci-flow-fault check-floorplan check-floorplan-fault
-.PHONY: ci model bench bench-assert mutants coverage fourstate fourstate-fault early signoff
+.PHONY: ci model bench bench-assert mutants coverage fourstate fourstate-fault early signoff signoff-base
 .PHONY: scan-shift scan-shift-fault clock-tree clock-tree-fault views
 
 all: place
@@ -540,6 +540,14 @@ signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory release-1.0-check || { echo "MISS release-1.0-check"; status=1; }; \
 	$(MAKE) --no-print-directory func-eco || { echo "MISS func-eco"; exit 1; }; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || { echo "MISS signoff-eco"; status=1; }; \
+	exit $$status
+
+# Sign-off of the 1.1 base as it stands in build/, then its own checks and
+# views; `make signoff` runs it after the functional ECO.
+signoff-base:
+	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	for target in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$target CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || { echo "MISS $$target"; status=1; }; \
@@ -550,7 +558,6 @@ signoff: final
 	for target in $(SIGNOFF_VIEWS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "MISS $$target"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory signoff-eco || { echo "MISS signoff-eco"; status=1; }; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
