@@ -95,9 +95,16 @@ ci-flow-fault:
 # cor_* pins (north in the ECO revision).
 CHECK_COR_SIDE ?= east
 
+# The flow stitches the smp_clk chains to within one flop of each other. The
+# functional ECO of 1.1 inserts its 17 flops beside their neighbours, 10 of
+# them into chain 2 (541 flops against 531 to 534), so the 1.1 revisions are
+# judged with a spread of 10 (CHECK_CHAIN_SPREAD), as runs/17 states.
+CHECK_CHAIN_SPREAD ?= 1
+
 check-floorplan:
 	openroad -exit -no_init -python scripts/check_floorplan.py \
-	    --odb $(CHECK_ODB) --config $(FLOW_CONFIG) --cor-side $(CHECK_COR_SIDE) $(if $(CHECK_SYNTH),--synth $(CHECK_SYNTH))
+	    --odb $(CHECK_ODB) --config $(FLOW_CONFIG) --cor-side $(CHECK_COR_SIDE) $(if $(CHECK_SYNTH),--synth $(CHECK_SYNTH)) \
+	    --chain-spread $(CHECK_CHAIN_SPREAD)
 
 # The check must fail on settings that break the targets.
 check-floorplan-fault:
@@ -341,7 +348,7 @@ signoff-eco: eco
 	$(MAKE) --no-print-directory sram-slew SRAM_SLEW_ODB=$(ECO_RESULTS)/6_final.odb SRAM_SLEW_SPEF_DIR=$(SIGNOFF_ECO_OUT)/parasitics \
 	    SRAM_SLEW_SDC=eco/func.sdc SRAM_SLEW_OUT=build/eco/sramslew || { echo "MISS sram-slew"; status=1; }; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SYNTH=$(SYNTH_1_1_ODB) \
-	    CHECK_COR_SIDE=north || { echo "MISS check-floorplan"; status=1; }; \
+	    CHECK_COR_SIDE=north CHECK_CHAIN_SPREAD=10 || { echo "MISS check-floorplan"; status=1; }; \
 	for target in views-eco views-check-eco; do \
 	  $(MAKE) --no-print-directory $$target || { echo "MISS $$target"; status=1; }; \
 	done; \
@@ -354,7 +361,7 @@ signoff-eco: eco
 # MD5 of release 1.0's routed base database (RELEASES.md)
 RELEASE_1_0_BASE_MD5 := ac7bc1ae3fb9b0fa8ef41c56a3e72039
 
-.PHONY: release-1.0-base release-1.0-check synth-1.1 func-eco func-patch func-route func-gds
+.PHONY: release-1.0-base release-1.0-check synth-1.1 func-eco func-patch func-route func-gds func-extract func-timing
 
 release-1.0-base: final
 
@@ -384,9 +391,35 @@ CELL_LIB_TT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd_
 
 # SRAM input pins are repaired to this slew within the ECO
 FUNC_SRAM_SLEW ?= 0.5
+FUNC_TIMING_SPEF ?= $(FUNC_SPEF)/parasitics
 
 func-eco: func-patch func-route
 	$(MAKE) --no-print-directory func-gds
+	$(MAKE) --no-print-directory func-extract
+	$(MAKE) --no-print-directory func-timing
+	$(MAKE) --no-print-directory func-gds
+
+# Extracted parasitics of the routed patch at each corner, by sign-off's own
+# extraction, for the timing repair
+FUNC_SPEF := build/func/parasitics
+
+func-extract:
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -j 8 --out $(FUNC_SPEF) > build/func/extract.log 2>&1 || \
+	  { tail -5 build/func/extract.log; exit 1; }
+	@ls $(FUNC_SPEF)/parasitics/ss_100C_1v60.spef $(FUNC_SPEF)/parasitics/ff_n40C_1v95.spef
+
+# Timing repair of the routed patch with those parasitics and the sign-off
+# constraints: only ECO cells are resized and buffers added, then their nets
+# are routed again. It starts from the first routing's database, kept as
+# 5_2_route_untimed.odb, and writes 5_2_route.odb again.
+func-timing: kit
+	@test -f $(FUNC_RESULTS)/5_2_route_untimed.odb || cp $(FUNC_RESULTS)/5_2_route.odb $(FUNC_RESULTS)/5_2_route_untimed.odb
+	FUNC_RESUME=$(FUNC_RESULTS)/5_2_route_untimed.odb FUNC_TIMING_SPEF=$(FUNC_TIMING_SPEF) \
+	  FUNC_BASE_ODB=$(RESULTS)/6_final.odb FUNC_EDITS=$(FUNC_RESULTS)/touched_edits.tcl FUNC_RESULTS=$(FUNC_RESULTS) FUNC_REPORTS=$(FUNC_REPORTS) \
+	  FUNC_TOUCHED=$(FUNC_RESULTS)/touched.txt FUNC_CELLS=$(FUNC_RESULTS)/touched_cells.txt FUNC_SRAM_SLEW=$(FUNC_SRAM_SLEW) \
+	  openroad -exit -no_init -threads $(FUNC_CORES) eco/func_eco.tcl > $(FUNC_LOGS)/func_timing.log 2>&1 || \
+	  { grep '^FUNC' $(FUNC_LOGS)/func_timing.log; exit 1; }
+	@grep '^FUNC' $(FUNC_LOGS)/func_timing.log
 
 # Fill, reports and GDS of the routed patch, by the flow's own steps
 func-gds:
@@ -407,6 +440,7 @@ func-patch: kit synth-1.1
 	@grep '^PATCH [^ ]' $(FUNC_LOGS)/func_patch.log
 
 func-route: kit
+	rm -f $(FUNC_RESULTS)/5_2_route_untimed.odb
 	FUNC_BASE_ODB=$(RESULTS)/6_final.odb FUNC_EDITS=$(FUNC_RESULTS)/touched_edits.tcl FUNC_RESULTS=$(FUNC_RESULTS) FUNC_REPORTS=$(FUNC_REPORTS) \
 	  FUNC_TOUCHED=$(FUNC_RESULTS)/touched.txt FUNC_CELLS=$(FUNC_RESULTS)/touched_cells.txt FUNC_SRAM_SLEW=$(FUNC_SRAM_SLEW) \
 	  openroad -exit -no_init -threads $(FUNC_CORES) eco/func_eco.tcl > $(FUNC_LOGS)/func_eco.log 2>&1 || \
@@ -553,7 +587,7 @@ signoff-base:
 	  $(MAKE) --no-print-directory $$target CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || { echo "MISS $$target"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FUNC_RESULTS)/6_final.odb CHECK_SYNTH=$(SYNTH_1_1_ODB) \
-	    || { echo "MISS check-floorplan"; status=1; }; \
+	    CHECK_CHAIN_SPREAD=10 || { echo "MISS check-floorplan"; status=1; }; \
 	$(MAKE) --no-print-directory check-floorplan-fault CHECK_ODB=$(RESULTS)/3_place.odb || { echo "MISS check-floorplan-fault"; status=1; }; \
 	for target in $(SIGNOFF_VIEWS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "MISS $$target"; status=1; }; \

@@ -324,7 +324,7 @@ def clock_port(inst):
     return ""
 
 
-def check_scan(check, block):
+def check_scan(check, block, spread=1):
     flops = [inst for inst in block.getInsts() if FLOP.match(inst.getMaster().getName())]
     first_stages = [inst for inst in flops if "meta_q" in inst.getName()]
     plain = [inst.getName() for inst in flops
@@ -363,7 +363,7 @@ def check_scan(check, block):
     if missing:
         faults.append(f"{missing} scan flops on no chain")
     smp_lengths = [lengths[chain] for chain in range(SCAN_CHAINS) if chain != CTL_CHAIN]
-    if smp_lengths and max(smp_lengths) - min(smp_lengths) > 1:
+    if smp_lengths and max(smp_lengths) - min(smp_lengths) > spread:
         faults.append(f"smp_clk chains unbalanced {smp_lengths}")
     check.result("scan chains", not faults, ", ".join(faults) or f"lengths {[lengths[c] for c in range(SCAN_CHAINS)]}")
 
@@ -387,6 +387,9 @@ def main():
     parser.add_argument("--config", required=True, help="flow configuration")
     parser.add_argument("--cor-side", default="east", choices=["east", "north"],
                         help="edge of the corrected-sample pins: east in the base, north in the ECO revision")
+    parser.add_argument("--chain-spread", type=int, default=1,
+                        help="largest difference between smp_clk chain lengths: 1 as stitched by the flow; "
+                             "a functional ECO that inserts flops beside their neighbours states its own")
     args = parser.parse_args()
 
     check = Checker()
@@ -405,7 +408,7 @@ def main():
     if boxes:
         check_keep_outs(check, block, boxes, dbu)
     check_pins(check, block, boxes, dbu, args.cor_side)
-    check_scan(check, block)
+    check_scan(check, block, args.chain_spread)
 
     print(f"check_floorplan: {check.misses} misses")
     sys.exit(1 if check.misses else 0)

@@ -38,5 +38,14 @@ gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/Fill cell" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
+# IMAGE_WIRES=1 shows the routing of the signal and clock nets as well
+if {[info exists ::env(IMAGE_WIRES)] && $::env(IMAGE_WIRES)} {
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+}
 save_image -area $area -resolution 0.25 $::env(IMAGE_PNG)
 exec convert $::env(IMAGE_PNG) -resize 900x -colors 128 $::env(IMAGE_PNG)
