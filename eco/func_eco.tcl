@@ -76,8 +76,17 @@ if {![file exists $start_odb]} {
 read_db $start_odb
 
 set ::clock_tree_built 1
-read_sdc $project/constraints/flow.sdc
-set_propagated_clock [all_clocks]
+# FUNC_TIMING_SPEF (a folder of CORNER.spef from a sign-off run) asks for
+# the timing repair of the patch on its routed database, which is judged
+# with the sign-off constraints of func mode.
+set timing_repair [expr {$resume && [info exists ::env(FUNC_TIMING_SPEF)]}]
+# The port budgets count from the mean clock arrival, which the sign-off
+# constraints find only with the parasitics in place, so in the repair they
+# are read after the parasitics (below).
+if {!$timing_repair} {
+  read_sdc $project/constraints/flow.sdc
+  set_propagated_clock [all_clocks]
+}
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
 # Clock cells stay out of the repair, so that nothing it adds can be taken
@@ -100,6 +109,7 @@ foreach layer {met1 met2 met3 met4} value $patch_adjustment {
 }
 
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 # ----------------------------------------------------------------------------
 # Procedures and settings of the stage
@@ -604,6 +614,330 @@ if {!$resume} {
     close $report
     exit 0
   }
+}
+
+# ----------------------------------------------------------------------------
+# Timing repair of the patch on its routed database
+# ----------------------------------------------------------------------------
+
+# With the sign-off run's extracted parasitics, only the cells of the ECO
+# (named eco11_* by the patch and the repair) may be resized, and buffers may
+# be added; every cell of the base is held. The changed cells are legalized
+# with the rest locked, their nets lose their wires and are routed again,
+# and the antenna rounds below follow as after the first routing.
+proc design_slacks {label} {
+  foreach {corner kind} {slow max fast min} {
+    set path [lindex [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} {
+      stop "no $kind path at $corner"
+    }
+    note [format "%s %s %s: worst slack %.3f ns at %s" $label $corner [expr {$kind eq "max" ? "setup" : "hold"}] \
+      [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  }
+}
+
+proc cell_state {} {
+  set state {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      dict set state [$inst getName] [concat [$inst getLocation] [[$inst getMaster] getName]]
+    }
+  }
+  return $state
+}
+
+proc hold_ruled {} {
+  set held {}
+  foreach net [$::block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[$net getGlobalWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getGlobalWire]
+    }
+    [odb::dbWire_create $net 1] append [$net getWire]
+    lappend held $net
+  }
+  return $held
+}
+
+if {$timing_repair} {
+  set spef_dir $::env(FUNC_TIMING_SPEF)
+  foreach {corner name} {slow ss_100C_1v60 fast ff_n40C_1v95} {
+    if {![file exists $spef_dir/$name.spef]} {
+      stop "$spef_dir/$name.spef missing"
+    }
+    read_spef -corner $corner $spef_dir/$name.spef
+  }
+  read_sdc $project/constraints/func.sdc
+  set_propagated_clock [all_clocks]
+  foreach {corner name} {slow ss_100C_1v60 fast ff_n40C_1v95} {
+    read_spef -corner $corner $spef_dir/$name.spef
+  }
+  design_slacks "routed, extracted"
+  report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} -digits 3 \
+    > $reports/timing_before_slow.rpt
+
+  set before_repair [cell_state]
+  set cell_nets {}
+  foreach inst [$block getInsts] {
+    if {[string match eco11_* [$inst getName]]} {
+      set names {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend names [$net getName]
+        }
+      }
+      dict set cell_nets [$inst getName] $names
+    }
+  }
+  global_route -start_incremental
+  # The repair only resizes cells: a resized cell keeps its nets and their
+  # extracted wires, so the timing that the repair works from stays that of
+  # the routed database. Registers and every cell on a clock net keep their
+  # sizes, so that the clock tree and its sinks stay as in the base.
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  note "timing repair: [llength $held] registers and clock cells held"
+  repair_timing -setup -setup_margin 0.05 -sequence sizeup -skip_last_gasp -verbose
+  design_slacks "resized, extracted"
+
+  # Where the repair stops short, the ECO gate with the longest stage delay
+  # on the worst path is made one size stronger, until that path meets.
+  set stepped 0
+  for {set step 0} {$step < 40} {incr step} {
+    set path [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
+    if {[get_property $path slack] >= 0.02} {
+      break
+    }
+    set best ""
+    set best_delay -1
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set name [get_full_name $pin]
+      set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
+      if {$previous ne "" && [string match eco11_* $inst_name] && [get_property $pin direction] eq "output"} {
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL" && ![[$inst getMaster] isSequential] && $arrival - $previous > $best_delay} {
+          if {[regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> stem size]} {
+            foreach bigger {2 4 8} {
+              if {$bigger > $size && [$db findMaster $stem$bigger] ne "NULL"} {
+                set best [list $inst [$db findMaster $stem$bigger]]
+                set best_delay [expr {$arrival - $previous}]
+                break
+              }
+            }
+          }
+        }
+      }
+      set previous $arrival
+    }
+    if {$best eq ""} {
+      break
+    }
+    [lindex $best 0] swapMaster [lindex $best 1]
+    incr stepped
+  }
+  note "timing repair: $stepped ECO gates on the worst paths made one size stronger"
+
+  # Slew and capacitance over the limits at an ECO gate's output or at its
+  # loads: the gate is made one size stronger, for up to three rounds.
+  set upsized 0
+  foreach round {1 2 3} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -max_capacitance -violators -no_line_splits
+    set text [utl::redirectStringEnd]
+    set over {}
+    foreach line [split $text \n] {
+      set first [lindex [string trim $line] 0]
+      if {[string first / $first] > 0} {
+        dict set over $first 1
+      }
+    }
+    set swapped 0
+    foreach inst [$block getInsts] {
+      if {![string match eco11_* [$inst getName]] || [[$inst getMaster] isSequential]} {
+        continue
+      }
+      set hit 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        if {[dict exists $over "[$inst getName]/[[$iterm getMTerm] getName]"]} {
+          set hit 1
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {[dict exists $over "[[$load getInst] getName]/[[$load getMTerm] getName]"]} {
+            set hit 1
+          }
+        }
+      }
+      if {!$hit || ![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> stem size]} {
+        continue
+      }
+      foreach bigger {2 4 8} {
+        if {$bigger > $size && [$db findMaster $stem$bigger] ne "NULL"} {
+          $inst swapMaster [$db findMaster $stem$bigger]
+          incr swapped
+          break
+        }
+      }
+    }
+    incr upsized $swapped
+    if {$swapped == 0} {
+      break
+    }
+  }
+  note "timing repair: $upsized ECO gates made one size stronger for slew and capacitance"
+
+  # SRAM inputs over the 0.5 ns bound with the extracted wires: the driver of
+  # each such net is made one size stronger (a register or clock cell keeps
+  # its size), for up to four rounds, against 0.45 ns.
+  set sram_macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend sram_macros [get_cells [$inst getName]]
+    }
+  }
+  set sram_steps {}
+  foreach round {1 2 3 4} {
+    set drivers {}
+    foreach macro $sram_macros {
+      foreach pin [get_pins -of_objects $macro] {
+        if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] in {clk0 clk1}} {
+          continue
+        }
+        if {[catch {get_property $pin slew_max} slew] || ![string is double -strict $slew] || $slew <= 0.45} {
+          continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+          set cell_name [get_full_name [get_cells -of_objects $driver]]
+          if {$cell_name ni $drivers} {
+            lappend drivers $cell_name
+          }
+        }
+      }
+    }
+    set swapped 0
+    foreach name $drivers {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [string match *clk* [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> stem size]} {
+        continue
+      }
+      foreach bigger {2 4 6 8 12 16} {
+        if {$bigger > $size && [$db findMaster $stem$bigger] ne "NULL"} {
+          $inst swapMaster [$db findMaster $stem$bigger]
+          lappend sram_steps $name
+          incr swapped
+          break
+        }
+      }
+    }
+    if {$swapped == 0} {
+      break
+    }
+  }
+  note "timing repair: [llength $sram_steps] SRAM input drivers made stronger, [llength [lsort -unique $sram_steps]] cells"
+  design_slacks "resized for the SRAM inputs, extracted"
+  design_slacks "resized and stepped, extracted"
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  if {[info exists ::env(FUNC_TIMING_DRY)]} {
+    report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+      > $reports/timing_dry_slow.rpt
+    close $report
+    exit 0
+  }
+  design_slacks "repaired, extracted with estimates on changed nets"
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    if {![dict exists $before_repair $name] || [[$inst getMaster] getName] ne [lindex [dict get $before_repair $name] 2]} {
+      lappend changed $inst
+    }
+  }
+  set removed_here 0
+  foreach name [dict keys $before_repair] {
+    if {[$block findInst $name] eq "NULL"} {
+      incr removed_here
+    }
+  }
+  note "timing repair: $held_cells base cells held, [llength $changed] ECO cells added or resized, $removed_here removed"
+  if {[llength $changed] == 0 && $removed_here == 0} {
+    stop "timing repair changed nothing"
+  }
+  legalize $changed
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  # Nets of removed cells lost pins too
+  foreach name [dict keys $before_repair] {
+    if {[$block findInst $name] ne "NULL" || ![dict exists $cell_nets $name]} {
+      continue
+    }
+    foreach net_name [dict get $cell_nets $name] {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL" && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  mark_for_routing $nets
+  foreach net $nets {
+    if {$net ni $touched} {
+      lappend touched $net
+    }
+  }
+  hold_wires
+  incremental_route "timing repair incremental route"
+  set restored [restore_wires]
+  note "wires of [llength $restored] base nets that the router took put back [lrange $restored 0 4]"
+  note "guides of [straighten_guides $nets] repaired nets replaced by their pins' box"
+
+  set ruled [hold_ruled]
+  note "detailed routing: [llength $nets] nets of the timing repair, wires of [llength $ruled] nets with a non-default rule held"
+  set violations [route_details]
+  note "detailed routing after the timing repair: $violations violations"
+  if {$violations != 0} {
+    stop "$violations router violations"
+  }
+  write_db $results/5_2_timing_drt.odb
 }
 
 proc new_antennas {report} {
