@@ -864,7 +864,6 @@ if {$timing_repair} {
   }
   note "timing repair: [llength $sram_steps] SRAM input drivers made stronger, [llength [lsort -unique $sram_steps]] cells"
   design_slacks "resized for the SRAM inputs, extracted"
-  design_slacks "resized and stepped, extracted"
   foreach inst $held {
     $inst setDoNotTouch 0
   }
@@ -874,7 +873,7 @@ if {$timing_repair} {
     close $report
     exit 0
   }
-  design_slacks "repaired, extracted with estimates on changed nets"
+  design_slacks "repaired, extracted"
 
   set changed {}
   foreach inst [$block getInsts] {
@@ -892,7 +891,7 @@ if {$timing_repair} {
       incr removed_here
     }
   }
-  note "timing repair: $held_cells base cells held, [llength $changed] ECO cells added or resized, $removed_here removed"
+  note "timing repair: [llength $changed] cells resized or added, $removed_here removed"
   if {[llength $changed] == 0 && $removed_here == 0} {
     stop "timing repair changed nothing"
   }
