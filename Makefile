@@ -392,6 +392,12 @@ CELL_LIB_TT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd_
 # SRAM input pins are repaired to this slew within the ECO
 FUNC_SRAM_SLEW ?= 0.5
 FUNC_TIMING_SPEF ?= $(FUNC_SPEF)/parasitics
+# The repair works against the base's func constraints, with which run 17
+# signed the 1.1 base off. The north revision's budget for adc_* (6.0 ns in,
+# against 4.8) is tighter for the patch's paths from adc_frame: repairing
+# against eco/func.sdc reached -0.115 ns at result_q[12] before routing, and
+# run 17 stopped it there (runs/17_release_1_1.rst).
+FUNC_TIMING_SDC  ?= constraints/func.sdc
 
 func-eco: func-patch func-route
 	$(MAKE) --no-print-directory func-gds
@@ -414,7 +420,7 @@ func-extract:
 # 5_2_route_untimed.odb, and writes 5_2_route.odb again.
 func-timing: kit
 	@test -f $(FUNC_RESULTS)/5_2_route_untimed.odb || cp $(FUNC_RESULTS)/5_2_route.odb $(FUNC_RESULTS)/5_2_route_untimed.odb
-	FUNC_RESUME=$(FUNC_RESULTS)/5_2_route_untimed.odb FUNC_TIMING_SPEF=$(FUNC_TIMING_SPEF) \
+	FUNC_RESUME=$(FUNC_RESULTS)/5_2_route_untimed.odb FUNC_TIMING_SPEF=$(FUNC_TIMING_SPEF) FUNC_TIMING_SDC=$(FUNC_TIMING_SDC) \
 	  FUNC_BASE_ODB=$(RESULTS)/6_final.odb FUNC_EDITS=$(FUNC_RESULTS)/touched_edits.tcl FUNC_RESULTS=$(FUNC_RESULTS) FUNC_REPORTS=$(FUNC_REPORTS) \
 	  FUNC_TOUCHED=$(FUNC_RESULTS)/touched.txt FUNC_CELLS=$(FUNC_RESULTS)/touched_cells.txt FUNC_SRAM_SLEW=$(FUNC_SRAM_SLEW) \
 	  openroad -exit -no_init -threads $(FUNC_CORES) eco/func_eco.tcl > $(FUNC_LOGS)/func_timing.log 2>&1 || \

@@ -669,7 +669,10 @@ if {$timing_repair} {
     }
     read_spef -corner $corner $spef_dir/$name.spef
   }
-  read_sdc $project/constraints/func.sdc
+  # FUNC_TIMING_SDC names the func-mode constraints to repair against.
+  set timing_sdc [expr {[info exists ::env(FUNC_TIMING_SDC)] ? $::env(FUNC_TIMING_SDC) : "constraints/func.sdc"}]
+  note "timing repair against $timing_sdc"
+  read_sdc $project/$timing_sdc
   set_propagated_clock [all_clocks]
   foreach {corner name} {slow ss_100C_1v60 fast ff_n40C_1v95} {
     read_spef -corner $corner $spef_dir/$name.spef
