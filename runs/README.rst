@@ -32,6 +32,7 @@ Run  Record                            Stage       WNS ns   TNS ns   Hold ns  Ov
 14   `<14_release_signoff.rst>`_       both final  +0.03    0.00     +0.09    0         0        2,902,060
 15   `<15_signoff_own_checks.rst>`_    both final  +0.03    0.00     +0.09    0         0        2,902,060
 16   `<16_functional_eco.rst>`_        1.1 patch   -0.49    n/a      +0.50    0         not run  not recorded
+17   `<17_release_1_1.rst>`_           1.1 final   +0.08    0.00     +0.08    0         0        381,366
 ===  ================================  ==========  =======  =======  =======  ========  =======  ============
 
 Runs 01 and 02 placed a development netlist with the real ports and SRAMs,
@@ -57,7 +58,10 @@ repeats run 14 from commit 5a5ff80 with two more own checks; its databases
 and figures are run 14's. Run 16 is the functional ECO of revision 1.1 on
 run 15's base; its slacks are into the patch only, with placement parasitics
 after the second global route, and its antenna repair was still routing
-when it was recorded.
+when it was recorded. Run 17 takes that ECO to the 1.1 base signed off; its slacks are
+sign-off's (extracted) for the 1.1 base, and its area is sign-off's cell
+area (standard cells only, unlike the earlier rows). Its north revision
+misses setup at ss by 1.004 ns (record, section 4).
 
 2. Commands
 -----------

@@ -55,33 +55,44 @@ Both revisions are **signed off**.
 
 signoff/pending is empty: no target stands as a listed miss.
 
-## Release 1.1 (in progress, not signed off)
+## Release 1.1 (base signed off; north revision open)
 
 Logic revision 1.1 adds the read-only register `SWAP_COUNT` (0x0008), which
 counts the coefficient swaps performed, and sets `ID` to 0x4C540101
 (doc/interface.rst, sections 3.4 and 5.3; commit 59046b4). It reaches the
 layout as a functional ECO on release 1.0's routed base (doc/specification.rst,
-section 13.1), and the north revision of 1.1 is the I/O ECO on that. What
-stands, at the commit that records run 16:
+section 13.1), and the north revision of 1.1 is the I/O ECO on that. Run 17
+(runs/17_release_1_1.rst) built both and judged them:
 
-- The 1.1 RTL passes the bench (twelve runs, with the new SWAP_COUNT checks),
-  the mutants (29 of 30 and 20 of 20) and coverage (99.68% of lines, 99.33%
-  of branches), and the model's cases are regenerated for it.
-- The 1.0 RTL is kept in release/1.0, and the flow's base is built from it:
-  its synthesis gave run 15's 1_synth.odb byte for byte. The whole 1.0 flow
-  has not been run again from release/1.0 in a clean clone.
-- The functional patch (run 16): 268 cells added and none removed against
-  the 1% bound of 539, with 57 repair cells on the touched nets and 115 for
-  the SRAM input slew, 440 in all against 1,618. On the patch's netlist,
-  sign-off's `equiv` (against the 1.1 synthesized netlist), `rtl`, `frozen`,
-  `gatesim`, `size`, `structure` and `crossings` passed. The 17 new scan
-  flops are in the chains (3,822 flops, `SCAN PASS`).
-- Not reached: the patch's detailed routing took 22 iterations to reach 0
-  violations, and its first antenna round (21 new antenna nets) was still
-  routing when run 16 was recorded, so the 1.1
-  base has no routed database, GDS, sign-off or views, and the 1.1 north
-  revision has not been built. Release 1.1 is therefore not signed off, and
-  RELEASES.md lists it as not released.
+- 1.1 base: `signoff run signoff/loure_tical.toml --record` ended `SIGNOFF
+  PASS loure_tical: 30 passed; not applicable: rebuilt, levels, faults,
+  record`, and `--release` on the same database ended `SIGNOFF PASS loure_tical: 31 passed; not applicable: rebuilt, levels, faults` (`record` passed 19 items against runs/signoff.csv).
+- 1.1 north: `signoff run signoff/loure_tical_eco.toml --record` ended
+  `SIGNOFF FAIL loure_tical_eco: 29 passed; failed: slack`: setup at ss
+  -1.004 ns from `adc_frame` into `SWAP_COUNT` (13 endpoints), at the north
+  revision's 6.0 ns budget for `adc_*`. The row in signoff/pending lists it,
+  so the north revision of 1.1 is not signed off and `--release` was not run
+  on it. Its own checks passed apart from `sram-slew` (below).
+- Own checks on both: scan shift through all eight chains (3,822 flops),
+  the clock tree at every corner (1.1 base 3.369 / 0.522 ns at ss against
+  1.0's 3.355 / 0.532 ns), the floorplan check with the chains' spread set to
+  10 for the ECO's insertions, the four-state check, the ECO check and wire
+  comparison, and the views check (LEF 215 items, Liberty 836 arcs a corner,
+  0 misses), each with its fault failing as it must. `make sram-slew` misses
+  at ss in both: 2 of 511 SRAM inputs over 0.5 ns (worst 0.623 ns, against
+  69 pins and 1.237 ns in 1.0).
+- The patch: 268 cells added and none removed (1% bound 539). With the
+  repair of the touched nets (57), the SRAM input slew (115 at global route,
+  8 drivers resized after extraction), 49 antenna diodes and the timing
+  repair (45 cells resized), sign-off counts 410 cells added (diodes aside),
+  57 resized, 28 moved and 0 removed: 544 against the 3% bound of 1,618.
+- Timing: setup +0.081 ns at ss (1.0: +0.405 ns), hold +0.077 ns at ff
+  (1.0: +0.092 ns). The worst path is the `ctl_clk` address crossing into
+  `result_q[10]`, through the read multiplexer that the patch joins.
+- The 1.0 base is rebuilt byte-identical from release/1.0 in a clean clone
+  (commit ef971fc, 56 minutes), and that clone's functional ECO reproduced
+  this run's first routed database byte for byte. `make signoff` from a
+  clean clone of the final commit has not been run.
 
 The review's findings on 1.0 are answered as follows:
 
@@ -94,19 +105,21 @@ The review's findings on 1.0 are answered as follows:
   25 at tt (0.753 ns) and 1 at ff (0.506 ns). An SDC cannot hold single
   macro pins: OpenSTA refuses `set_max_transition` on cells and pins
   (STA-0100) and ignores it on library cells, so the 0.5 ns bound is held by
-  the ECO's repair (eco/sram_slew.tcl, 115 cells in run 16) and judged by
-  `make sram-slew` in both revisions' sign-off targets, while the constraints
-  keep the design-wide 1.5 ns. The repair has not yet been judged on
-  extracted parasitics.
-- Clock wires in the I/O ECO: the detailed router writes back every net, and
-  on a net with a non-default rule it puts the rule marker on every path, the
-  base's tapered pin-access paths too; that is the source of the 188 clock
-  nets that `frozen` counted as rerouted. eco/eco.tcl and eco/func_eco.tcl
-  now hold those wires across detailed routing and put them back where their
-  shapes are unchanged. On a copy of release 1.0's base the I/O ECO then left
-  all 188 clock wires byte-identical (`make eco-wires`: changed 57, same
-  shapes with other rule markers 0); this was run outside `make eco`, whose
-  sign-off with the change has not been run.
+  the ECO's repair (eco/sram_slew.tcl at global route, then the timing
+  repair's driver sizing with extracted parasitics) and judged by `make
+  sram-slew` in both revisions' sign-off targets, while the constraints keep
+  the design-wide 1.5 ns. In 1.1, 2 pins remain over at ss (a listed miss).
+- Clock wires: the detailed router writes back every net, and on a net with
+  a non-default rule it puts the rule marker on every path, the base's
+  tapered pin-access paths too; that is the source of the 188 clock nets
+  that `frozen` counted as rerouted in 1.0's I/O ECO. The ECO stages hold
+  those wires across detailed routing and put them back where their shapes
+  are unchanged. The 1.1 north I/O ECO left every clock wire of the 1.1 base
+  byte-identical (`make eco-wires`: changed 57 port nets, 0 nets with the same pins, 0 clock nets). The functional ECO cannot:
+  6 leaf nets gain the new flops as sinks, and the detailed router, clearing
+  the patch region, rerouted 48 more clock leaf nets whose pins did not
+  change (`make func-wires`: 54 clock nets changed), besides 1,200 signal
+  nets; its 188 non-default-rule wires are byte-identical.
 
 ## Targets and results
 
@@ -155,12 +168,40 @@ twice, and the static drop is judged at that higher power. The standard cells dr
 the remaining 25.0 mW, 14.1 mW of it in the clock network (about 640 clock
 cells).
 
+Release 1.1, run 17 (runs/17_release_1_1.rst; ECO stages of commits 3a00031
+and bdc2a57, sign-off at commit bdc2a57). The 1.1 base is the
+functional ECO on run 15's base after its timing repair (6_final.odb MD5
+be1ea1a5c469e09e6343101ab8069aa0); the north revision is the I/O ECO on it.
+Where a row is not listed, it is release 1.0's or the same RTL's.
+
+| Target | Specification | 1.1 base, run 17 | 1.1 north, run 17 |
+|---|---|---|---|
+| Sample clock, func, 12.121 ns | slack at least 0 | +0.081 ns setup at ss, +3.436 at tt, +4.027 at ff (sign-off) | **-1.004 ns at ss** (`adc_frame` into `SWAP_COUNT`), +2.361 at tt, +3.674 at ff, at the ECO budgets |
+| Hold, func | at least 0 | +0.077 ns at ff, +0.175 at tt, +0.448 at ss | +0.077 ns at ff, +0.175 at tt, +0.449 at ss |
+| Scan shift, 25 MHz | slack at least 0 | +14.54 ns setup at ss, +0.077 ns hold at ff; 3,822 flops in 8 chains (longest 541) | the same |
+| Functional patch | at most 1% of 53,945 (539) added, removed, moved or resized | 268 added, 0 removed | the same cells |
+| ECO changes, all | at most 3% (1,618) | `eco_cells_changed` 544: 410 added (diodes aside), 57 resized, 28 moved, 0 removed | 0 cells; 57 port nets rerouted |
+| `smp_clk` insertion / skew | 3.5 / 0.6 ns at every corner | 3.369 / 0.522 ns at ss, 1.889 / 0.295 at tt, 1.240 / 0.180 at ff | the same |
+| Clock-pin slew at tt | 150 ps | 148.3 ps, no pin over | 148.3 ps |
+| SRAM input slew (own bound) | 0.5 ns | **2 of 511 over at ss** (worst 0.623 ns); none over at tt and ff | the same |
+| Power, workload at tt | about 112 mW | 136.9 mW | 136.9 mW |
+| Static IR drop | 3% per rail | 0.063% | 0.063% |
+| Views | as for 1.0 | `make views-check-base`: LEF 215 items, Liberty 836 arcs a corner, 0 misses | `make views-check-eco`: LEF 215 items, Liberty 836 arcs a corner, 0 misses |
+
 ## What is closed and what is open
 
 Closed:
 - Release 1.0, listed in RELEASES.md.
 - The 1.1 RTL with its bench, model, mutants and coverage; the functional
   patch's netlist proved against the 1.1 netlist and RTL (run 16).
+- The 1.1 base: the functional ECO on release 1.0's routed base, routed,
+  timing-repaired and signed off (run 17: `SIGNOFF PASS loure_tical: 30
+  passed`), with its own checks and views passing apart from `sram-slew`
+  (open, below).
+- Release 1.0's base rebuilt byte-identical from release/1.0 in a clean
+  clone of commit ef971fc, whose functional ECO also gave run 17's first
+  routed database byte for byte.
+- The I/O ECO on the 1.1 base leaves every clock wire byte-identical.
 - The source of the 188 clock nets that `frozen` counted as rerouted in the
   I/O ECO, and the stage change that keeps their wires.
 - The base revision, signed off (run 12), and the ECO revision, signed off
@@ -193,14 +234,29 @@ Closed:
   release, is outside the specification and is not simulated.
 
 Open:
-- Release 1.1 is not signed off. In run 16 the functional ECO's detailed
-  routing reached 0 violations after 22 iterations, but its first antenna
-  round was still routing when the run was recorded, and the 1.1 base's
-  routed database, its sign-off,
-  views and own checks, and the whole 1.1 north revision are still to come.
-  The worst setup path into the patch read -0.49 ns with placement
-  parasitics (the `ctl_clk` address crossing into `result_q[0]`); it has not
-  been judged with extracted parasitics.
+- Release 1.1's north revision is not signed off: setup at ss misses by
+  1.004 ns from `adc_frame` into `SWAP_COUNT` (13 endpoints) at the north
+  budget of 6.0 ns for `adc_*` (signoff/pending). The patch puts up to seven
+  gates between the record-start strobe and the counter; the timing repair,
+  which only resizes, closed the path at the base's 4.8 ns budget, and a
+  repair against the north budget stopped at -0.115 ns in the read
+  multiplexer (run 17, section 5). The fix planned is a patch cone whose
+  counter takes the strobe at its last gate, then a new routing of the patch.
+- `make sram-slew` misses at ss in both 1.1 revisions: 2 of 511 SRAM inputs
+  over 0.5 ns (0.623 ns at `u_template/u_mem2` `din0[28]`, 0.513 ns), after
+  the drivers were sized against extracted wires that the rerouting then
+  changed. Release 1.0 had 69 pins over, the worst 1.237 ns.
+- The functional ECO's detailed router rerouted 1,248 nets whose pins did
+  not change, 48 of them clock leaf nets (`make func-wires`), while clearing
+  the crowded patch region; only the 188 non-default-rule nets are held.
+  So "only the nets whose pins changed are rerouted" is not met.
+- The clock-pin slew at tt is 148.3 ps in 1.1 against 150 ps (1.0: 105.2 ps);
+  the pin was not traced.
+- The functional ECO inserts 10 of its 17 flops into chain 2 (541 flops,
+  the others 531 to 534); the floorplan check allows a spread of 10 for the
+  1.1 revisions.
+- `make signoff` from a clean clone of the final commit has not been run;
+  a clean clone of ef971fc was stopped after its first routed database.
 - The bench's check of a read in the swap cycle rests on two readings that
   the ports cannot show: that an access executing in cycle x changes the
   pending flag from x+1, and that a read and a write launched alike execute
@@ -208,9 +264,6 @@ Open:
   simulated (about 65,536 swaps, three times the whole bench), and no run
   counts past about 43, so a counter bit above bit 5 stuck at 0 would not be
   caught.
-- The SRAM input repair to 0.5 ns is judged only on global-route estimates
-  so far; on the 1.0 base, extracted slew came out up to 1.34 times that
-  estimate at single pins.
 - One mutant survivor in sign-off's draw, the averager clock gate's enable
   stuck at 1, which its analysis leaves undecided. The bench cannot reach
   inside the design under sign-off (`design` fails such a bench), so the gate
@@ -262,19 +315,26 @@ nothing else running, it took 16 min 52 s (peak 12.5 GB).
 `make signoff` builds release 1.0's base from release/1.0 with the flow to
 GDS and compares it with the release database (`release-1.0-check`), makes
 the 1.1 base by the functional ECO on it (`func-eco`: `synth-1.1`,
-`func-patch`, `func-route`, then the flow's fill and GDS steps), runs
-`signoff run` on the 1.1 base, then the own checks (`scan-shift`,
+`func-patch`, `func-route`, the flow's fill and GDS steps, `func-extract`
+for sign-off's parasitics of that database, `func-timing` for the timing
+repair and its routing, and the fill and GDS steps again), and then runs
+`signoff-base`: `signoff run` on the 1.1 base, the own checks (`scan-shift`,
 `clock-tree`, `fourstate`, `fill-map-fault`, `sram-slew` and their faults,
-`check-floorplan`), the base's views with their check and its fault, and
-then `signoff-eco`: the I/O ECO on the 1.1 base, its sign-off, the ECO check
-and its fault, the wire comparison (`eco-wires`), the clock tree at each
-corner, the scan shift, the SRAM slew, the floorplan check with the `cor_*`
-pins on the north edge, and its views with their check. Any miss makes it
-exit non-zero. In this form it has not been run end to end: run 16 ran its
-functional ECO stages by hand and was recorded during the antenna repair. Release 1.0's
-`make signoff`, which built and judged the two 1.0 revisions, took 2 h 39 min
-from a clean clone of commit 28a49b6 (run 14) and 2 h 52 min at commit
-5a5ff80 (run 15); both exited 0.
+`func-wires`, `patch-timing`, `check-floorplan`), and the base's views with
+their check and its fault. Last comes `signoff-eco`: the I/O ECO on the 1.1
+base, its sign-off, the ECO check and its fault, the wire comparison
+(`eco-wires`), the clock tree at each corner, the scan shift, the SRAM
+slew, the floorplan check with the `cor_*` pins on the north edge, and its
+views with their check. Any miss makes it exit non-zero, and at the commit
+of run 17 it would: the north revision's setup and `sram-slew` miss. It has
+not been run end to end in this form: run 17 ran its steps as separate
+targets (`func-route`, `func-gds`, `func-timing`, `signoff-base`,
+`signoff-eco`), with the parasitics of its first sign-off run in place of
+`func-extract`. Release 1.0's `make signoff`, which built and judged the two
+1.0 revisions, took 2 h 39 min from a clean clone of commit 28a49b6 (run
+14) and 2 h 52 min at commit 5a5ff80 (run 15); both exited 0. In run 17 the
+functional ECO took 2 h 15 min to its first GDS and the timing repair 16
+minutes more.
 `SIGNOFF_FLAGS=--record` records the figures. Other targets: `make place`,
 `make cts`, `make route`, `make final`, `make eco`, `make eco-wires`, `make
 views`, `make views-check`, `make eco-ports`, `make gate-proof`, `make

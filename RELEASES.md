@@ -7,7 +7,7 @@ this list only; it carries no git tag. A release is signed off when
 | Release | Commit | Logic (`ID`) | Revisions | Signed off by | Verdicts |
 |---|---|---|---|---|---|
 | 1.0 | 28a49b6 | 0x4C540100 | base `loure_tical` (`cor_*` on the east edge); ECO `loure_tical_eco` (`cor_*` on the north edge, I/O ECO on the routed base) | run 14, `make signoff` from a clean clone of 28a49b6 (runs/14_release_signoff.rst); `--release` on runs 12 and 13 | base: `SIGNOFF PASS loure_tical: 29 passed` (run 14), `--release` 30 passed (run 12's database); ECO: `SIGNOFF PASS loure_tical_eco: 30 passed` (run 14), `--release` 31 passed (run 13's database) |
-| 1.1 | not released | 0x4C540101 | base (functional ECO on 1.0's routed base); north (I/O ECO on the 1.1 base) | not yet signed off; run 16 (runs/16_functional_eco.rst) made and routed the functional patch, and was recorded during its antenna repair | `equiv`, `rtl`, `frozen`, `gatesim`, `size`, `structure`, `crossings` passed on the patch's netlist (run 16); no whole sign-off run |
+| 1.1 | not released | 0x4C540101 | base (functional ECO on 1.0's routed base); north (I/O ECO on the 1.1 base) | run 17 (runs/17_release_1_1.rst), the ECO stages run as separate targets in the working tree, not from a clean clone | base: `SIGNOFF PASS loure_tical: 30 passed` (`--record`), `--release` `SIGNOFF PASS loure_tical: 31 passed`; north: `SIGNOFF FAIL loure_tical_eco: 29 passed; failed: slack` (-1.004 ns at ss, now a row in signoff/pending), so 1.1 is not released |
 
 Release 1.0 databases, as built by run 14 and again by run 15 from a clean
 clone (MD5 of 6_final.odb):
@@ -16,6 +16,10 @@ clone (MD5 of 6_final.odb):
 |---|---|
 | base | ac7bc1ae3fb9b0fa8ef41c56a3e72039 |
 | ECO | e91c7ef9b789554ce8c1a74d93e2a42a |
+
+Run 17's 1.1 databases (MD5 of 6_final.odb): base
+be1ea1a5c469e09e6343101ab8069aa0 (signed off); north 36631dd796fcf800cf10c03fd9cc52a0 (not signed
+off).
 
 The 1.0 RTL is kept in release/1.0/rtl, so that the 1.0 base can be built
 again from any later commit (`make release-1.0-base`).
