@@ -143,8 +143,12 @@ Nets rerouted (frozen)                       n/a                 1,884
 ===========================================  ==================  ==================
 
 The clock-pin slew at tt rose from 105.2 to 148.3 ps, 1.7 ps under the
-specification's 150 ps; the leaf nets that the router rerouted in the patch
-region are the likely cause, and the pin was not traced in this run.
+specification's 150 ps. Sign-off's worst pin is ``u_ctl/swap_count_q[2]/CLK``,
+a new flop: 9 of the 17 new flops took the same leaf net as their nearest
+neighbour, ``clknet_3_6__leaf_smp_clk_main_2_1_net``, whose sinks went from
+11 to 20 (the flop sits 130 um from the leaf buffer). The stage picks each new
+flop's leaf net by distance alone; spreading them over more leaf nets is
+open.
 
 The own checks of ``signoff-base`` printed::
 
@@ -288,4 +292,5 @@ the east end of the north edge, as in release 1.0's ECO picture
   were routed again, and the new routes moved two pins over.
 - 1,248 nets rerouted with unchanged pins by the functional ECO's detailed
   router, 48 of them clock leaf nets.
-- The clock-pin slew at tt, 148.3 ps against 150 ps, not traced.
+- The clock-pin slew at tt, 148.3 ps against 150 ps, at a new flop on a
+  leaf net that took 9 of the 17 new flops.

@@ -250,8 +250,10 @@ Open:
   not change, 48 of them clock leaf nets (`make func-wires`), while clearing
   the crowded patch region; only the 188 non-default-rule nets are held.
   So "only the nets whose pins changed are rerouted" is not met.
-- The clock-pin slew at tt is 148.3 ps in 1.1 against 150 ps (1.0: 105.2 ps);
-  the pin was not traced.
+- The clock-pin slew at tt is 148.3 ps in 1.1 against 150 ps (1.0: 105.2
+  ps), at the new flop `swap_count_q[2]`: 9 of the 17 new flops joined one
+  leaf net (11 to 20 sinks), since the stage picks each flop's leaf net by
+  distance alone.
 - The functional ECO inserts 10 of its 17 flops into chain 2 (541 flops,
   the others 531 to 534); the floorplan check allows a spread of 10 for the
   1.1 revisions.
