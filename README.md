@@ -310,8 +310,9 @@ global placement with its checks on unconstrained endpoints, unmatched
 constraints, macros and supplies, `signoff run --early` on the placed
 database, and the floorplan check and its fault. The flow lane and the
 simulation lane run side by side. `.ci/run` from a clean clone of commit
-e2ac654, with an empty HOME, took 13 min 34 s on this machine and exited 0,
-with a 12-thread routing job running beside it. At commit ca28dce, with
+71e9220, with an empty HOME, took 14 min 51 s on this machine and exited 0,
+beside two sign-off runs; at e2ac654 it took 13 min 34 s beside a 12-thread
+routing job. At commit ca28dce, with
 nothing else running, it took 16 min 52 s (peak 12.5 GB).
 
 `make signoff` builds release 1.0's base from release/1.0 with the flow to
