@@ -256,6 +256,10 @@ written its figures to runs/signoff.csv, ended::
 row in signoff/pending, which the release bars fail. The ``loure_tical_eco``
 rows of runs/signoff.csv are the figures of its ``--record`` run, setup
 -1.004 ns among them.
+With the row in place, ``signoff run signoff/loure_tical_eco.toml --only
+slack`` on the north database printed ``OPEN  slack  47 of 48 items passed``
+with the row's reason on the failing item; a whole run would therefore end
+``SIGNOFF OPEN`` if nothing else changed, and was not repeated.
 
 7. Pictures
 -----------
