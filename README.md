@@ -310,8 +310,8 @@ global placement with its checks on unconstrained endpoints, unmatched
 constraints, macros and supplies, `signoff run --early` on the placed
 database, and the floorplan check and its fault. The flow lane and the
 simulation lane run side by side. `.ci/run` from a clean clone of commit
-71e9220, with an empty HOME, took 14 min 51 s on this machine and exited 0,
-beside two sign-off runs; at e2ac654 it took 13 min 34 s beside a 12-thread
+cdb6717, with an empty HOME, took 15 min 59 s on this machine and exited 0
+(at 71e9220, 14 min 51 s beside two sign-off runs); at e2ac654 it took 13 min 34 s beside a 12-thread
 routing job. At commit ca28dce, with
 nothing else running, it took 16 min 52 s (peak 12.5 GB).
 
