@@ -392,12 +392,13 @@ CELL_LIB_TT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd_
 # SRAM input pins are repaired to this slew within the ECO
 FUNC_SRAM_SLEW ?= 0.5
 FUNC_TIMING_SPEF ?= $(FUNC_SPEF)/parasitics
-# The repair works against the base's func constraints, with which run 17
-# signed the 1.1 base off. The north revision's budget for adc_* (6.0 ns in,
-# against 4.8) is tighter for the patch's paths from adc_frame: repairing
-# against eco/func.sdc reached -0.115 ns at result_q[12] before routing, and
-# run 17 stopped it there (runs/17_release_1_1.rst).
-FUNC_TIMING_SDC  ?= constraints/func.sdc
+# The repair works against the base's func constraints. The north revision
+# starts from the repaired database with 6.0 ns of the cycle outside for
+# adc_* (4.8 ns in the base), and its ECO changes only the cor_* nets, so the
+# paths from adc_* are then judged against its constraints as well and the
+# ECO gates on them stepped until they meet (runs/18_north_budget.rst).
+FUNC_TIMING_SDC       ?= constraints/func.sdc
+FUNC_TIMING_NORTH_SDC ?= eco/func.sdc
 
 func-eco: func-patch func-route
 	$(MAKE) --no-print-directory func-gds

@@ -579,6 +579,18 @@ in place and only the nets whose pins changed are routed again. The bound is
 1% of 1.0's 53,945 placed cells (539) for the patch, and 3% (1,618) together
 with the repair of the SRAM input slew.
 
+The routed patch is then repaired for timing with the sign-off extraction's
+parasitics, by sizing, so that every net keeps its extracted wire while the
+repair works: first against the base's constraints, then, for the paths from
+``adc_*``, against the north revision's, whose budget for those inputs is
+6.0 ns where the base's is 4.8 ns. The north revision starts from this
+database and its ECO changes only the ``cor_*`` nets, so those paths are the
+same wires in both. An SRAM input that resizing its driver cannot bring under
+0.45 ns gets a buffer of its own beside the net's driver (buf_8, or buf_16
+where the pin lies more than 600 um away), which drives that pin alone.
+Only the cells that the repair changed are legalized, and only their nets
+are routed again.
+
 The north revision of 1.1 is the I/O ECO of section 13, run on the 1.1 base.
 
 14 Sizing

@@ -620,11 +620,14 @@ if {!$resume} {
 # Timing repair of the patch on its routed database
 # ----------------------------------------------------------------------------
 
-# With the sign-off run's extracted parasitics, only the cells of the ECO
-# (named eco11_* by the patch and the repair) may be resized, and buffers may
-# be added; every cell of the base is held. The changed cells are legalized
-# with the rest locked, their nets lose their wires and are routed again,
-# and the antenna rounds below follow as after the first routing.
+# With the sign-off run's extracted parasitics, cells are resized; registers,
+# macros and every cell on a clock net are held. Gates of the patch (named
+# eco11_*) are also stepped one size at a time on the worst paths, SRAM
+# inputs that stay slow get a buffer each (sram11_*), and the paths from
+# adc_* are repaired against the north revision's constraints as well. The
+# changed cells are legalized with the rest locked, their nets lose their
+# wires and are routed again, and the antenna rounds below follow as after
+# the first routing.
 proc design_slacks {label} {
   foreach {corner kind} {slow max fast min} {
     set path [lindex [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 -sort_by_slack] 0]
@@ -659,6 +662,66 @@ proc hold_ruled {} {
     lappend held $net
   }
   return $held
+}
+
+# The ECO gate with the longest stage delay on the worst path at ss is made
+# one size stronger, until that path has the given slack or no ECO gate on it
+# can be made stronger; with a list of start pins, only paths from them count.
+# Returns the count of gates stepped.
+proc step_eco_gates {max_steps target from} {
+  global block db
+  set stepped 0
+  for {set step 0} {$step < $max_steps} {incr step} {
+    if {[llength $from]} {
+      set path [lindex [find_timing_paths -from $from -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
+    } else {
+      set path [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
+    }
+    if {$path eq "" || [get_property $path slack] >= $target} {
+      break
+    }
+    set best ""
+    set best_delay -1
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set name [get_full_name $pin]
+      set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
+      if {$previous ne "" && [string match eco11_* $inst_name] && [get_property $pin direction] eq "output"} {
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL" && ![[$inst getMaster] isSequential] && $arrival - $previous > $best_delay} {
+          if {[regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> stem size]} {
+            foreach bigger {2 4 8} {
+              if {$bigger > $size && [$db findMaster $stem$bigger] ne "NULL"} {
+                set best [list $inst [$db findMaster $stem$bigger]]
+                set best_delay [expr {$arrival - $previous}]
+                break
+              }
+            }
+          }
+        }
+      }
+      set previous $arrival
+    }
+    if {$best eq ""} {
+      break
+    }
+    [lindex $best 0] swapMaster [lindex $best 1]
+    incr stepped
+  }
+  return $stepped
+}
+
+# Constraints read again on the extracted database: the SDC, then the
+# parasitics of both corners once more, as at the start of the repair.
+proc read_constraints {sdc} {
+  global project spef_dir
+  read_sdc $project/$sdc
+  set_propagated_clock [all_clocks]
+  foreach {corner name} {slow ss_100C_1v60 fast ff_n40C_1v95} {
+    read_spef -corner $corner $spef_dir/$name.spef
+  }
 }
 
 if {$timing_repair} {
@@ -725,42 +788,7 @@ if {$timing_repair} {
 
   # Where the repair stops short, the ECO gate with the longest stage delay
   # on the worst path is made one size stronger, until that path meets.
-  set stepped 0
-  for {set step 0} {$step < 40} {incr step} {
-    set path [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
-    if {[get_property $path slack] >= 0.02} {
-      break
-    }
-    set best ""
-    set best_delay -1
-    set previous ""
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set arrival [get_property $point arrival]
-      set name [get_full_name $pin]
-      set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
-      if {$previous ne "" && [string match eco11_* $inst_name] && [get_property $pin direction] eq "output"} {
-        set inst [$block findInst $inst_name]
-        if {$inst ne "NULL" && ![[$inst getMaster] isSequential] && $arrival - $previous > $best_delay} {
-          if {[regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> stem size]} {
-            foreach bigger {2 4 8} {
-              if {$bigger > $size && [$db findMaster $stem$bigger] ne "NULL"} {
-                set best [list $inst [$db findMaster $stem$bigger]]
-                set best_delay [expr {$arrival - $previous}]
-                break
-              }
-            }
-          }
-        }
-      }
-      set previous $arrival
-    }
-    if {$best eq ""} {
-      break
-    }
-    [lindex $best 0] swapMaster [lindex $best 1]
-    incr stepped
-  }
+  set stepped [step_eco_gates 40 0.02 {}]
   note "timing repair: $stepped ECO gates on the worst paths made one size stronger"
 
   # Slew and capacitance over the limits at an ECO gate's output or at its
@@ -867,6 +895,108 @@ if {$timing_repair} {
   }
   note "timing repair: [llength $sram_steps] SRAM input drivers made stronger, [llength [lsort -unique $sram_steps]] cells"
   design_slacks "resized for the SRAM inputs, extracted"
+
+  # An SRAM input still over 0.45 ns whose driver cannot be made stronger (a
+  # buf_16, a register or a clock cell) has a long wire or other loads behind
+  # it. It gets a buffer of its own that drives that pin alone. The buffer is
+  # put beside the net's driver, in the logic rows, where free sites lie close
+  # by; in front of an SRAM pin edge the rows are full of antenna diodes, and
+  # run 18's first try, with the buffers put at the pins, had one legalized
+  # 204 um away and detailed routing that had not converged after ten
+  # iterations. Beside the driver the buffer drives the whole wire to the
+  # pin, so its size follows the distance: sky130_fd_sc_hd__buf_8 up to
+  # 600 um (about 0.13 pF of wire, 0.31 ns at ss from the Liberty's table),
+  # buf_16 beyond.
+  set sram_buffers {}
+  foreach macro $sram_macros {
+    set macro_inst [$block findInst [get_full_name $macro]]
+    foreach pin [get_pins -of_objects $macro] {
+      if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] in {clk0 clk1}} {
+        continue
+      }
+      if {[catch {get_property $pin slew_max} slew] || ![string is double -strict $slew] || $slew <= 0.45} {
+        continue
+      }
+      set iterm [$macro_inst findITerm [get_property $pin lib_pin_name]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        stop "SRAM pin [get_full_name $pin] not found in the database"
+      }
+      set old_net [$iterm getNet]
+      set driver ""
+      foreach candidate [$old_net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver $candidate
+        }
+      }
+      if {$driver eq ""} {
+        stop "SRAM pin [get_full_name $pin]: its net [$old_net getName] has no cell driver"
+      }
+      set pin_box [$iterm getBBox]
+      set driver_box [$driver getBBox]
+      set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      set dx [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+      set dy [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+      set distance [expr {(abs($px - $dx) + abs($py - $dy)) / double([$block getDbUnitsPerMicron])}]
+      set size [expr {$distance <= 600 ? 8 : 16}]
+      set index [llength $sram_buffers]
+      set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_$size] "sram11_buf_$index"]
+      set new_net [odb::dbNet_create $block "sram11_net_$index"]
+      # The macro is held with the registers and clock cells; only its pin's
+      # net changes here.
+      set macro_held [$macro_inst isDoNotTouch]
+      $macro_inst setDoNotTouch 0
+      $iterm disconnect
+      [$buffer findITerm A] connect $old_net
+      [$buffer findITerm X] connect $new_net
+      $iterm connect $new_net
+      $macro_inst setDoNotTouch $macro_held
+      $buffer setLocation $dx $dy
+      $buffer setPlacementStatus PLACED
+      lappend sram_buffers [list $buffer $iterm $driver]
+      note [format "timing repair: SRAM pin %s at %.3f ns buffered by sram11_buf_%d (buf_%d), driver %s %.1f um away" \
+        [get_full_name $pin] $slew $index $size [[$driver getInst] getName] $distance]
+    }
+  }
+  if {[llength $sram_buffers]} {
+    global_connect
+  }
+  note "timing repair: [llength $sram_buffers] SRAM inputs buffered beside their drivers"
+
+  # The north revision starts from this database, with 6.0 ns of the cycle
+  # outside for adc_* where the base has 4.8 ns, and its ECO moves only the
+  # cor_* pins. Paths from adc_* are therefore judged here against its
+  # constraints too, and ECO gates on them stepped until they meet with
+  # 0.1 ns to spare. Paths to cor_* are not: their wires change there.
+  set north_sdc [expr {[info exists ::env(FUNC_TIMING_NORTH_SDC)] ? $::env(FUNC_TIMING_NORTH_SDC) : ""}]
+  if {$north_sdc ne ""} {
+    read_constraints $north_sdc
+    set adc_ports [get_ports {adc_data[*] adc_frame}]
+    set path [lindex [find_timing_paths -from $adc_ports -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
+    note [format "against %s, from adc_*: worst slow setup slack %.3f ns at %s" $north_sdc \
+      [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    report_checks -from $adc_ports -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} -digits 3 \
+      > $reports/timing_north_before_slow.rpt
+    # Paths to cor_* are left out: their wires change in the north revision,
+    # whose own sign-off judges them. The exception goes again afterwards.
+    set_false_path -to [get_ports {cor_data[*] cor_valid}]
+    repair_timing -setup -setup_margin 0.15 -sequence sizeup -skip_last_gasp -verbose
+    set path [lindex [find_timing_paths -from $adc_ports -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
+    note [format "timing repair against %s: resized; from adc_*: worst slow setup slack %.3f ns at %s" $north_sdc \
+      [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    set stepped_north [step_eco_gates 60 0.1 $adc_ports]
+    unset_path_exceptions -to [get_ports {cor_data[*] cor_valid}]
+    set path [lindex [find_timing_paths -from $adc_ports -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
+    note [format "timing repair: %d ECO gates made one size stronger for the north budgets; from adc_*: worst slow setup slack %.3f ns at %s" \
+      $stepped_north [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    set path [lindex [find_timing_paths -from $adc_ports -path_delay min -corner fast -group_path_count 1 -sort_by_slack] 0]
+    note [format "against %s, from adc_*: worst fast hold slack %.3f ns at %s" $north_sdc \
+      [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    report_checks -from $adc_ports -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} -digits 3 \
+      > $reports/timing_north_after_slow.rpt
+    read_constraints $timing_sdc
+    design_slacks "stepped for the north budgets, against $timing_sdc, extracted"
+  }
   foreach inst $held {
     $inst setDoNotTouch 0
   }
@@ -899,6 +1029,20 @@ if {$timing_repair} {
     stop "timing repair changed nothing"
   }
   legalize $changed
+  foreach entry $sram_buffers {
+    lassign $entry buffer iterm driver
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    set box [$buffer getBBox]
+    set bx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set by [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach {other name} [list $driver driver $iterm pin] {
+      set other_box [$other getBBox]
+      set d [expr {(abs($bx - ([$other_box xMin] + [$other_box xMax]) / 2) + abs($by - ([$other_box yMin] + [$other_box yMax]) / 2)) / $units}]
+      set distance_$name $d
+    }
+    note [format "timing repair: %s legalized at (%.1f, %.1f) um, %.1f um from its driver, %.1f um from the SRAM pin" \
+      [$buffer getName] [expr {$bx / $units}] [expr {$by / $units}] $distance_driver $distance_pin]
+  }
   set nets {}
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
