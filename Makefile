@@ -422,6 +422,7 @@ func-extract:
 func-timing: kit
 	@test -f $(FUNC_RESULTS)/5_2_route_untimed.odb || cp $(FUNC_RESULTS)/5_2_route.odb $(FUNC_RESULTS)/5_2_route_untimed.odb
 	FUNC_RESUME=$(FUNC_RESULTS)/5_2_route_untimed.odb FUNC_TIMING_SPEF=$(FUNC_TIMING_SPEF) FUNC_TIMING_SDC=$(FUNC_TIMING_SDC) \
+	  FUNC_TIMING_NORTH_SDC=$(FUNC_TIMING_NORTH_SDC) \
 	  FUNC_BASE_ODB=$(RESULTS)/6_final.odb FUNC_EDITS=$(FUNC_RESULTS)/touched_edits.tcl FUNC_RESULTS=$(FUNC_RESULTS) FUNC_REPORTS=$(FUNC_REPORTS) \
 	  FUNC_TOUCHED=$(FUNC_RESULTS)/touched.txt FUNC_CELLS=$(FUNC_RESULTS)/touched_cells.txt FUNC_SRAM_SLEW=$(FUNC_SRAM_SLEW) \
 	  openroad -exit -no_init -threads $(FUNC_CORES) eco/func_eco.tcl > $(FUNC_LOGS)/func_timing.log 2>&1 || \
@@ -570,7 +571,8 @@ early:
 # The whole sign-off: release 1.0's base is built again from its RTL and
 # compared with its release database, the functional ECO makes the 1.1 base
 # on it, and each 1.1 revision is judged with its own checks and views (the
-# north revision in signoff-eco). A failing step does not stop the others.
+# north revision in signoff-eco). The two revisions' sign-offs run side by
+# side, each writing its own folders. A failing step does not stop the others.
 SIGNOFF_OUT   := build/signoff/loure_tical
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN := scan-shift scan-shift-fault clock-tree clock-tree-fault \
@@ -581,8 +583,7 @@ signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory release-1.0-check || { echo "MISS release-1.0-check"; status=1; }; \
 	$(MAKE) --no-print-directory func-eco || { echo "MISS func-eco"; exit 1; }; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || { echo "MISS signoff-eco"; status=1; }; \
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse signoff-base signoff-eco || status=1; \
 	exit $$status
 
 # Sign-off of the 1.1 base as it stands in build/, then its own checks and
