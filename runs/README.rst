@@ -33,6 +33,8 @@ Run  Record                            Stage       WNS ns   TNS ns   Hold ns  Ov
 15   `<15_signoff_own_checks.rst>`_    both final  +0.03    0.00     +0.09    0         0        2,902,060
 16   `<16_functional_eco.rst>`_        1.1 patch   -0.49    n/a      +0.50    0         not run  not recorded
 17   `<17_release_1_1.rst>`_           1.1 final   +0.08    0.00     +0.08    0         0        381,366
+18   `<18_north_budget.rst>`_          1.1 repair  +0.12    n/a      +0.08    0         not run  not recorded
+19   `<18_north_budget.rst>`_          1.1 route   see rec  n/a      n/a      n/a       not run  not recorded
 ===  ================================  ==========  =======  =======  =======  ========  =======  ============
 
 Runs 01 and 02 placed a development netlist with the real ports and SRAMs,
@@ -62,6 +64,13 @@ when it was recorded. Run 17 takes that ECO to the 1.1 base signed off; its slac
 sign-off's (extracted) for the 1.1 base, and its area is sign-off's cell
 area (standard cells only, unlike the earlier rows). Its north revision
 misses setup at ss by 1.004 ns (record, section 4).
+Run 18 is the timing repair of commit e42db2b's first form on run 17's
+databases; its slacks are the stage's own, with sign-off's parasitics of
+run 17 and before the repair's routing, which was cut off. Run 19 is
+``make signoff`` from a clean clone of commit dc187a2, ended in the
+functional ECO's antenna rounds; its record gives the steps it reached and
+a trial of the new repair on its first routing, whose slacks rest on
+OpenROAD's own extraction.
 
 2. Commands
 -----------

@@ -94,6 +94,29 @@ section 13.1), and the north revision of 1.1 is the I/O ECO on that. Run 17
   this run's first routed database byte for byte. `make signoff` from a
   clean clone of the final commit has not been run.
 
+Commit e42db2b changes the functional ECO's timing repair so that the north
+revision can close (runs/18_north_budget.rst): after the base's repair it
+reads the north revision's constraints and repairs the paths from `adc_*`
+against their 6.0 ns budget, and an SRAM input that driver sizing leaves
+over 0.45 ns gets a buffer beside its driver. None of this has been through
+routing and sign-off yet:
+
+- Run 18, on run 17's databases, reached +0.155 ns from `adc_*` against the
+  north budget before routing; its buffers, then put at the SRAM pins, left
+  the detailed router at 429 violations after ten iterations, and the run
+  was cut off.
+- Run 19, `make signoff` from a clean clone of commit dc187a2, rebuilt
+  release 1.0's base byte-identical and the patch's first detailed routing
+  byte-identical to run 17's (MD5 1457ec40...), and was ended with the
+  session during the antenna rounds that follow.
+- A trial of the new repair on run 19's first routing, with OpenROAD's own
+  extraction instead of sign-off's, gave +0.186 ns from `adc_*` at the north
+  budget and +0.154 ns setup at the base's, with two SRAM buffers legalized
+  within 9 um of their drivers; it was stopped in its detailed routing.
+
+So the figures of release 1.1 below are still run 17's, and its north
+revision is still not signed off.
+
 The review's findings on 1.0 are answered as follows:
 
 - Releases are listed in RELEASES.md with commit, content, run and verdicts;
@@ -234,18 +257,19 @@ Closed:
   release, is outside the specification and is not simulated.
 
 Open:
-- Release 1.1's north revision is not signed off: setup at ss misses by
-  1.004 ns from `adc_frame` into `SWAP_COUNT` (13 endpoints) at the north
-  budget of 6.0 ns for `adc_*` (signoff/pending). The patch puts up to seven
-  gates between the record-start strobe and the counter; the timing repair,
-  which only resizes, closed the path at the base's 4.8 ns budget, and a
-  repair against the north budget stopped at -0.115 ns in the read
-  multiplexer (run 17, section 5). The fix planned is a patch cone whose
-  counter takes the strobe at its last gate, then a new routing of the patch.
-- `make sram-slew` misses at ss in both 1.1 revisions: 2 of 511 SRAM inputs
-  over 0.5 ns (0.623 ns at `u_template/u_mem2` `din0[28]`, 0.513 ns), after
-  the drivers were sized against extracted wires that the rerouting then
-  changed. Release 1.0 had 69 pins over, the worst 1.237 ns.
+- Release 1.1's north revision is not signed off: in run 17 setup at ss
+  misses by 1.004 ns from `adc_frame` into `SWAP_COUNT` (13 endpoints) at the
+  north budget of 6.0 ns for `adc_*` (signoff/pending). The timing repair
+  of commit e42db2b repairs those paths against the north budget as well
+  (+0.155 ns in run 18's estimate, +0.186 ns in the trial on run 19's
+  routing, both before the repair's own routing), but no database built
+  with it has been routed to the end and signed off (runs/18_north_budget.rst).
+- `make sram-slew` misses at ss in both 1.1 revisions of run 17: 2 of 511
+  SRAM inputs over 0.5 ns (0.623 ns at `u_template/u_mem2` `din0[28]`,
+  0.513 ns), after the drivers were sized against extracted wires that the
+  rerouting then changed. Release 1.0 had 69 pins over, the worst 1.237 ns.
+  Commit e42db2b buffers such pins beside their drivers; not yet measured
+  on a routed database.
 - The functional ECO's detailed router rerouted 1,248 nets whose pins did
   not change, 48 of them clock leaf nets (`make func-wires`), while clearing
   the crowded patch region; only the 188 non-default-rule nets are held.
@@ -257,8 +281,18 @@ Open:
 - The functional ECO inserts 10 of its 17 flops into chain 2 (541 flops,
   the others 531 to 534); the floorplan check allows a spread of 10 for the
   1.1 revisions.
-- `make signoff` from a clean clone of the final commit has not been run;
-  a clean clone of ef971fc was stopped after its first routed database.
+- `make signoff` from a clean clone of the final commit has not been run
+  to its end. Run 19 (clean clone of dc187a2) rebuilt release 1.0's base
+  byte-identical in 71 minutes and the patch's first detailed routing
+  byte-identical to run 17's in 153 minutes (run 17: 80), and was ended with
+  the session in the antenna rounds. On this machine the whole target would
+  take about eight hours, more than a session holds; the functional ECO's
+  first detailed routing, whose last iterations run on one thread, is most
+  of it.
+- CI (`.ci/run` from a clean clone of dc187a2, empty HOME) exited 0 in
+  20 min 49 s beside run 19's routing and in 22 min 41 s beside its base
+  flow, over the 20 minutes it is to stay under; it was not timed with
+  nothing beside it on this machine.
 - The bench's check of a read in the swap cycle rests on two readings that
   the ports cannot show: that an access executing in cycle x changes the
   pending flag from x+1, and that a read and a write launched alike execute
@@ -310,10 +344,12 @@ global placement with its checks on unconstrained endpoints, unmatched
 constraints, macros and supplies, `signoff run --early` on the placed
 database, and the floorplan check and its fault. The flow lane and the
 simulation lane run side by side. `.ci/run` from a clean clone of commit
-cdb6717, with an empty HOME, took 15 min 59 s on this machine and exited 0
-(at 71e9220, 14 min 51 s beside two sign-off runs); at e2ac654 it took 13 min 34 s beside a 12-thread
-routing job. At commit ca28dce, with
-nothing else running, it took 16 min 52 s (peak 12.5 GB).
+dc187a2, with an empty HOME, exited 0 in 20 min 49 s beside a 12-thread
+routing job and in 22 min 41 s beside an 8-thread flow run (runs 19, on
+this session's machine). On an earlier machine of the same kind it took
+15 min 59 s at cdb6717, 14 min 51 s at 71e9220 beside two sign-off runs,
+13 min 34 s at e2ac654 beside a 12-thread routing job, and 16 min 52 s at
+ca28dce with nothing else running (peak 12.5 GB).
 
 `make signoff` builds release 1.0's base from release/1.0 with the flow to
 GDS and compares it with the release database (`release-1.0-check`), makes
@@ -321,10 +357,10 @@ the 1.1 base by the functional ECO on it (`func-eco`: `synth-1.1`,
 `func-patch`, `func-route`, the flow's fill and GDS steps, `func-extract`
 for sign-off's parasitics of that database, `func-timing` for the timing
 repair and its routing, and the fill and GDS steps again), and then runs
-`signoff-base`: `signoff run` on the 1.1 base, the own checks (`scan-shift`,
+`signoff-base` and `signoff-eco` side by side. `signoff-base` is `signoff run` on the 1.1 base, the own checks (`scan-shift`,
 `clock-tree`, `fourstate`, `fill-map-fault`, `sram-slew` and their faults,
 `func-wires`, `patch-timing`, `check-floorplan`), and the base's views with
-their check and its fault. Last comes `signoff-eco`: the I/O ECO on the 1.1
+their check and its fault. `signoff-eco` is the I/O ECO on the 1.1
 base, its sign-off, the ECO check and its fault, the wire comparison
 (`eco-wires`), the clock tree at each corner, the scan shift, the SRAM
 slew, the floorplan check with the `cor_*` pins on the north edge, and its
@@ -333,7 +369,8 @@ of run 17 it would: the north revision's setup and `sram-slew` miss. It has
 not been run end to end in this form: run 17 ran its steps as separate
 targets (`func-route`, `func-gds`, `func-timing`, `signoff-base`,
 `signoff-eco`), with the parasitics of its first sign-off run in place of
-`func-extract`. Release 1.0's `make signoff`, which built and judged the two
+`func-extract`, and run 19, from a clean clone of dc187a2, was ended with
+the session in `func-route`'s antenna rounds after 4 h 10 min. Release 1.0's `make signoff`, which built and judged the two
 1.0 revisions, took 2 h 39 min from a clean clone of commit 28a49b6 (run
 14) and 2 h 52 min at commit 5a5ff80 (run 15); both exited 0. In run 17 the
 functional ECO took 2 h 15 min to its first GDS and the timing repair 16

@@ -21,5 +21,10 @@ Run 17's 1.1 databases (MD5 of 6_final.odb): base
 be1ea1a5c469e09e6343101ab8069aa0 (signed off); north 36631dd796fcf800cf10c03fd9cc52a0 (not signed
 off).
 
+Commit e42db2b changes the timing repair of the 1.1 base so that the north
+revision can meet its budgets; no 1.1 database built with it has been
+routed to the end or signed off yet (runs 18 and 19,
+runs/18_north_budget.rst), so the 1.1 row above still reads run 17.
+
 The 1.0 RTL is kept in release/1.0/rtl, so that the 1.0 base can be built
 again from any later commit (`make release-1.0-base`).
