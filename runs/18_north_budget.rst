@@ -132,9 +132,18 @@ With these parasitics the sizing alone closed the north budget from
 drivers are ``wire*`` buffers of the base's repair, which the driver sizing
 had already taken as far as it could). The SRAM slew after routing, which
 ``make sram-slew`` judges on sign-off's parasitics, was not measured. The
-detailed router's counts were DRT_COUNTS when the trial was stopped with the
-session; run 18's, with the buffers at the pins, had been 2,459, 1,294,
-1,237, 785, 664, 554, 520, 485, 458 and 429 over its first ten iterations.
+detailed router's counts over 26 iterations were 1,436, 672, 634, 307,
+289, 257, 243, 232, 222, 169, 101, 70, 31, 26, 26, 26, 19, 47, 27, 27, 16,
+16, 16, 16, 16 and 45 (at 16: shorts on met2 and met3 and three met3
+spacing faults), and the trial was stopped with the session. Run 18's, with
+the buffers at the pins, had been 2,459, 1,294, 1,237, 785, 664, 554, 520,
+485, 458 and 429 over its first ten iterations. So the buffers beside their
+drivers let the router fall faster, but in this trial it did not reach 0:
+the last faults sat at 16 for five iterations. Where they lie, and whether
+they come from the held wires of the base (the 188 non-default-rule nets
+and the wires put back), was not read. The trial also started before the
+antenna rounds, where the stage starts after them, so its routing is not
+the one that ``make func-timing`` would do.
 
 5. Continuous integration
 -------------------------
@@ -157,4 +166,10 @@ is to stay under; earlier measurements on another machine of this kind were
   1.1 stays unreleased. The figures of release 1.1 in the README remain run
   17's.
 - The trial of section 4 used OpenROAD's extraction, not sign-off's, and was
-  stopped in its detailed routing.
+  stopped in its detailed routing at 16 to 45 violations after 26
+  iterations. Whether the repair's routing converges is therefore open, and
+  the location of its last faults was not read.
+- ``make signoff`` takes longer on this machine than a session holds. The
+  patch's first detailed routing (22 iterations, mostly on one thread) is
+  the largest part; making it shorter changes the patch's placement or
+  routing, and so every 1.1 result after it.

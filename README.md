@@ -112,7 +112,10 @@ routing and sign-off yet:
 - A trial of the new repair on run 19's first routing, with OpenROAD's own
   extraction instead of sign-off's, gave +0.186 ns from `adc_*` at the north
   budget and +0.154 ns setup at the base's, with two SRAM buffers legalized
-  within 9 um of their drivers; it was stopped in its detailed routing.
+  within 9 um of their drivers. Its detailed routing fell from 1,436 to 16
+  violations and stayed between 16 and 45 from the 21st to the 26th
+  iteration, when it was stopped; whether the repair's routing converges
+  is open.
 
 So the figures of release 1.1 below are still run 17's, and its north
 revision is still not signed off.
@@ -264,6 +267,8 @@ Open:
   (+0.155 ns in run 18's estimate, +0.186 ns in the trial on run 19's
   routing, both before the repair's own routing), but no database built
   with it has been routed to the end and signed off (runs/18_north_budget.rst).
+  In the trial the repair's own detailed routing stood at 16 to 45
+  violations after 26 iterations and was stopped; the faults were not read.
 - `make sram-slew` misses at ss in both 1.1 revisions of run 17: 2 of 511
   SRAM inputs over 0.5 ns (0.623 ns at `u_template/u_mem2` `din0[28]`,
   0.513 ns), after the drivers were sized against extracted wires that the
@@ -370,7 +375,7 @@ not been run end to end in this form: run 17 ran its steps as separate
 targets (`func-route`, `func-gds`, `func-timing`, `signoff-base`,
 `signoff-eco`), with the parasitics of its first sign-off run in place of
 `func-extract`, and run 19, from a clean clone of dc187a2, was ended with
-the session in `func-route`'s antenna rounds after 4 h 10 min. Release 1.0's `make signoff`, which built and judged the two
+the session in `func-route`'s antenna rounds after about 5 h 45 min. Release 1.0's `make signoff`, which built and judged the two
 1.0 revisions, took 2 h 39 min from a clean clone of commit 28a49b6 (run
 14) and 2 h 52 min at commit 5a5ff80 (run 15); both exited 0. In run 17 the
 functional ECO took 2 h 15 min to its first GDS and the timing repair 16
