@@ -74,22 +74,27 @@ clean-flow:
 # the supplies are checked on its database.
 CI_ODB = $(RESULTS)/3_3_place_gp.odb
 
-ci-flow: kit
-	$(ORFS) 3_3_place_gp
+ci-flow: ci-place
+	$(MAKE) --no-print-directory ci-flow-check
+
+ci-flow-check:
 	@status=0; \
 	for mode in flow func shift; do \
-	  CHECK_MODE=$$mode CHECK_ODB=$(CI_ODB) openroad -exit -no_init -threads $(FLOW_CORES) \
+	  CHECK_MODE=$$mode CHECK_ODB=$(CI_ODB) openroad -exit -no_init -threads 2 \
 	    scripts/ci_flow_check.tcl > $(LOGS)/ci_flow_$$mode.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL)' $(LOGS)/ci_flow_$$mode.log; \
 	done; \
 	exit $$status
+
+ci-place: kit
+	$(ORFS) 3_3_place_gp
 
 CHECK_ODB ?= $(RESULTS)/3_place.odb
 
 # The check must fail on a constraint that names no port.
 ci-flow-fault:
 	! CHECK_MODE=func CHECK_SDC=tests/faults/unmatched_port.sdc CHECK_ODB=$(CI_ODB) \
-	    openroad -exit -no_init -threads $(FLOW_CORES) scripts/ci_flow_check.tcl
+	    openroad -exit -no_init -threads 2 scripts/ci_flow_check.tcl
 
 # CHECK_SYNTH names the synthesized database, CHECK_COR_SIDE the edge of the
 # cor_* pins (north in the ECO revision).
@@ -606,25 +611,29 @@ signoff-base:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Two lanes run side by side, each one target at a time. The flow lane runs
-# the flow to global placement on FLOW_CORES threads and then the checks on
-# its database. The simulation lane, which ends first, keeps to 4 threads, so
-# the two together take at most FLOW_CORES + 4. Each lane calls make with -j 1,
-# so that its targets run in order and the flow's own makefile, which fails
-# when its steps run in parallel, runs them one at a time.
-.PHONY: ci-flow-lane ci-sim-lane
+# Two lanes run side by side. The flow lane runs the flow to global placement
+# on FLOW_CORES threads, one step at a time (the flow's own makefile fails
+# when its steps run in parallel), and then the checks on its database side
+# by side, since each reads the database alone. The simulation lane keeps to
+# 4 threads, one target at a time.
+.PHONY: ci-flow-lane ci-sim-lane ci-place ci-flow-check ci-floorplan ci-floorplan-fault
 
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-flow-lane ci-sim-lane
 
-CI_FLOW_LANE := ci-flow ci-flow-fault early
-CI_SIM_LANE  := model bench mutants coverage bench-assert bench-assert-fault gate-proof gate-proof-fault \
-                fourstate fourstate-fault fill-map-fault
+CI_FLOW_CHECKS := ci-flow-check ci-flow-fault early ci-floorplan ci-floorplan-fault
+CI_SIM_LANE    := model bench mutants coverage bench-assert bench-assert-fault gate-proof gate-proof-fault \
+                  fourstate fourstate-fault fill-map-fault
 
 ci-flow-lane:
-	$(MAKE) --no-print-directory -j 1 $(CI_FLOW_LANE)
-	$(MAKE) --no-print-directory -j 1 check-floorplan CHECK_ODB=$(CI_ODB)
-	$(MAKE) --no-print-directory -j 1 check-floorplan-fault CHECK_ODB=$(CI_ODB)
+	$(MAKE) --no-print-directory -j 1 ci-place
+	$(MAKE) --no-print-directory -j 5 --output-sync=target $(CI_FLOW_CHECKS)
+
+ci-floorplan:
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(CI_ODB)
+
+ci-floorplan-fault:
+	$(MAKE) --no-print-directory check-floorplan-fault CHECK_ODB=$(CI_ODB)
 
 ci-sim-lane:
 	$(MAKE) --no-print-directory -j 1 $(CI_SIM_LANE) MUTANT_JOBS=4

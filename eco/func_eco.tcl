@@ -66,8 +66,8 @@ foreach lib [concat $cells/sky130_fd_sc_hd__ff_n40C_1v95.lib $srams] {
   read_liberty -corner fast $lib
 }
 # FUNC_RESUME names a database that this stage wrote after detailed routing
-# with no violation (5_2_drt.odb); the stage then goes on from its antenna
-# rounds, with the state that it wrote beside it.
+# with no violation; the stage then goes on from there, with the state that
+# it wrote beside it.
 set resume [info exists ::env(FUNC_RESUME)]
 set start_odb [expr {$resume ? $::env(FUNC_RESUME) : $base_odb}]
 if {![file exists $start_odb]} {
@@ -304,11 +304,11 @@ proc wire_shapes {wire} {
 # The router can stop on a wire of the base that it cannot read (DRT-1010,
 # a wire that is not orthogonal). That net then loses its wire, to be routed
 # again from its guide, and the router starts over.
-proc route_details {} {
+proc route_details {{options {}}} {
   global block reports results touched
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/func_route_drc.rpt -output_maze $results/func_maze.log -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $reports/func_route_drc.rpt -output_maze $results/func_maze.log -verbose 1 {*}$options} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       return [drt::detailed_route_num_drvs]
@@ -330,6 +330,56 @@ proc route_details {} {
     note "detailed routing attempt $attempt stopped on [llength $unread] unreadable wires, first [lindex $unread 0]"
   }
   stop "detailed routing stopped after [incr attempt -1] attempts"
+}
+
+# Nets named in the router's report, power, ground and the held
+# non-default-rule nets aside
+proc violation_nets {path} {
+  set source [open $path]
+  set text [read $source]
+  close $source
+  set nets {}
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$::block findNet [string map {\\ {}} $name]]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && $net ni $::ruled && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# After a detailed routing of the repaired nets, the router can hold a few
+# faults in the crowded patch region for dozens of iterations without
+# clearing them (run 19's trial: 16 from the 20th to the 26th). Each pass is
+# therefore cut at FUNC_ROUTE_ITERATIONS iterations, and the nets named in
+# its remaining faults lose their wires and are routed again from new
+# guides, up to three passes.
+set route_iterations [expr {[info exists ::env(FUNC_ROUTE_ITERATIONS)] ? $::env(FUNC_ROUTE_ITERATIONS) : 25}]
+
+proc route_clean {label} {
+  global touched ruled
+  for {set pass 1} {1} {incr pass} {
+    set violations [route_details [list -droute_end_iter $::route_iterations]]
+    note "$label: detailed routing pass $pass, $violations violations"
+    if {$violations == 0 || $pass == 3} {
+      return $violations
+    }
+    set nets [violation_nets $::reports/func_route_drc.rpt]
+    if {[llength $nets] == 0} {
+      return $violations
+    }
+    global_route -start_incremental
+    mark_for_routing $nets
+    foreach net $nets {
+      if {$net ni $touched} {
+        lappend touched $net
+      }
+    }
+    hold_wires $ruled
+    incremental_route "$label, nets of the remaining faults"
+    set restored [restore_wires $ruled]
+    note "$label: wires of [llength $nets] nets in the remaining faults taken off, [llength $restored] other wires put back"
+  }
 }
 
 if {!$resume} {
@@ -626,8 +676,7 @@ if {!$resume} {
 # inputs that stay slow get a buffer each (sram11_*), and the paths from
 # adc_* are repaired against the north revision's constraints as well. The
 # changed cells are legalized with the rest locked, their nets lose their
-# wires and are routed again, and the antenna rounds below follow as after
-# the first routing.
+# wires and are routed again, and the antenna rounds below follow.
 proc design_slacks {label} {
   foreach {corner kind} {slow max fast min} {
     set path [lindex [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 -sort_by_slack] 0]
@@ -908,7 +957,8 @@ if {$timing_repair} {
   # 600 um (about 0.13 pF of wire, 0.31 ns at ss from the Liberty's table),
   # buf_16 beyond.
   set sram_buffers {}
-  foreach macro $sram_macros {
+  set buffer_macros [expr {[info exists ::env(FUNC_SRAM_BUFFERS)] && !$::env(FUNC_SRAM_BUFFERS) ? {} : $sram_macros}]
+  foreach macro $buffer_macros {
     set macro_inst [$block findInst [get_full_name $macro]]
     foreach pin [get_pins -of_objects $macro] {
       if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] in {clk0 clk1}} {
@@ -961,7 +1011,7 @@ if {$timing_repair} {
   if {[llength $sram_buffers]} {
     global_connect
   }
-  note "timing repair: [llength $sram_buffers] SRAM inputs buffered beside their drivers"
+  note "timing repair: [llength $sram_buffers] SRAM inputs buffered beside their drivers[expr {[llength $buffer_macros] ? {} : { (buffers not asked for)}}]"
 
   # The north revision starts from this database, with 6.0 ns of the cycle
   # outside for adc_* where the base has 4.8 ns, and its ECO moves only the
@@ -1078,7 +1128,7 @@ if {$timing_repair} {
 
   set ruled [hold_ruled]
   note "detailed routing: [llength $nets] nets of the timing repair, wires of [llength $ruled] nets with a non-default rule held"
-  set violations [route_details]
+  set violations [route_clean "timing repair"]
   note "detailed routing after the timing repair: $violations violations"
   if {$violations != 0} {
     stop "$violations router violations"
@@ -1163,10 +1213,16 @@ proc antenna_repair {round} {
   note "antenna round $round: $wireless nets without wires"
 }
 
+# The timing repair reroutes nets after the first routing, so the antenna
+# rounds, each a detailed routing of the whole die, wait for it.
+if {!$timing_repair} {
+  note "antenna rounds after the timing repair"
+  set antenna_new {}
+}
 while {[llength $antenna_new] && $round < 3} {
   incr round
   antenna_repair $round
-  set violations [route_details]
+  set violations [route_clean "antenna round $round"]
   write_db $results/5_2_antenna_$round.odb
   set antenna_new [new_antennas $reports/func_antennas.rpt]
   note "antenna round $round: $violations router violations, [llength $antenna_new] new antenna nets $antenna_new"
