@@ -589,7 +589,9 @@ same wires in both. An SRAM input that resizing its driver cannot bring under
 0.45 ns gets a buffer of its own beside the net's driver (buf_8, or buf_16
 where the pin lies more than 600 um away), which drives that pin alone.
 Only the cells that the repair changed are legalized, and only their nets
-are routed again.
+are routed again. Antenna repair (a diode where a rerouted net breaks the
+kit's ratio, then the routing of that net) runs once, after the timing
+repair, since each of its rounds is a detailed routing of the whole die.
 
 The north revision of 1.1 is the I/O ECO of section 13, run on the 1.1 base.
 

@@ -1124,7 +1124,10 @@ if {$timing_repair} {
   incremental_route "timing repair incremental route"
   set restored [restore_wires]
   note "wires of [llength $restored] base nets that the router took put back [lrange $restored 0 4]"
-  note "guides of [straighten_guides $nets] repaired nets replaced by their pins' box"
+  # These nets keep the global router's guides. A box guide on every layer,
+  # once its net is in a fault, makes the router's guide-tile pass search the
+  # whole box on one thread: with the boxes this pass spent 55 minutes in one
+  # such iteration (run 20), without them 14.
 
   set ruled [hold_ruled]
   note "detailed routing: [llength $nets] nets of the timing repair, wires of [llength $ruled] nets with a non-default rule held"
@@ -1203,7 +1206,6 @@ proc antenna_repair {round} {
   }
   set restored [restore_wires $ruled]
   note "antenna round $round: $added diodes on [llength $repaired] nets, wires of [llength $restored] other nets put back [lrange $restored 0 4]"
-  note "antenna round $round: guides of [straighten_guides $repaired] repaired nets replaced by their pins' box"
   set wireless 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {

@@ -294,10 +294,6 @@ Open:
   take about eight hours, more than a session holds; the functional ECO's
   first detailed routing, whose last iterations run on one thread, is most
   of it.
-- CI (`.ci/run` from a clean clone of dc187a2, empty HOME) exited 0 in
-  20 min 49 s beside run 19's routing and in 22 min 41 s beside its base
-  flow, over the 20 minutes it is to stay under; it was not timed with
-  nothing beside it on this machine.
 - The bench's check of a read in the swap cycle rests on two readings that
   the ports cannot show: that an access executing in cycle x changes the
   pending flag from x+1, and that a read and a write launched alike execute
@@ -348,13 +344,13 @@ to functional mode under reset) and its two faults, the fill map's fault, the fl
 global placement with its checks on unconstrained endpoints, unmatched
 constraints, macros and supplies, `signoff run --early` on the placed
 database, and the floorplan check and its fault. The flow lane and the
-simulation lane run side by side. `.ci/run` from a clean clone of commit
-dc187a2, with an empty HOME, exited 0 in 20 min 49 s beside a 12-thread
-routing job and in 22 min 41 s beside an 8-thread flow run (runs 19, on
-this session's machine). On an earlier machine of the same kind it took
-15 min 59 s at cdb6717, 14 min 51 s at 71e9220 beside two sign-off runs,
-13 min 34 s at e2ac654 beside a 12-thread routing job, and 16 min 52 s at
-ca28dce with nothing else running (peak 12.5 GB).
+simulation lane run side by side, and the five checks on the placed
+database run side by side after the flow. `.ci/run` from a clean clone of
+commit 229b2cd, with an empty HOME, exited 0 in 16 min 53 s beside two
+6-thread routing jobs (run 20). Before the checks ran side by side, at
+dc187a2, it took 20 min 49 s beside a 12-thread routing job and 22 min 41 s
+beside an 8-thread flow run on the same machine (run 19); on an earlier
+machine of the same kind, 13 min 34 s to 16 min 52 s.
 
 `make signoff` builds release 1.0's base from release/1.0 with the flow to
 GDS and compares it with the release database (`release-1.0-check`), makes
