@@ -278,7 +278,7 @@ ECO_REPORTS := build/eco/flow/reports/sky130hd/loure_tical/eco
 ECO_LOGS    := build/eco/flow/logs/sky130hd/loure_tical/eco
 ECO_CORES   ?= 4
 
-ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ECO_WORK) \
+ECO_ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ECO_WORK) \
            KIT_DIR=$(FLOW_WORK)/kit NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco PRE_FILLCELL_TCL=
 
 .PHONY: eco eco-check eco-check-fault eco-ports signoff-eco eco-wires func-wires
@@ -390,7 +390,7 @@ FUNC_CORES   ?= 12
 FUNC_WORK    := $(CURDIR)/build/func/flow
 FUNC_REPORTS := build/func/flow/reports/sky130hd/loure_tical/func
 FUNC_LOGS    := build/func/flow/logs/sky130hd/loure_tical/func
-FUNC_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FUNC_WORK) \
+FUNC_ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FUNC_WORK) \
             KIT_DIR=$(FLOW_WORK)/kit NUM_CORES=$(FUNC_CORES) FLOW_VARIANT=func PRE_FILLCELL_TCL=
 CELL_LIB_TT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 

@@ -1126,7 +1126,7 @@ if {$timing_repair} {
   note "wires of [llength $restored] base nets that the router took put back [lrange $restored 0 4]"
   # These nets keep the global router's guides. A box guide on every layer,
   # once its net is in a fault, makes the router's guide-tile pass search the
-  # whole box on one thread: with the boxes this pass spent 55 minutes in one
+  # whole box on one thread: with the boxes this pass spent 54 minutes in one
   # such iteration (run 20), without them 14.
 
   set ruled [hold_ruled]
