@@ -590,8 +590,8 @@ same wires in both. An SRAM input that resizing its driver cannot bring under
 where the pin lies more than 600 um away), which drives that pin alone.
 Only the cells that the repair changed are legalized, and only their nets
 are routed again. Antenna repair (a diode where a rerouted net breaks the
-kit's ratio, then the routing of that net) runs once, after the timing
-repair, since each of its rounds is a detailed routing of the whole die.
+kit's ratio, then the routing of that net) follows each routing, before the
+timing repair so that the repair sees the diodes' load.
 
 The north revision of 1.1 is the I/O ECO of section 13, run on the 1.1 base.
 

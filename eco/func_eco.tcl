@@ -1215,12 +1215,6 @@ proc antenna_repair {round} {
   note "antenna round $round: $wireless nets without wires"
 }
 
-# The timing repair reroutes nets after the first routing, so the antenna
-# rounds, each a detailed routing of the whole die, wait for it.
-if {!$timing_repair} {
-  note "antenna rounds after the timing repair"
-  set antenna_new {}
-}
 while {[llength $antenna_new] && $round < 3} {
   incr round
   antenna_repair $round
