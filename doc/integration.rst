@@ -271,9 +271,12 @@ north revision is the I/O ECO of section 4 run on the 1.1 base. The state of
 each, and the run that signed it off, are listed in RELEASES.md. Run 17
 signed off the 1.1 base; the 1.1 north revision misses setup at the slow
 corner by 1.004 ns from ``adc_frame`` into ``SWAP_COUNT`` at its 6.0 ns
-budget for ``adc_*``, and is not signed off. Release 1.1 is therefore not
-released, and an integrator who needs the north pins stays on release 1.0's
-north revision until it is.
+budget for ``adc_*``, and is not signed off. Run 20 closed that budget
+(+0.156 ns) with a timing repair against both revisions' constraints, but
+its database failed the electrical check at the slow corner in both
+revisions, so no 1.1 database is signed off with the current stages.
+Release 1.1 is therefore not released, and an integrator who needs the
+north pins stays on release 1.0's north revision until it is.
 
 What changes for the integrator in the 1.1 base, from run 17:
 

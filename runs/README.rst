@@ -35,6 +35,7 @@ Run  Record                            Stage       WNS ns   TNS ns   Hold ns  Ov
 17   `<17_release_1_1.rst>`_           1.1 final   +0.08    0.00     +0.08    0         0        381,366
 18   `<18_north_budget.rst>`_          1.1 repair  +0.12    n/a      +0.08    0         not run  not recorded
 19   `<18_north_budget.rst>`_          1.1 route   see rec  n/a      n/a      n/a       not run  not recorded
+20   `<20_repair_routing.rst>`_        1.1 final   +0.12    0.00     +0.08    0         0        381,608
 ===  ================================  ==========  =======  =======  =======  ========  =======  ============
 
 Runs 01 and 02 placed a development netlist with the real ports and SRAMs,
@@ -71,6 +72,9 @@ run 17 and before the repair's routing, which was cut off. Run 19 is
 functional ECO's antenna rounds; its record gives the steps it reached and
 a trial of the new repair on its first routing, whose slacks rest on
 OpenROAD's own extraction.
+Run 20 takes the repair of commit 09f7473 through routing on run 19's
+first routing; its figures are sign-off's for the 1.1 base of its try C,
+which failed ``electrical`` at ss in both revisions (record, section 4).
 
 2. Commands
 -----------

@@ -55,7 +55,7 @@ Both revisions are **signed off**.
 
 signoff/pending is empty: no target stands as a listed miss.
 
-## Release 1.1 (base signed off; north revision open)
+## Release 1.1 (not released)
 
 Logic revision 1.1 adds the read-only register `SWAP_COUNT` (0x0008), which
 counts the coefficient swaps performed, and sets `ID` to 0x4C540101
@@ -95,30 +95,36 @@ section 13.1), and the north revision of 1.1 is the I/O ECO on that. Run 17
   clean clone of the final commit has not been run.
 
 Commit e42db2b changes the functional ECO's timing repair so that the north
-revision can close (runs/18_north_budget.rst): after the base's repair it
-reads the north revision's constraints and repairs the paths from `adc_*`
-against their 6.0 ns budget, and an SRAM input that driver sizing leaves
-over 0.45 ns gets a buffer beside its driver. None of this has been through
-routing and sign-off yet:
+revision can close: after the base's repair it reads the north revision's
+constraints and repairs the paths from `adc_*` against their 6.0 ns budget,
+and an SRAM input that driver sizing leaves over 0.45 ns gets a buffer
+beside its driver. Runs 18 to 20 took it through routing
+(runs/18_north_budget.rst, runs/20_repair_routing.rst):
 
-- Run 18, on run 17's databases, reached +0.155 ns from `adc_*` against the
-  north budget before routing; its buffers, then put at the SRAM pins, left
-  the detailed router at 429 violations after ten iterations, and the run
-  was cut off.
-- Run 19, `make signoff` from a clean clone of commit dc187a2, rebuilt
-  release 1.0's base byte-identical and the patch's first detailed routing
-  byte-identical to run 17's (MD5 1457ec40...), and was ended with the
-  session during the antenna rounds that follow.
-- A trial of the new repair on run 19's first routing, with OpenROAD's own
-  extraction instead of sign-off's, gave +0.186 ns from `adc_*` at the north
-  budget and +0.154 ns setup at the base's, with two SRAM buffers legalized
-  within 9 um of their drivers. Its detailed routing fell from 1,436 to 16
-  violations and stayed between 16 and 45 from the 21st to the 26th
-  iteration, when it was stopped; whether the repair's routing converges
-  is open.
+- In runs 18 and 19 the repair's detailed routing did not converge (429
+  faults after ten iterations; 16 faults held for six iterations).
+- Run 20 found the cause: the repaired nets were guided by their pins' box
+  on every layer, and once such a net was in a fault the router's
+  guide-tile iteration searched that box on one thread (54 minutes for one
+  iteration). With the global router's guides (commit 09f7473) the
+  repair's routing ended with no fault in 46 minutes, and three antenna
+  rounds cleared every new antenna.
+- Signed off with `--record` (and `--release` on the base), that database
+  met the north budget, +0.156 ns from `adc_frame` into `SWAP_COUNT` at ss
+  (run 17: -1.004 ns), and `slack` passed in both revisions. Both failed
+  `electrical` at ss, though: 11 pins over the 1.5 ns slew limit (worst
+  1.582 ns at `eco11_cell_232/A2`) and 2 over their capacitance limit
+  (worst 108.3 fF against 102.5 fF at `swap_count_q[5]/Q`), from the 48
+  antenna diodes that commit 229b2cd had moved after the repair. `make
+  sram-slew` found 4 SRAM inputs over 0.5 ns at ss (worst 0.647 ns): the
+  seven buffers beside far drivers did not help.
+- Commit 6346cf0 puts the antenna rounds back ahead of the sign-off
+  extraction and the repair, as in run 17, whose base passed `electrical`.
+  That stage has not been run past its first antenna round (run 21, stopped
+  with the session), so no 1.1 database of the committed stages exists.
 
-So the figures of release 1.1 below are still run 17's, and its north
-revision is still not signed off.
+So the figures of release 1.1 below are still run 17's, its north revision
+is not signed off, and signoff/pending lists run 20's `electrical` misses.
 
 The review's findings on 1.0 are answered as follows:
 
@@ -218,6 +224,11 @@ Where a row is not listed, it is release 1.0's or the same RTL's.
 
 Closed:
 - Release 1.0, listed in RELEASES.md.
+- CI under 20 minutes: 16 min 53 s from a clean clone of commit 229b2cd
+  (run 20), with the checks on the placed database side by side.
+- The routing of the functional ECO's timing repair converges (run 20: no
+  fault after 46 minutes, three antenna rounds clean), once the repaired
+  nets keep the global router's guides.
 - The 1.1 RTL with its bench, model, mutants and coverage; the functional
   patch's netlist proved against the 1.1 netlist and RTL (run 16).
 - The 1.1 base: the functional ECO on release 1.0's routed base, routed,
@@ -260,21 +271,27 @@ Closed:
   release, is outside the specification and is not simulated.
 
 Open:
-- Release 1.1's north revision is not signed off: in run 17 setup at ss
-  misses by 1.004 ns from `adc_frame` into `SWAP_COUNT` (13 endpoints) at the
-  north budget of 6.0 ns for `adc_*` (signoff/pending). The timing repair
-  of commit e42db2b repairs those paths against the north budget as well
-  (+0.155 ns in run 18's estimate, +0.186 ns in the trial on run 19's
-  routing, both before the repair's own routing), but no database built
-  with it has been routed to the end and signed off (runs/18_north_budget.rst).
-  In the trial the repair's own detailed routing stood at 16 to 45
-  violations after 26 iterations and was stopped; the faults were not read.
-- `make sram-slew` misses at ss in both 1.1 revisions of run 17: 2 of 511
-  SRAM inputs over 0.5 ns (0.623 ns at `u_template/u_mem2` `din0[28]`,
-  0.513 ns), after the drivers were sized against extracted wires that the
-  rerouting then changed. Release 1.0 had 69 pins over, the worst 1.237 ns.
-  Commit e42db2b buffers such pins beside their drivers; not yet measured
-  on a routed database.
+- Release 1.1 is not signed off. Run 17's north revision missed setup at
+  ss by 1.004 ns from `adc_frame` into `SWAP_COUNT`. Run 20's repair met
+  that budget (+0.156 ns), but its database failed `electrical` at ss in
+  both revisions (11 pins over the 1.5 ns slew limit, worst 1.582 ns; 2
+  over their capacitance limit, worst 108.3 fF against 102.5 fF), from
+  antenna diodes added after the repair (signoff/pending). Commit 6346cf0
+  puts the antenna rounds back ahead of the repair; that stage has not been
+  run to sign-off (runs/20_repair_routing.rst).
+- `make sram-slew` misses at ss: 2 of 511 SRAM inputs over 0.5 ns in run 17
+  (worst 0.623 ns), 4 in run 20 (worst 0.647 ns at `u_averager/u_mem0`
+  `din0[9]`). Release 1.0 had 69 pins over, the worst 1.237 ns. The buffers
+  that commit e42db2b puts beside the far drivers of these pins did not
+  bring them under the bound in run 20: 300 to 830 um of wire stays in front
+  of each pin.
+- In later detailed routings of the functional ECO (antenna rounds, the
+  repair), a net that still carries the first routing's box guide (up to
+  800 by 460 um on five layers) makes a guide-tile iteration search that box
+  on one thread: 54 minutes in run 20 try B's repair routing, 29
+  minutes in run 21's first antenna round, 37 minutes in run 19's. The repair's own
+  nets no longer get boxes (commit 09f7473); the first routing's boxes are
+  kept, since its routing needs them.
 - The functional ECO's detailed router rerouted 1,248 nets whose pins did
   not change, 48 of them clock leaf nets (`make func-wires`), while clearing
   the crowded patch region; only the 188 non-default-rule nets are held.
@@ -290,10 +307,9 @@ Open:
   to its end. Run 19 (clean clone of dc187a2) rebuilt release 1.0's base
   byte-identical in 71 minutes and the patch's first detailed routing
   byte-identical to run 17's in 153 minutes (run 17: 80), and was ended with
-  the session in the antenna rounds. On this machine the whole target would
-  take about eight hours, more than a session holds; the functional ECO's
-  first detailed routing, whose last iterations run on one thread, is most
-  of it.
+  the session in the antenna rounds. From run 19's and run 20's step times
+  the whole target takes about seven hours on this machine (the first
+  routing 153 minutes, the timing stage 72), more than a session holds.
 - The bench's check of a read in the swap cycle rests on two readings that
   the ports cannot show: that an access executing in cycle x changes the
   pending flag from x+1, and that a read and a write launched alike execute
@@ -365,17 +381,18 @@ their check and its fault. `signoff-eco` is the I/O ECO on the 1.1
 base, its sign-off, the ECO check and its fault, the wire comparison
 (`eco-wires`), the clock tree at each corner, the scan shift, the SRAM
 slew, the floorplan check with the `cor_*` pins on the north edge, and its
-views with their check. Any miss makes it exit non-zero, and at the commit
-of run 17 it would: the north revision's setup and `sram-slew` miss. It has
-not been run end to end in this form: run 17 ran its steps as separate
-targets (`func-route`, `func-gds`, `func-timing`, `signoff-base`,
-`signoff-eco`), with the parasitics of its first sign-off run in place of
-`func-extract`, and run 19, from a clean clone of dc187a2, was ended with
-the session in `func-route`'s antenna rounds after about 5 h 45 min. Release 1.0's `make signoff`, which built and judged the two
-1.0 revisions, took 2 h 39 min from a clean clone of commit 28a49b6 (run
-14) and 2 h 52 min at commit 5a5ff80 (run 15); both exited 0. In run 17 the
-functional ECO took 2 h 15 min to its first GDS and the timing repair 16
-minutes more.
+views with their check. Any miss makes it exit non-zero. It has not been
+run end to end in this form: runs 17 and 20 ran its steps as separate
+targets (run 20: `func-gds`, `func-extract`, the timing stage, `func-gds`,
+then `signoff-base` and `signoff-eco`), and run 19, from a clean clone of
+dc187a2, was ended with the session in `func-route`'s antenna rounds after
+about 5 h 45 min. Run 20 found that the two sign-off targets, run side by
+side, ran the flow's own steps side by side too; commit 2bf77c5 keeps
+those steps in order. Release 1.0's `make signoff`, which built and judged
+the two 1.0 revisions, took 2 h 39 min from a clean clone of commit 28a49b6
+(run 14) and 2 h 52 min at commit 5a5ff80 (run 15); both exited 0. In run 20
+the timing stage took 72 minutes, the fill and GDS 5, and each revision's
+sign-off target about an hour beside the other.
 `SIGNOFF_FLAGS=--record` records the figures. Other targets: `make place`,
 `make cts`, `make route`, `make final`, `make eco`, `make eco-wires`, `make
 views`, `make views-check`, `make eco-ports`, `make gate-proof`, `make

@@ -22,9 +22,13 @@ be1ea1a5c469e09e6343101ab8069aa0 (signed off); north 36631dd796fcf800cf10c03fd9c
 off).
 
 Commit e42db2b changes the timing repair of the 1.1 base so that the north
-revision can meet its budgets; no 1.1 database built with it has been
-routed to the end or signed off yet (runs 18 and 19,
-runs/18_north_budget.rst), so the 1.1 row above still reads run 17.
+revision can meet its budgets. Run 20 (runs/20_repair_routing.rst) routed it
+with the stages of commit 09f7473: the north revision then met its budget
+(+0.156 ns from `adc_frame` at ss), but both revisions ended `SIGNOFF FAIL
+... failed: electrical` (1.1 base with `--release`: 29 passed; 6_final.odb
+MD5 3a7c0d19372b9f9aca1daaeeefbca242), from antenna diodes added after the
+repair. Commit 6346cf0 restores the order of run 17 and has not been run to
+sign-off, so the 1.1 row above still reads run 17.
 
 The 1.0 RTL is kept in release/1.0/rtl, so that the 1.0 base can be built
 again from any later commit (`make release-1.0-base`).
