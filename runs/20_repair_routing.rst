@@ -27,10 +27,10 @@ Commit 229b2cd:
   their wires and are routed again from new guides, up to three passes.
 - In CI, the five checks on the placed database run side by side.
 
-3. Routing the repair: three tries on the same start
-----------------------------------------------------
+3. Routing the repair: tries on the same start
+----------------------------------------------
 
-All three ran the timing stage (``FUNC_RESUME``, as ``make func-timing``
+Each try ran the timing stage (``FUNC_RESUME``, as ``make func-timing``
 does) from the same database: run 19's first routing taken through the
 stage's new ending (no antenna rounds; 181 of the 188 non-default-rule
 wires put back, 7 rerouted), whose GDS and sign-off parasitics
@@ -50,8 +50,8 @@ A      pins' box on every layer where the global      2,192 ... 84 after 11 iter
                                                       iteration) on one thread; stopped
 B      as A, without the SRAM buffers                 2,074 ... 98, then 54 minutes in the 12th,
        (``FUNC_SRAM_BUFFERS=0``), 6 threads           which left 2, and 5 in the 13th, 0; its antenna
-                                                      round 1 was again in a guide-tile iteration
-                                                      after 15 minutes; stopped
+                                                      round 1 reached a guide-tile iteration,
+                                                      which had run 16 minutes when B was stopped
 C      the global router's guides, 8 threads          2,180 ... 79 after 11 iterations, 14 minutes
                                                       in the 12th, 0 after the 16th (46 minutes);
                                                       three antenna rounds with 0 faults each
@@ -60,19 +60,20 @@ C      the global router's guides, 8 threads          2,180 ... 79 after 11 iter
 A debugger on try A showed the one busy thread in
 ``FlexDR::guideTilesFlow``, in the maze search of a single worker. A
 guide-tile iteration routes each net in a fault inside its guides, and the
-patch's nets carry the boxes that the stage gave them before the first
+ECO's nets carry the boxes that the stage gave them before the first
 routing, up to 800 by 460 um on five layers (``u_template/net7485``), so one
 such net makes one very large search. A fourth try (D) replaced those boxes
 by guides 10 um around the routed wires before the repair; its optimization
-iterations ran slower than C's (7 to 8 minutes each at 150 to 180 faults)
-and it was stopped at the 13th iteration, before its guide-tile iterations,
+iterations ran slower than C's (7 to 8 minutes each at 130 to 180 faults)
+and it was stopped in the 13th iteration, before its guide-tile iterations,
 so whether it helps was not learned.
 
 Commit 09f7473 makes try C the stage: the repair and the antenna rounds no
 longer replace guides by boxes, and the timing stage runs on 8 threads
 (``FUNC_TIMING_CORES``), the count of try C. Try C ran the stage of commit
 229b2cd with the two box calls given empty lists, which commit 09f7473 then
-removed with their log lines, so its database is the committed stage's.
+removed with their log lines, so its database is that of commit 09f7473's
+stage.
 The first routing still uses boxes, which it needs (runs 16 and 17), and
 its 22 iterations took 153 minutes in run 19.
 
@@ -114,10 +115,12 @@ signed off): 28 passed; failed: electrical``, and its ``--release`` run::
            fail slew/func/ss_100C_1v60: 11 pins over; worst eco11_cell_232/A2 1.582 ns (at most 1.5), u_estimator/u_sequencer/drain_q[1]$_SDFFE_PP0P_/SCD 1.581 ns (at most 1.5)
            fail capacitance/func/ss_100C_1v60: 2 pins over; worst u_ctl/swap_count_q[5]$_SDFFE_PP0P_/Q 108.3 fF (at most 102.5), u_estimator/_11581_/Y 75.31 fF (at most 74.17)
 
-The north revision's ``--record`` run gave the same ``electrical`` lines
-and, under ``slack``, ``nothing fails under the pending row
+The north revision's ``--record`` run ended ``SIGNOFF FAIL loure_tical_eco
+(not signed off): 27 passed; failed: slack, electrical``, with the same
+``electrical`` lines and, as the only ``slack`` item that failed,
+``nothing fails under the pending row
 loure_tical_eco:slack:setup/func/ss_100C_1v60: remove the row``: the
-repair closed the north budget. Its worst setup at ss is +0.123 ns
+repair closed the north budget, and the row is now removed. Its worst setup at ss is +0.123 ns
 (``reg_addr[1]`` into ``result_q[12]``, inside the block), and from
 ``adc_frame`` into ``swap_count_q[10]`` +0.156 ns, against -1.004 ns in
 run 17.
@@ -143,7 +146,7 @@ North, ``adc_*`` at 6.0 ns, ss      -1.004 ns               +0.156 ns
 ``electrical``                      passed                  11 slew, 2 capacitance
                                                             pins over at ss
 SRAM inputs over 0.5 ns at ss       2 (worst 0.623 ns)      4 (worst 0.647 ns)
-``eco_cells_changed`` (bound 1,618)  544                     557
+Cells changed (bound 1,618)         544                     557
 Cells added / resized / moved       410 / 57 / 28           417 / 62 / 30
 ``smp_clk`` insertion / skew, ss    3.369 / 0.522 ns        3.368 / 0.512 ns
 Clock-pin slew, tt                  148.3 ps                148.2 ps
@@ -167,7 +170,11 @@ missed as above. Worst setup into the patch at ss is +0.123 ns
 (``make patch-timing``). The wire
 comparison with release 1.0's base read ``changed 1594 (1 port nets, 1593
 internal), removed 0, added 417``, ``changed nets with the same pins 1269,
-of them clock nets 49``. The record rows that ``--record`` wrote were not
+of them clock nets 49``. On the north revision (``make signoff-eco``) the
+ECO check and its fault, the wire comparison (``changed 57 (57 port nets,
+0 internal)``, ``clock nets changed 0``), the clock tree at every corner,
+scan shift, the floorplan check with the ``cor_*`` pins north and the views
+check passed; ``sram-slew`` missed with the base's 4 pins. The record rows that ``--record`` wrote were not
 committed, so runs/signoff.csv still holds run 17's signed-off figures.
 
 5. What was not run
