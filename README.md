@@ -225,7 +225,8 @@ Where a row is not listed, it is release 1.0's or the same RTL's.
 Closed:
 - Release 1.0, listed in RELEASES.md.
 - CI under 20 minutes: 16 min 53 s from a clean clone of commit 229b2cd
-  (run 20), with the checks on the placed database side by side.
+  and 16 min 7 s at commit 8f8afc9 (run 20), with the checks on the placed
+  database side by side.
 - The routing of the functional ECO's timing repair converges (run 20: no
   fault after 46 minutes, three antenna rounds clean), once the repaired
   nets keep the global router's guides.
@@ -363,7 +364,8 @@ database, and the floorplan check and its fault. The flow lane and the
 simulation lane run side by side, and the five checks on the placed
 database run side by side after the flow. `.ci/run` from a clean clone of
 commit 229b2cd, with an empty HOME, exited 0 in 16 min 53 s beside two
-6-thread routing jobs (run 20). Before the checks ran side by side, at
+6-thread routing jobs, and from a clean clone of commit 8f8afc9 in 16 min
+7 s beside one 8-thread routing job (run 20). Before the checks ran side by side, at
 dc187a2, it took 20 min 49 s beside a 12-thread routing job and 22 min 41 s
 beside an 8-thread flow run on the same machine (run 19); on an earlier
 machine of the same kind, 13 min 34 s to 16 min 52 s.
