@@ -190,7 +190,8 @@ run on its north revision.
 
 ``.ci/run`` from a clean clone of commit 229b2cd with an empty HOME exited
 0 in 16 min 53 s, beside two 6-thread routing jobs, and from a clean clone
-of commit 8f8afc9 in 16 min 7 s, beside run 21's 8-thread timing stage. The flow lane's five
+of commit 8f8afc9 in 16 min 7 s, beside run 21's antenna rounds, fill and
+extraction. The flow lane's five
 checks on the placed database now run side by side.
 
 Pictures: runs/img/route_v11_base_run20.png (try C's 1.1 base, routed),

@@ -365,7 +365,7 @@ simulation lane run side by side, and the five checks on the placed
 database run side by side after the flow. `.ci/run` from a clean clone of
 commit 229b2cd, with an empty HOME, exited 0 in 16 min 53 s beside two
 6-thread routing jobs, and from a clean clone of commit 8f8afc9 in 16 min
-7 s beside one 8-thread routing job (run 20). Before the checks ran side by side, at
+7 s beside run 21's routing and extraction (run 20). Before the checks ran side by side, at
 dc187a2, it took 20 min 49 s beside a 12-thread routing job and 22 min 41 s
 beside an 8-thread flow run on the same machine (run 19); on an earlier
 machine of the same kind, 13 min 34 s to 16 min 52 s.
