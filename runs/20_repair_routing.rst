@@ -156,9 +156,13 @@ Power at tt                         136.9 mW                136.9 mW
 The SRAM input buffers did not bring their pins under 0.5 ns: ``din0[9]`` of
 ``u_averager/u_mem0``, at 0.494 ns before the repair with the first
 routing's wires, is at 0.647 ns with ``sram11_buf_0`` driving it from 438 um
-away, and ``din0[12]`` of ``u_mem1`` went from 0.500 to 0.637 ns. A buffer
-beside a far driver leaves the whole wire's resistance in front of the pin;
-the drivers of these pins are 300 to 830 um from the averager row.
+away, and ``din0[12]`` of ``u_mem1`` went from 0.500 to 0.637 ns. Both
+pins were already driven alone, by a buffer of the base's repair over a
+two-pin net (779 um of wire to ``din0[9]``, 871 um to ``din0[12]``, read
+from the databases). The stage then put a ``buf_8`` right after that
+buffer, which left the same wire (790 and 886 um after rerouting) with a
+weaker driver. A buffer at the driver of a net that feeds only the SRAM pin
+cannot help; it has to cut the wire, and that was not tried.
 
 Own checks on try C's 1.1 base (``make signoff-base``): scan shift through
 all eight chains, the clock tree at every corner (ss 3.368 / 0.512 ns, tt

@@ -283,9 +283,10 @@ Open:
 - `make sram-slew` misses at ss: 2 of 511 SRAM inputs over 0.5 ns in run 17
   (worst 0.623 ns), 4 in run 20 (worst 0.647 ns at `u_averager/u_mem0`
   `din0[9]`). Release 1.0 had 69 pins over, the worst 1.237 ns. The buffers
-  that commit e42db2b puts beside the far drivers of these pins did not
-  bring them under the bound in run 20: 300 to 830 um of wire stays in front
-  of each pin.
+  that commit e42db2b puts beside the drivers of these pins made them worse
+  in run 20 (`din0[9]` 0.494 to 0.647 ns): each pin was already driven
+  alone over a two-pin net of about 800 um, so the new `buf_8` only became
+  a weaker driver of the same wire. Cutting the wire was not tried.
 - In later detailed routings of the functional ECO (antenna rounds, the
   repair), a net that still carries the first routing's box guide (up to
   800 by 460 um on five layers) makes a guide-tile iteration search that box
