@@ -133,7 +133,16 @@ passed. Commit 6346cf0 puts the rounds back there. A run of that order
 (run 21) was started from the same first routing. Its first antenna round
 (31 diodes on 21 nets) routed clean in 33 minutes, 29 minutes of it in one
 guide-tile iteration at 52 faults, like run 19's (37 minutes); its second
-round (12 diodes on 2 nets) followed. RUN21_STATE
+round (12 diodes on 2 nets) followed, and the rounds ended with no new
+antenna (459 cells added, 30 resized, 16 moved). Its fill, GDS and sign-off
+extraction followed, and its timing repair, now seeing the diodes, reached
++0.039 ns setup at ss against the base's constraints, +0.151 ns from
+``adc_*`` against the north revision's and +0.079 ns hold at ff, changing
+70 cells. Its routing of the 160 repaired nets went 121 faults after 11
+iterations, 73 after 12, and then spent over 33 minutes in the 13th, a
+guide-tile iteration, on one thread: the nets of the first routing still
+carry their boxes. It was stopped there with the session, so the committed
+stage has not been taken to sign-off.
 
 The figures of the 1.1 base from try C, with sign-off's parasitics:
 
@@ -185,7 +194,7 @@ committed, so runs/signoff.csv still holds run 17's signed-off figures.
 -------------------
 
 ``make signoff`` from a clean clone was not run in this session. The
-stage of commit 6346cf0 was not taken past the first antenna round.
+stage of commit 6346cf0 (run 21) was stopped in its repair's routing.
 The database of try C is not a release candidate, and ``--release`` was not
 run on its north revision.
 

@@ -120,8 +120,10 @@ beside its driver. Runs 18 to 20 took it through routing
   seven buffers beside far drivers did not help.
 - Commit 6346cf0 puts the antenna rounds back ahead of the sign-off
   extraction and the repair, as in run 17, whose base passed `electrical`.
-  That stage has not been run past its first antenna round (run 21, stopped
-  with the session), so no 1.1 database of the committed stages exists.
+  That stage (run 21) got through its antenna rounds and repair (+0.039 ns
+  at ss, +0.151 ns from `adc_*` at the north budget, before routing) and was
+  stopped with the session in the repair's routing, so no 1.1 database of
+  the committed stages exists.
 
 So the figures of release 1.1 below are still run 17's, its north revision
 is not signed off, and signoff/pending lists run 20's `electrical` misses.
@@ -278,8 +280,9 @@ Open:
   both revisions (11 pins over the 1.5 ns slew limit, worst 1.582 ns; 2
   over their capacitance limit, worst 108.3 fF against 102.5 fF), from
   antenna diodes added after the repair (signoff/pending). Commit 6346cf0
-  puts the antenna rounds back ahead of the repair; that stage has not been
-  run to sign-off (runs/20_repair_routing.rst).
+  puts the antenna rounds back ahead of the repair; that stage (run 21) was
+  stopped in the repair's routing, after 33 minutes in one guide-tile
+  iteration, and has not been run to sign-off (runs/20_repair_routing.rst).
 - `make sram-slew` misses at ss: 2 of 511 SRAM inputs over 0.5 ns in run 17
   (worst 0.623 ns), 4 in run 20 (worst 0.647 ns at `u_averager/u_mem0`
   `din0[9]`). Release 1.0 had 69 pins over, the worst 1.237 ns. The buffers
