@@ -423,13 +423,18 @@ func-extract:
 # Timing repair of the routed patch with those parasitics and the sign-off
 # constraints: only ECO cells are resized and buffers added, then their nets
 # are routed again. It starts from the first routing's database, kept as
-# 5_2_route_untimed.odb, and writes 5_2_route.odb again. Its routing runs on
+# 5_2_route_untimed.odb, whose box guides eco/wire_guides.py first replaces
+# by guides along the routed wires (5_2_route_guided.odb), and writes
+# 5_2_route.odb again. Its routing runs on
 # FUNC_TIMING_CORES threads, the count of run 20.
 FUNC_TIMING_CORES ?= 8
 
 func-timing: kit
 	@test -f $(FUNC_RESULTS)/5_2_route_untimed.odb || cp $(FUNC_RESULTS)/5_2_route.odb $(FUNC_RESULTS)/5_2_route_untimed.odb
-	FUNC_RESUME=$(FUNC_RESULTS)/5_2_route_untimed.odb FUNC_TIMING_SPEF=$(FUNC_TIMING_SPEF) FUNC_TIMING_SDC=$(FUNC_TIMING_SDC) \
+	openroad -exit -no_init -python eco/wire_guides.py --odb $(FUNC_RESULTS)/5_2_route_untimed.odb \
+	  --out $(FUNC_RESULTS)/5_2_route_guided.odb 2>&1 | grep -v '^swig/python detected a memory leak' > $(FUNC_LOGS)/wire_guides.log; \
+	  grep '^GUIDES [0-9]' $(FUNC_LOGS)/wire_guides.log || { tail -5 $(FUNC_LOGS)/wire_guides.log; exit 1; }
+	FUNC_RESUME=$(FUNC_RESULTS)/5_2_route_guided.odb FUNC_TIMING_SPEF=$(FUNC_TIMING_SPEF) FUNC_TIMING_SDC=$(FUNC_TIMING_SDC) \
 	  FUNC_TIMING_NORTH_SDC=$(FUNC_TIMING_NORTH_SDC) \
 	  FUNC_BASE_ODB=$(RESULTS)/6_final.odb FUNC_EDITS=$(FUNC_RESULTS)/touched_edits.tcl FUNC_RESULTS=$(FUNC_RESULTS) FUNC_REPORTS=$(FUNC_REPORTS) \
 	  FUNC_TOUCHED=$(FUNC_RESULTS)/touched.txt FUNC_CELLS=$(FUNC_RESULTS)/touched_cells.txt FUNC_SRAM_SLEW=$(FUNC_SRAM_SLEW) \

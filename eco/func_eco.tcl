@@ -206,6 +206,36 @@ proc straighten_guides {nets} {
   return $replaced
 }
 
+# Nets whose guides are one box, the same on every layer, as
+# straighten_guides writes them. A net of the global router confined to one
+# gcell has guides smaller than the margin on each side, and is left out.
+proc boxed_nets {} {
+  set found {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set guides [$net getGuides]
+    if {[llength $guides] != [llength $::guide_layers]} {
+      continue
+    }
+    set rects {}
+    foreach guide $guides {
+      set box [$guide getBox]
+      lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set rects [lsort -unique $rects]
+    if {[llength $rects] != 1} {
+      continue
+    }
+    lassign [lindex $rects 0] x0 y0 x1 y1
+    if {$x1 - $x0 + $y1 - $y0 > 4 * $::guide_margin} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
 # The incremental router also rips up and reroutes nets of the base around
 # the patch, destroying their wires, the clock trunk among them. Every wire
 # of the base is therefore copied to its net's global wire before each
@@ -774,6 +804,18 @@ proc read_constraints {sdc} {
 }
 
 if {$timing_repair} {
+  # The first routing's box guides are replaced before this stage by guides
+  # along each net's routed wires (eco/wire_guides.py). A box guide on every
+  # layer, once its net is in a fault, makes the router's guide-tile
+  # iterations search the whole box on one thread: one such iteration took
+  # 54 minutes with boxes on the repaired nets (run 20), and over 33 with
+  # boxes left on the first routing's nets (run 21). The global router
+  # leaves the guides of a net whose pins did not move as they are, so a
+  # resized cell's nets keep them too.
+  set boxed [boxed_nets]
+  if {[llength $boxed]} {
+    stop "[llength $boxed] nets with box guides, first [[lindex $boxed 0] getName]: run eco/wire_guides.py first"
+  }
   set spef_dir $::env(FUNC_TIMING_SPEF)
   foreach {corner name} {slow ss_100C_1v60 fast ff_n40C_1v95} {
     if {![file exists $spef_dir/$name.spef]} {
@@ -947,16 +989,19 @@ if {$timing_repair} {
 
   # An SRAM input still over 0.45 ns whose driver cannot be made stronger (a
   # buf_16, a register or a clock cell) has a long wire or other loads behind
-  # it. It gets a buffer of its own that drives that pin alone. The buffer is
-  # put beside the net's driver, in the logic rows, where free sites lie close
-  # by; in front of an SRAM pin edge the rows are full of antenna diodes, and
-  # run 18's first try, with the buffers put at the pins, had one legalized
-  # 204 um away and detailed routing that had not converged after ten
-  # iterations. Beside the driver the buffer drives the whole wire to the
-  # pin, so its size follows the distance: sky130_fd_sc_hd__buf_8 up to
-  # 600 um (about 0.13 pF of wire, 0.31 ns at ss from the Liberty's table),
-  # buf_16 beyond.
+  # it. It gets a buffer of its own, sky130_fd_sc_hd__buf_8, that drives that
+  # pin alone over a short wire. Run 20 put the buffer beside the driver,
+  # where it drove the whole wire: with 0.14 to 0.17 pF of routed wire a
+  # buf_8 gave 0.37 to 0.44 ns at its output at ss and the pins 0.56 to
+  # 0.65 ns, and a buf_16 0.24 and 0.51 ns. The buffer is therefore put on
+  # the line from the pin to the driver, FUNC_SRAM_BUFFER_REACH um from the
+  # pin (or at the driver, if that is nearer), where the wire to the pin is
+  # short and the rows are not those in front of the SRAM's pin edge, which
+  # are full of antenna diodes (run 18's first try, with the buffers at the
+  # pins, had one legalized 204 um away). The driver then drives the long
+  # wire to the buffer's input, against the design-wide 1.5 ns.
   set sram_buffers {}
+  set sram_buffer_reach [expr {[info exists ::env(FUNC_SRAM_BUFFER_REACH)] ? $::env(FUNC_SRAM_BUFFER_REACH) : 120.0}]
   set buffer_macros [expr {[info exists ::env(FUNC_SRAM_BUFFERS)] && !$::env(FUNC_SRAM_BUFFERS) ? {} : $sram_macros}]
   foreach macro $buffer_macros {
     set macro_inst [$block findInst [get_full_name $macro]]
@@ -988,7 +1033,10 @@ if {$timing_repair} {
       set dx [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
       set dy [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
       set distance [expr {(abs($px - $dx) + abs($py - $dy)) / double([$block getDbUnitsPerMicron])}]
-      set size [expr {$distance <= 600 ? 8 : 16}]
+      set size 8
+      set reach [expr {min(1.0, $sram_buffer_reach / max($distance, 1.0))}]
+      set bx [expr {round($px + $reach * ($dx - $px))}]
+      set by [expr {round($py + $reach * ($dy - $py))}]
       set index [llength $sram_buffers]
       set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_$size] "sram11_buf_$index"]
       set new_net [odb::dbNet_create $block "sram11_net_$index"]
@@ -1001,7 +1049,7 @@ if {$timing_repair} {
       [$buffer findITerm X] connect $new_net
       $iterm connect $new_net
       $macro_inst setDoNotTouch $macro_held
-      $buffer setLocation $dx $dy
+      $buffer setLocation $bx $by
       $buffer setPlacementStatus PLACED
       lappend sram_buffers [list $buffer $iterm $driver]
       note [format "timing repair: SRAM pin %s at %.3f ns buffered by sram11_buf_%d (buf_%d), driver %s %.1f um away" \
@@ -1011,7 +1059,7 @@ if {$timing_repair} {
   if {[llength $sram_buffers]} {
     global_connect
   }
-  note "timing repair: [llength $sram_buffers] SRAM inputs buffered beside their drivers[expr {[llength $buffer_macros] ? {} : { (buffers not asked for)}}]"
+  note "timing repair: [llength $sram_buffers] SRAM inputs buffered up to $sram_buffer_reach um from the pin[expr {[llength $buffer_macros] ? {} : { (buffers not asked for)}}]"
 
   # The north revision starts from this database, with 6.0 ns of the cycle
   # outside for adc_* where the base has 4.8 ns, and its ECO moves only the
