@@ -425,7 +425,9 @@ func-extract:
 # are routed again. It starts from the first routing's database, kept as
 # 5_2_route_untimed.odb, whose box guides eco/wire_guides.py first replaces
 # by guides along the routed wires (5_2_route_guided.odb), and writes
-# 5_2_route.odb again. Its routing runs on
+# 5_2_route.odb again. The repair and its routing end in 5_2_timing_drt.odb,
+# and the antenna rounds that follow run in a second session resumed from it,
+# so that each can be restarted. Its routing runs on
 # FUNC_TIMING_CORES threads, the count of run 20.
 FUNC_TIMING_CORES ?= 8
 
@@ -435,12 +437,18 @@ func-timing: kit
 	  --out $(FUNC_RESULTS)/5_2_route_guided.odb 2>&1 | grep -v '^swig/python detected a memory leak' > $(FUNC_LOGS)/wire_guides.log; \
 	  grep '^GUIDES [0-9]' $(FUNC_LOGS)/wire_guides.log || { tail -5 $(FUNC_LOGS)/wire_guides.log; exit 1; }
 	FUNC_RESUME=$(FUNC_RESULTS)/5_2_route_guided.odb FUNC_TIMING_SPEF=$(FUNC_TIMING_SPEF) FUNC_TIMING_SDC=$(FUNC_TIMING_SDC) \
-	  FUNC_TIMING_NORTH_SDC=$(FUNC_TIMING_NORTH_SDC) \
+	  FUNC_TIMING_NORTH_SDC=$(FUNC_TIMING_NORTH_SDC) FUNC_TIMING_ONLY=1 \
 	  FUNC_BASE_ODB=$(RESULTS)/6_final.odb FUNC_EDITS=$(FUNC_RESULTS)/touched_edits.tcl FUNC_RESULTS=$(FUNC_RESULTS) FUNC_REPORTS=$(FUNC_REPORTS) \
 	  FUNC_TOUCHED=$(FUNC_RESULTS)/touched.txt FUNC_CELLS=$(FUNC_RESULTS)/touched_cells.txt FUNC_SRAM_SLEW=$(FUNC_SRAM_SLEW) \
 	  openroad -exit -no_init -threads $(FUNC_TIMING_CORES) eco/func_eco.tcl > $(FUNC_LOGS)/func_timing.log 2>&1 || \
 	  { grep '^FUNC' $(FUNC_LOGS)/func_timing.log; exit 1; }
 	@grep '^FUNC' $(FUNC_LOGS)/func_timing.log
+	FUNC_RESUME=$(FUNC_RESULTS)/5_2_timing_drt.odb \
+	  FUNC_BASE_ODB=$(RESULTS)/6_final.odb FUNC_EDITS=$(FUNC_RESULTS)/touched_edits.tcl FUNC_RESULTS=$(FUNC_RESULTS) FUNC_REPORTS=$(FUNC_REPORTS) \
+	  FUNC_TOUCHED=$(FUNC_RESULTS)/touched.txt FUNC_CELLS=$(FUNC_RESULTS)/touched_cells.txt FUNC_SRAM_SLEW=$(FUNC_SRAM_SLEW) \
+	  openroad -exit -no_init -threads $(FUNC_TIMING_CORES) eco/func_eco.tcl > $(FUNC_LOGS)/func_timing_antennas.log 2>&1 || \
+	  { grep '^FUNC' $(FUNC_LOGS)/func_timing_antennas.log; exit 1; }
+	@grep '^FUNC' $(FUNC_LOGS)/func_timing_antennas.log
 
 # Fill, reports and GDS of the routed patch, by the flow's own steps
 func-gds:

@@ -1185,6 +1185,13 @@ if {$timing_repair} {
     stop "$violations router violations"
   }
   write_db $results/5_2_timing_drt.odb
+  note "written $results/5_2_timing_drt.odb"
+  # FUNC_TIMING_ONLY stops here; the antenna rounds then run in a session of
+  # their own, resumed from this database (make func-timing).
+  if {[info exists ::env(FUNC_TIMING_ONLY)]} {
+    close $report
+    exit 0
+  }
 }
 
 proc new_antennas {report} {
