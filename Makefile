@@ -367,6 +367,7 @@ signoff-eco: eco
 RELEASE_1_0_BASE_MD5 := ac7bc1ae3fb9b0fa8ef41c56a3e72039
 
 .PHONY: release-1.0-base release-1.0-check synth-1.1 func-eco func-patch func-route func-gds func-extract func-timing
+.PHONY: func-extract-2 func-timing-2
 
 release-1.0-base: final
 
@@ -410,6 +411,9 @@ func-eco: func-patch func-route
 	$(MAKE) --no-print-directory func-extract
 	$(MAKE) --no-print-directory func-timing
 	$(MAKE) --no-print-directory func-gds
+	$(MAKE) --no-print-directory func-extract-2
+	$(MAKE) --no-print-directory func-timing-2
+	$(MAKE) --no-print-directory func-gds
 
 # Extracted parasitics of the routed patch at each corner, by sign-off's own
 # extraction, for the timing repair
@@ -450,6 +454,34 @@ func-timing: kit
 	  { grep '^FUNC' $(FUNC_LOGS)/func_timing_antennas.log; exit 1; }
 	@grep '^FUNC' $(FUNC_LOGS)/func_timing_antennas.log
 
+# Second round of the timing repair, on the routed result of the first with
+# its own sign-off extraction: rerouting the first round's nets moved the
+# worst setup path by -0.11 ns in run 22, so this round works to 0.15 ns.
+# It starts from a copy of the first round's result (5_2_route_timed_1.odb)
+# and writes 5_2_timing_drt.odb and 5_2_route.odb again.
+FUNC_SPEF_2 := build/func/parasitics_2
+
+func-extract-2:
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -j 8 --out $(FUNC_SPEF_2) > build/func/extract_2.log 2>&1 || \
+	  { tail -5 build/func/extract_2.log; exit 1; }
+	@ls $(FUNC_SPEF_2)/parasitics/ss_100C_1v60.spef $(FUNC_SPEF_2)/parasitics/ff_n40C_1v95.spef
+
+func-timing-2: kit
+	@test -f $(FUNC_RESULTS)/5_2_route_timed_1.odb || cp $(FUNC_RESULTS)/5_2_route.odb $(FUNC_RESULTS)/5_2_route_timed_1.odb
+	FUNC_RESUME=$(FUNC_RESULTS)/5_2_route_timed_1.odb FUNC_TIMING_SPEF=$(FUNC_SPEF_2)/parasitics FUNC_TIMING_SDC=$(FUNC_TIMING_SDC) \
+	  FUNC_TIMING_NORTH_SDC=$(FUNC_TIMING_NORTH_SDC) FUNC_TIMING_ONLY=1 FUNC_SETUP_MARGIN=0.15 FUNC_SETUP_TARGET=0.15 \
+	  FUNC_BASE_ODB=$(RESULTS)/6_final.odb FUNC_EDITS=$(FUNC_RESULTS)/touched_edits.tcl FUNC_RESULTS=$(FUNC_RESULTS) FUNC_REPORTS=$(FUNC_REPORTS) \
+	  FUNC_TOUCHED=$(FUNC_RESULTS)/touched.txt FUNC_CELLS=$(FUNC_RESULTS)/touched_cells.txt FUNC_SRAM_SLEW=$(FUNC_SRAM_SLEW) \
+	  openroad -exit -no_init -threads $(FUNC_TIMING_CORES) eco/func_eco.tcl > $(FUNC_LOGS)/func_timing_2.log 2>&1 || \
+	  { grep '^FUNC' $(FUNC_LOGS)/func_timing_2.log; exit 1; }
+	@grep '^FUNC' $(FUNC_LOGS)/func_timing_2.log
+	FUNC_RESUME=$(FUNC_RESULTS)/5_2_timing_drt.odb \
+	  FUNC_BASE_ODB=$(RESULTS)/6_final.odb FUNC_EDITS=$(FUNC_RESULTS)/touched_edits.tcl FUNC_RESULTS=$(FUNC_RESULTS) FUNC_REPORTS=$(FUNC_REPORTS) \
+	  FUNC_TOUCHED=$(FUNC_RESULTS)/touched.txt FUNC_CELLS=$(FUNC_RESULTS)/touched_cells.txt FUNC_SRAM_SLEW=$(FUNC_SRAM_SLEW) \
+	  openroad -exit -no_init -threads $(FUNC_TIMING_CORES) eco/func_eco.tcl > $(FUNC_LOGS)/func_timing_2_antennas.log 2>&1 || \
+	  { grep '^FUNC' $(FUNC_LOGS)/func_timing_2_antennas.log; exit 1; }
+	@grep '^FUNC' $(FUNC_LOGS)/func_timing_2_antennas.log
+
 # Fill, reports and GDS of the routed patch, by the flow's own steps
 func-gds:
 	$(FUNC_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
@@ -469,7 +501,7 @@ func-patch: kit synth-1.1
 	@grep '^PATCH [^ ]' $(FUNC_LOGS)/func_patch.log
 
 func-route: kit
-	rm -f $(FUNC_RESULTS)/5_2_route_untimed.odb
+	rm -f $(FUNC_RESULTS)/5_2_route_untimed.odb $(FUNC_RESULTS)/5_2_route_timed_1.odb
 	FUNC_BASE_ODB=$(RESULTS)/6_final.odb FUNC_EDITS=$(FUNC_RESULTS)/touched_edits.tcl FUNC_RESULTS=$(FUNC_RESULTS) FUNC_REPORTS=$(FUNC_REPORTS) \
 	  FUNC_TOUCHED=$(FUNC_RESULTS)/touched.txt FUNC_CELLS=$(FUNC_RESULTS)/touched_cells.txt FUNC_SRAM_SLEW=$(FUNC_SRAM_SLEW) \
 	  openroad -exit -no_init -threads $(FUNC_CORES) eco/func_eco.tcl > $(FUNC_LOGS)/func_eco.log 2>&1 || \
