@@ -267,34 +267,37 @@ of its own, written and checked as in section 9, because the ECO changes
 the timing inside the block.
 
 The 1.1 base is a functional ECO on release 1.0's routed base, and the 1.1
-north revision is the I/O ECO of section 4 run on the 1.1 base. The state of
-each, and the run that signed it off, are listed in RELEASES.md. Run 17
-signed off the 1.1 base; the 1.1 north revision misses setup at the slow
-corner by 1.004 ns from ``adc_frame`` into ``SWAP_COUNT`` at its 6.0 ns
-budget for ``adc_*``, and is not signed off. Run 20 closed that budget
-(+0.156 ns) with a timing repair against both revisions' constraints, but
-its database failed the electrical check at the slow corner in both
-revisions, so no 1.1 database is signed off with the current stages.
-Release 1.1 is therefore not released, and an integrator who needs the
-north pins stays on release 1.0's north revision until it is.
+north revision is the I/O ECO of section 4 run on the 1.1 base. Both are
+signed off by run 22 (RELEASES.md lists the commit, the databases and the
+verdicts), so an integrator who needs the north pins can take release 1.1's
+north revision. Runs 17 and 20 built earlier 1.1 databases that are not the
+release.
 
-What changes for the integrator in the 1.1 base, from run 17:
+What changes for the integrator in release 1.1, from run 22:
 
 - Register map: ``SWAP_COUNT`` at word address 0x0008 (read-only, bits 15:0,
   a write is acknowledged and ignored), and ``ID`` reads 0x4C540101.
 - Timing at the pins: the same budgets, constraints and pin order. Inside
-  the block the worst setup at ss is +0.081 ns (1.0: +0.405 ns) and the
-  worst hold at ff +0.077 ns (1.0: +0.092 ns).
-- Clock: ``smp_clk`` insertion 3.369 ns and skew 0.522 ns at ss (1.0: 3.355
-  and 0.532 ns), 1.240 and 0.180 ns at ff; 3,774 sinks with the 17 new
-  flops. The clock-pin slew at tt is 148.3 ps (limit 150 ps).
+  the block the worst setup at ss is +0.150 ns (1.0: +0.405 ns) and the
+  worst hold at ff +0.0755 ns (1.0: +0.092 ns). The north revision meets
+  its 6.0 ns budget for ``adc_*`` and 6.3 ns for ``cor_*``, with +0.208 and
+  +0.931 ns at ss (``make eco-ports``; run 17: -1.004 ns from ``adc_frame``).
+- Clock: ``smp_clk`` insertion 3.373 ns and skew 0.528 ns at ss (1.0: 3.355
+  and 0.532 ns), 1.892 and 0.299 ns at tt, 1.242 and 0.184 ns at ff; 3,774
+  sinks with the 17 new flops. The clock-pin slew at tt is 148.8 ps (limit
+  150 ps).
+- SRAM inputs: no SRAM address, mask, data or select pin is over 0.5 ns at
+  any corner (worst 0.436 ns at ss), so SRAM setup and hold no longer rest
+  on slews far past the end of the SRAM views' tables (1.0: 69 pins over,
+  worst 1.237 ns).
 - Scan: the same eight chains and ports; chain 2 is 541 flops long, the
   other ``smp_clk`` chains 531 to 534, and the ``ctl_clk`` chain 86.
 - Power 136.9 mW at tt for the workload (1.0: 136.7 mW), on the same terms
-  as section 7.
-- Views: ``make views-base`` writes the 1.1 base's GDS, LEF, Liberty at the
-  three corners, SPEF, netlist and SDC into build/views/base, under the same
-  names as release 1.0's; the LEF's pins and the pin order are unchanged,
-  and the Liberty arcs change with the timing inside the block.
-- Until the 1.1 north revision is signed off, the figures of sections 1 to 9
-  are release 1.0's.
+  as section 7; static drop 0.063% on VDD.
+- Views: ``make views-base`` and ``make views-eco`` write each 1.1
+  revision's GDS, LEF, Liberty at the three corners, SPEF, netlist and SDC
+  into build/views/base and build/views/eco, under the same names as release
+  1.0's; the LEF's pins and the pin order are unchanged, and the Liberty
+  arcs change with the timing inside the block.
+- The figures of sections 1 to 9 are release 1.0's where this list does not
+  name a 1.1 figure.

@@ -556,7 +556,7 @@ the base floorplan before freeze (run 08). On the signed-off base it added,
 moved and resized no cell, and the ECO revision passed its sign-off (run 13).
 
 13.1 Logic revision 1.1
-----------------------
+-----------------------
 
 Release 1.1 adds the read-only register ``SWAP_COUNT`` (loure-tical interface
 specification, sections 3.4 and 5.3) and sets ``ID`` to 0x4C540101. The count
@@ -586,12 +586,18 @@ repair works: first against the base's constraints, then, for the paths from
 6.0 ns where the base's is 4.8 ns. The north revision starts from this
 database and its ECO changes only the ``cor_*`` nets, so those paths are the
 same wires in both. An SRAM input that resizing its driver cannot bring under
-0.45 ns gets a buffer of its own beside the net's driver (buf_8, or buf_16
-where the pin lies more than 600 um away), which drives that pin alone.
-Only the cells that the repair changed are legalized, and only their nets
-are routed again. Antenna repair (a diode where a rerouted net breaks the
-kit's ratio, then the routing of that net) follows each routing, before the
-timing repair so that the repair sees the diodes' load.
+0.45 ns gets a buffer of its own (buf_8), which drives that pin alone over
+a short wire: it is put 120 um from the pin on the line to the driver, and
+legalized into the nearest free site. Only the cells that the repair changed
+are legalized, and only their nets are routed again. Antenna repair (a diode
+where a rerouted net breaks the kit's ratio, then the routing of that net)
+follows each routing, before the timing repair so that the repair sees the
+diodes' load. Before the repair, the nets that the first routing guided by
+their pins' box are given guides along their routed wires, since a box
+makes the detailed router's repair of a fault on such a net search the
+whole box on one thread. A second round of the repair, on the routed
+result with its own extraction, works to 0.15 ns of setup slack, because
+rerouting the first round's nets moves the worst path by about 0.1 ns.
 
 The north revision of 1.1 is the I/O ECO of section 13, run on the 1.1 base.
 

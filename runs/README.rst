@@ -36,6 +36,8 @@ Run  Record                            Stage       WNS ns   TNS ns   Hold ns  Ov
 18   `<18_north_budget.rst>`_          1.1 repair  +0.12    n/a      +0.08    0         not run  not recorded
 19   `<18_north_budget.rst>`_          1.1 route   see rec  n/a      n/a      n/a       not run  not recorded
 20   `<20_repair_routing.rst>`_        1.1 final   +0.12    0.00     +0.08    0         0        381,608
+21   `<20_repair_routing.rst>`_        1.1 repair  +0.04    n/a      +0.08    0         not run  not recorded
+22   `<22_release_1_1.rst>`_           1.1 final   +0.15    0.00     +0.08    0         0        381,631
 ===  ================================  ==========  =======  =======  =======  ========  =======  ============
 
 Runs 01 and 02 placed a development netlist with the real ports and SRAMs,
@@ -75,6 +77,11 @@ OpenROAD's own extraction.
 Run 20 takes the repair of commit 09f7473 through routing on run 19's
 first routing; its figures are sign-off's for the 1.1 base of its try C,
 which failed ``electrical`` at ss in both revisions (record, section 4).
+Run 21 is the stage of commit 6346cf0 on the same first routing; its
+slacks are the stage's own before the repair's routing, which was stopped.
+Run 22 takes the committed stages from run 21's antenna rounds to both 1.1
+revisions signed off; its figures are sign-off's for the 1.1 base (release
+1.1, RELEASES.md), and its area is sign-off's cell area.
 
 2. Commands
 -----------

@@ -55,78 +55,63 @@ Both revisions are **signed off**.
 
 signoff/pending is empty: no target stands as a listed miss.
 
-## Release 1.1 (not released)
+## Release 1.1
 
 Logic revision 1.1 adds the read-only register `SWAP_COUNT` (0x0008), which
 counts the coefficient swaps performed, and sets `ID` to 0x4C540101
 (doc/interface.rst, sections 3.4 and 5.3; commit 59046b4). It reaches the
 layout as a functional ECO on release 1.0's routed base (doc/specification.rst,
-section 13.1), and the north revision of 1.1 is the I/O ECO on that. Run 17
-(runs/17_release_1_1.rst) built both and judged them:
+section 13.1), and the north revision of 1.1 is the I/O ECO on that. Run 22
+(runs/22_release_1_1.rst) took the committed ECO stages (commit f5eb4ec)
+from run 21's first routing to both revisions signed off:
 
-- 1.1 base: `signoff run signoff/loure_tical.toml --record` ended `SIGNOFF
-  PASS loure_tical: 30 passed; not applicable: rebuilt, levels, faults,
-  record`, and `--release` on the same database ended `SIGNOFF PASS loure_tical: 31 passed; not applicable: rebuilt, levels, faults` (`record` passed 19 items against runs/signoff.csv).
-- 1.1 north: `signoff run signoff/loure_tical_eco.toml --record` ended
-  `SIGNOFF FAIL loure_tical_eco: 29 passed; failed: slack`: setup at ss
-  -1.004 ns from `adc_frame` into `SWAP_COUNT` (13 endpoints), at the north
-  revision's 6.0 ns budget for `adc_*`. The row in signoff/pending lists it,
-  so the north revision of 1.1 is not signed off and `--release` was not run
-  on it. Its own checks passed apart from `sram-slew` (below).
-- Own checks on both: scan shift through all eight chains (3,822 flops),
-  the clock tree at every corner (1.1 base 3.369 / 0.522 ns at ss against
-  1.0's 3.355 / 0.532 ns), the floorplan check with the chains' spread set to
-  10 for the ECO's insertions, the four-state check, the ECO check and wire
-  comparison, and the views check (LEF 215 items, Liberty 836 arcs a corner,
-  0 misses), each with its fault failing as it must. `make sram-slew` misses
-  at ss in both: 2 of 511 SRAM inputs over 0.5 ns (worst 0.623 ns, against
-  69 pins and 1.237 ns in 1.0).
+- 1.1 base (6_final.odb MD5 a024d42c562770432a5e3acab26af9ad): `signoff run
+  signoff/loure_tical.toml --record` ended `SIGNOFF PASS loure_tical: 30
+  passed; not applicable: rebuilt, levels, faults, record`, and `--release`
+  on the same database `SIGNOFF PASS loure_tical: 31 passed; not
+  applicable: rebuilt, levels, faults`.
+- 1.1 north (6_final.odb MD5 230f8df6384abf7352cc0dbee72d4984):
+  `signoff run signoff/loure_tical_eco.toml --record` ended `SIGNOFF PASS
+  loure_tical_eco: 30 passed; not applicable: rebuilt, levels, faults,
+  record`, and `--release` `SIGNOFF PASS loure_tical_eco: 31 passed; not
+  applicable: rebuilt, levels, faults`. It meets its 6.0 ns budget for
+  `adc_*` with +0.208 ns at ss and its 6.3 ns for `cor_*` with +0.931 ns
+  (`make eco-ports`; run 17: -1.004 ns), and its I/O ECO changed no cell.
+- Own checks on both: scan shift through all eight chains (3,822 flops), the
+  clock tree at every corner (1.1 base 3.373 / 0.528 ns at ss against 1.0's
+  3.355 / 0.532 ns), `sram-slew` (no SRAM input over 0.5 ns at any corner;
+  worst 0.436 ns at ss, against 69 pins over and 1.237 ns in 1.0), the
+  floorplan check with the chains' spread set to 10 for the ECO's
+  insertions, the four-state check, the ECO check and wire comparison, and
+  the views check (LEF 215 items, Liberty 836 arcs a corner, 0 misses),
+  each with its fault failing as it must; `make signoff-base` and `make
+  signoff-eco` each exited 0.
 - The patch: 268 cells added and none removed (1% bound 539). With the
-  repair of the touched nets (57), the SRAM input slew (115 at global route,
-  8 drivers resized after extraction), 49 antenna diodes and the timing
-  repair (45 cells resized), sign-off counts 410 cells added (diodes aside),
-  57 resized, 28 moved and 0 removed: 544 against the 3% bound of 1,618.
-- Timing: setup +0.081 ns at ss (1.0: +0.405 ns), hold +0.077 ns at ff
-  (1.0: +0.092 ns). The worst path is the `ctl_clk` address crossing into
-  `result_q[10]`, through the read multiplexer that the patch joins.
+  repair of the touched nets and the SRAM input slew at global route, the
+  antenna diodes and both rounds of the timing repair, sign-off counts
+  `eco_cells_changed` 581 against the 3% bound of 1,618 (469 cells added,
+  62 resized, 54 moved, 0 removed, by the stage's count against the base).
+- Timing: setup +0.150 ns at ss (1.0: +0.405 ns), hold +0.0755 ns at ff
+  (1.0: +0.092 ns); the worst setup path is the `ctl_clk` address crossing
+  into `result_q[0]` through the read multiplexer that the patch joins. The
+  north revision meets its 6.0 ns budget for `adc_*` (run 17: -1.004 ns).
+- What made it close (runs 18 to 22): a timing repair against both
+  revisions' constraints with sign-off's extraction; antenna rounds ahead of
+  that repair, so that its slew step sees the diodes (run 20 failed
+  `electrical` without); the first routing's box guides replaced by guides
+  along the routed wires, so that the repair's routing converged in 44
+  minutes (run 21 was stopped after 33 minutes in one iteration); SRAM input
+  buffers that drive a short wire at the pin; and a second round of the
+  repair on the routed result, since rerouting the first round's nets cost
+  0.113 ns (-0.089 ns at sign-off before the second round).
 - The 1.0 base is rebuilt byte-identical from release/1.0 in a clean clone
-  (commit ef971fc, 56 minutes), and that clone's functional ECO reproduced
-  this run's first routed database byte for byte. `make signoff` from a
-  clean clone of the final commit has not been run.
+  (run 17, commit ef971fc, 56 minutes). `make signoff` from a clean clone of
+  the final commit has not been run: it takes about seven hours on this
+  machine (below).
 
-Commit e42db2b changes the functional ECO's timing repair so that the north
-revision can close: after the base's repair it reads the north revision's
-constraints and repairs the paths from `adc_*` against their 6.0 ns budget,
-and an SRAM input that driver sizing leaves over 0.45 ns gets a buffer
-beside its driver. Runs 18 to 20 took it through routing
-(runs/18_north_budget.rst, runs/20_repair_routing.rst):
-
-- In runs 18 and 19 the repair's detailed routing did not converge (429
-  faults after ten iterations; 16 faults held for six iterations).
-- Run 20 found the cause: the repaired nets were guided by their pins' box
-  on every layer, and once such a net was in a fault the router's
-  guide-tile iteration searched that box on one thread (54 minutes for one
-  iteration). With the global router's guides (commit 09f7473) the
-  repair's routing ended with no fault in 46 minutes, and three antenna
-  rounds cleared every new antenna.
-- Signed off with `--record` (and `--release` on the base), that database
-  met the north budget, +0.156 ns from `adc_frame` into `SWAP_COUNT` at ss
-  (run 17: -1.004 ns), and `slack` passed in both revisions. Both failed
-  `electrical` at ss, though: 11 pins over the 1.5 ns slew limit (worst
-  1.582 ns at `eco11_cell_232/A2`) and 2 over their capacitance limit
-  (worst 108.3 fF against 102.5 fF at `swap_count_q[5]/Q`), from the 48
-  antenna diodes that commit 229b2cd had moved after the repair. `make
-  sram-slew` found 4 SRAM inputs over 0.5 ns at ss (worst 0.647 ns): the
-  seven buffers beside far drivers did not help.
-- Commit 6346cf0 puts the antenna rounds back ahead of the sign-off
-  extraction and the repair, as in run 17, whose base passed `electrical`.
-  That stage (run 21) got through its antenna rounds and repair (+0.039 ns
-  at ss, +0.151 ns from `adc_*` at the north budget, before routing) and was
-  stopped with the session in the repair's routing, so no 1.1 database of
-  the committed stages exists.
-
-So the figures of release 1.1 below are still run 17's, its north revision
-is not signed off, and signoff/pending lists run 20's `electrical` misses.
+| 1.1 base, run 22 | 1.1 north, run 22 | Patch region, run 22 |
+|---|---|---|
+| ![Routed 1.1 base, run 22](runs/img/route_v11_base_run22.png) | ![Routed 1.1 north revision, run 22](runs/img/route_v11_north_run22.png) | ![Patch cells highlighted, 320 um across, run 22](runs/img/patch_routed_run22.png) |
 
 The review's findings on 1.0 are answered as follows:
 
@@ -142,7 +127,11 @@ The review's findings on 1.0 are answered as follows:
   the ECO's repair (eco/sram_slew.tcl at global route, then the timing
   repair's driver sizing with extracted parasitics) and judged by `make
   sram-slew` in both revisions' sign-off targets, while the constraints keep
-  the design-wide 1.5 ns. In 1.1, 2 pins remain over at ss (a listed miss).
+  the design-wide 1.5 ns. In the 1.1 base of run 22 no pin is over at any
+  corner (worst 0.436 ns at ss, 0.277 ns at tt, 0.198 ns at ff). That
+  repair's cells are counted apart from the patch's 268: 115 cells added or
+  resized at global route, then in the timing repair 8 drivers resized and
+  7 buffers added, each driving one pin over a short wire (runs 17 and 22).
 - Clock wires: the detailed router writes back every net, and on a net with
   a non-default rule it puts the rule marker on every path, the base's
   tapered pin-access paths too; that is the source of the 188 clock nets
@@ -152,8 +141,9 @@ The review's findings on 1.0 are answered as follows:
   byte-identical (`make eco-wires`: changed 57 port nets, 0 nets with the same pins, 0 clock nets). The functional ECO cannot:
   6 leaf nets gain the new flops as sinks, and the detailed router, clearing
   the patch region, rerouted 48 more clock leaf nets whose pins did not
-  change (`make func-wires`: 54 clock nets changed), besides 1,200 signal
-  nets; its 188 non-default-rule wires are byte-identical.
+  change (run 22, `make func-wires`: 54 clock nets changed, 1,231 nets with
+  unchanged pins rerouted), besides the changed nets; its 188
+  non-default-rule wires are byte-identical.
 
 ## Targets and results
 
@@ -202,22 +192,25 @@ twice, and the static drop is judged at that higher power. The standard cells dr
 the remaining 25.0 mW, 14.1 mW of it in the clock network (about 640 clock
 cells).
 
-Release 1.1, run 17 (runs/17_release_1_1.rst; ECO stages of commits 3a00031
-and bdc2a57, sign-off at commit bdc2a57). The 1.1 base is the
-functional ECO on run 15's base after its timing repair (6_final.odb MD5
-be1ea1a5c469e09e6343101ab8069aa0); the north revision is the I/O ECO on it.
-Where a row is not listed, it is release 1.0's or the same RTL's.
+Release 1.1, run 22 (runs/22_release_1_1.rst; ECO stages and sign-off at
+commit f5eb4ec). The 1.1 base is the functional ECO on release 1.0's base
+after both rounds of its timing repair (6_final.odb MD5
+a024d42c562770432a5e3acab26af9ad); the north revision is the I/O ECO on it
+(MD5 230f8df6384abf7352cc0dbee72d4984). Where a row is not listed, it is
+release 1.0's or the same RTL's.
 
-| Target | Specification | 1.1 base, run 17 | 1.1 north, run 17 |
+| Target | Specification | 1.1 base, run 22 | 1.1 north, run 22 |
 |---|---|---|---|
-| Sample clock, func, 12.121 ns | slack at least 0 | +0.081 ns setup at ss, +3.436 at tt, +4.027 at ff (sign-off) | **-1.004 ns at ss** (`adc_frame` into `SWAP_COUNT`), +2.361 at tt, +3.674 at ff, at the ECO budgets |
-| Hold, func | at least 0 | +0.077 ns at ff, +0.175 at tt, +0.448 at ss | +0.077 ns at ff, +0.175 at tt, +0.449 at ss |
-| Scan shift, 25 MHz | slack at least 0 | +14.54 ns setup at ss, +0.077 ns hold at ff; 3,822 flops in 8 chains (longest 541) | the same |
+| Sample clock, func, 12.121 ns | slack at least 0 | +0.150 ns setup at ss, +3.436 at tt, +4.027 at ff (sign-off) | +0.150 ns at ss, +2.843 at tt, +3.962 at ff, at the ECO budgets (sign-off) |
+| Hold, func | at least 0 | +0.0755 ns at ff, +0.173 at tt, +0.448 at ss | +0.0755 ns at ff, +0.173 at tt, +0.449 at ss |
+| Scan shift, 25 MHz | slack at least 0 | +14.54 ns setup at ss, +0.0755 ns hold at ff; 3,822 flops in 8 chains (longest 541) | the same chains |
+| Port budgets | base 4.8 / 4.8 ns; north `adc_*` 6.0 ns in, `cor_*` 6.3 ns out | met; the worst slack lies inside the block | `adc_*` +0.208 ns, `cor_*` +0.931 ns at ss, TNS 0; hold +0.268 / +0.524 ns at ff (`make eco-ports`) |
 | Functional patch | at most 1% of 53,945 (539) added, removed, moved or resized | 268 added, 0 removed | the same cells |
-| ECO changes, all | at most 3% (1,618) | `eco_cells_changed` 544: 410 added (diodes aside), 57 resized, 28 moved, 0 removed | 0 cells; 57 port nets rerouted |
-| `smp_clk` insertion / skew | 3.5 / 0.6 ns at every corner | 3.369 / 0.522 ns at ss, 1.889 / 0.295 at tt, 1.240 / 0.180 at ff | the same |
-| Clock-pin slew at tt | 150 ps | 148.3 ps, no pin over | 148.3 ps |
-| SRAM input slew (own bound) | 0.5 ns | **2 of 511 over at ss** (worst 0.623 ns); none over at tt and ff | the same |
+| ECO changes, all | at most 3% (1,618) | `eco_cells_changed` 581: 469 added (268 of the patch), 62 resized, 54 moved, 0 removed | 0 cells; 57 port nets rerouted |
+| `smp_clk` insertion / skew | 3.5 / 0.6 ns at every corner | 3.373 / 0.528 ns at ss, 1.892 / 0.299 at tt, 1.242 / 0.184 at ff | the same: 3.373 / 0.528 ns at ss, 1.892 / 0.299 at tt, 1.242 / 0.184 at ff |
+| Clock-pin slew at tt | 150 ps | 148.8 ps, no pin over | 148.8 ps, no pin over |
+| Slew and capacitance | Liberty limits | no pin over at any corner | no pin over at any corner |
+| SRAM input slew (own bound) | 0.5 ns | none over at any corner (worst 0.436 ns at ss) | the same: none over (worst 0.436 ns at ss) |
 | Power, workload at tt | about 112 mW | 136.9 mW | 136.9 mW |
 | Static IR drop | 3% per rail | 0.063% | 0.063% |
 | Views | as for 1.0 | `make views-check-base`: LEF 215 items, Liberty 836 arcs a corner, 0 misses | `make views-check-eco`: LEF 215 items, Liberty 836 arcs a corner, 0 misses |
@@ -226,18 +219,25 @@ Where a row is not listed, it is release 1.0's or the same RTL's.
 
 Closed:
 - Release 1.0, listed in RELEASES.md.
-- CI under 20 minutes: 16 min 53 s from a clean clone of commit 229b2cd
-  and 16 min 7 s at commit 8f8afc9 (run 20), with the checks on the placed
-  database side by side.
-- The routing of the functional ECO's timing repair converges (run 20: no
-  fault after 46 minutes, three antenna rounds clean), once the repaired
-  nets keep the global router's guides.
+- Release 1.1 (run 22, RELEASES.md): the 1.1 base and the 1.1 north
+  revision each signed off with `--record` and `--release`, with every own
+  check and view check passing, from the committed ECO stages run as
+  separate targets (not from a clean `make signoff`, open below).
+- SRAM input slew: no SRAM input over 0.5 ns at any corner in either 1.1
+  revision (worst 0.436 ns at ss), with each buffered pin driven over a
+  short wire (run 22).
+- The electrical misses of run 20 (signoff/pending is empty again).
+- CI under 20 minutes: 18 min 9 s from a clean clone of commit f5eb4ec
+  with an empty HOME, beside run 22's sign-off runs; 16 min 53 s at commit
+  229b2cd and 16 min 7 s at 8f8afc9 (run 20).
+- The routing of the functional ECO's timing repair converges: 44 minutes
+  with no fault in run 22, once the first routing's box guides are
+  replaced by guides along the routed wires (eco/wire_guides.py); the
+  guide-tile iterations that took over 33 minutes in run 21 took under a
+  minute each.
 - The 1.1 RTL with its bench, model, mutants and coverage; the functional
-  patch's netlist proved against the 1.1 netlist and RTL (run 16).
-- The 1.1 base: the functional ECO on release 1.0's routed base, routed,
-  timing-repaired and signed off (run 17: `SIGNOFF PASS loure_tical: 30
-  passed`), with its own checks and views passing apart from `sram-slew`
-  (open, below).
+  patch's netlist proved against the 1.1 netlist and RTL (run 16), and
+  sign-off's `equiv` and `rtl` on both 1.1 databases (run 22).
 - Release 1.0's base rebuilt byte-identical from release/1.0 in a clean
   clone of commit ef971fc, whose functional ECO also gave run 17's first
   routed database byte for byte.
@@ -274,47 +274,39 @@ Closed:
   release, is outside the specification and is not simulated.
 
 Open:
-- Release 1.1 is not signed off. Run 17's north revision missed setup at
-  ss by 1.004 ns from `adc_frame` into `SWAP_COUNT`. Run 20's repair met
-  that budget (+0.156 ns), but its database failed `electrical` at ss in
-  both revisions (11 pins over the 1.5 ns slew limit, worst 1.582 ns; 2
-  over their capacitance limit, worst 108.3 fF against 102.5 fF), from
-  antenna diodes added after the repair (signoff/pending). Commit 6346cf0
-  puts the antenna rounds back ahead of the repair; that stage (run 21) was
-  stopped in the repair's routing, after 33 minutes in one guide-tile
-  iteration, and has not been run to sign-off (runs/20_repair_routing.rst).
-- `make sram-slew` misses at ss: 2 of 511 SRAM inputs over 0.5 ns in run 17
-  (worst 0.623 ns), 4 in run 20 (worst 0.647 ns at `u_averager/u_mem0`
-  `din0[9]`). Release 1.0 had 69 pins over, the worst 1.237 ns. The buffers
-  that commit e42db2b puts beside the drivers of these pins made them worse
-  in run 20 (`din0[9]` 0.494 to 0.647 ns): each pin was already driven
-  alone over a two-pin net of about 800 um, so the new `buf_8` only became
-  a weaker driver of the same wire. Cutting the wire was not tried.
-- In later detailed routings of the functional ECO (antenna rounds, the
-  repair), a net that still carries the first routing's box guide (up to
-  800 by 460 um on five layers) makes a guide-tile iteration search that box
-  on one thread: 54 minutes in run 20 try B's repair routing, 29
-  minutes in run 21's first antenna round, 37 minutes in run 19's. The repair's own
-  nets no longer get boxes (commit 09f7473); the first routing's boxes are
-  kept, since its routing needs them.
-- The functional ECO's detailed router rerouted 1,248 nets whose pins did
-  not change, 48 of them clock leaf nets (`make func-wires`), while clearing
-  the crowded patch region; only the 188 non-default-rule nets are held.
-  So "only the nets whose pins changed are rerouted" is not met.
-- The clock-pin slew at tt is 148.3 ps in 1.1 against 150 ps (1.0: 105.2
+- `make signoff` from a clean clone of the final commit has not been run
+  to its end, so release 1.1 rests on its stages run as separate targets
+  and stage calls (run 22), and release 1.0's base rebuilt byte-identical
+  in a clean clone (runs 17 and 19). From the step times the whole target
+  takes about seven hours on this machine, more than a session holds: the
+  rebuild of 1.0's base 56 to 71 minutes (runs 17 and 19), the patch's
+  first detailed routing 153 minutes (run 19; its optimization iterations
+  from the 10th to the 16th ran 8 to 24 minutes each, nearly all on one
+  thread), the antenna rounds
+  about 40, the first timing round 50, the second 10, fills, GDS and
+  extractions about 25, and the sign-off of both revisions about 75. The
+  first routing is the step to shorten; it was not worked on.
+- The timing repair's routing, with guides along the wires, ran its
+  optimization iterations from the 9th to the 12th for 5 to 7 minutes each
+  on one thread (run 22), slower than with the global router's guides
+  (run 20, try C); the cause in the router was not found.
+- The first timing round leaves the slack that rerouting changes: 0.113 ns
+  was lost between the repair's estimate and sign-off in run 22, which the
+  second round made up. The second round reroutes its own few nets (8 in
+  run 22) after its estimate, and sign-off then read +0.150 ns against the
+  estimate's +0.150 ns; there is no third check of that step inside the
+  stage.
+- The functional ECO's detailed router rerouted 1,231 nets whose pins did
+  not change, 48 of them clock leaf nets (run 22, `make func-wires`), while
+  clearing the crowded patch region; only the 188 non-default-rule nets are
+  held. So "only the nets whose pins changed are rerouted" is not met.
+- The clock-pin slew at tt is 148.8 ps in 1.1 against 150 ps (1.0: 105.2
   ps), at the new flop `swap_count_q[2]`: 9 of the 17 new flops joined one
   leaf net (11 to 20 sinks), since the stage picks each flop's leaf net by
   distance alone.
 - The functional ECO inserts 10 of its 17 flops into chain 2 (541 flops,
   the others 531 to 534); the floorplan check allows a spread of 10 for the
   1.1 revisions.
-- `make signoff` from a clean clone of the final commit has not been run
-  to its end. Run 19 (clean clone of dc187a2) rebuilt release 1.0's base
-  byte-identical in 71 minutes and the patch's first detailed routing
-  byte-identical to run 17's in 153 minutes (run 17: 80), and was ended with
-  the session in the antenna rounds. From run 19's and run 20's step times
-  the whole target takes about seven hours on this machine (the first
-  routing 153 minutes, the timing stage 72), more than a session holds.
 - The bench's check of a read in the swap cycle rests on two readings that
   the ports cannot show: that an access executing in cycle x changes the
   pending flag from x+1, and that a read and a write launched alike execute
@@ -379,7 +371,11 @@ GDS and compares it with the release database (`release-1.0-check`), makes
 the 1.1 base by the functional ECO on it (`func-eco`: `synth-1.1`,
 `func-patch`, `func-route`, the flow's fill and GDS steps, `func-extract`
 for sign-off's parasitics of that database, `func-timing` for the timing
-repair and its routing, and the fill and GDS steps again), and then runs
+repair and its routing (eco/wire_guides.py first replaces the first
+routing's box guides, and the antenna rounds after the repair run in a
+second session), the fill and GDS steps again, `func-extract-2` and
+`func-timing-2` for the second round of the repair on the routed result,
+and the fill and GDS steps once more), and then runs
 `signoff-base` and `signoff-eco` side by side. `signoff-base` is `signoff run` on the 1.1 base, the own checks (`scan-shift`,
 `clock-tree`, `fourstate`, `fill-map-fault`, `sram-slew` and their faults,
 `func-wires`, `patch-timing`, `check-floorplan`), and the base's views with
@@ -388,17 +384,19 @@ base, its sign-off, the ECO check and its fault, the wire comparison
 (`eco-wires`), the clock tree at each corner, the scan shift, the SRAM
 slew, the floorplan check with the `cor_*` pins on the north edge, and its
 views with their check. Any miss makes it exit non-zero. It has not been
-run end to end in this form: runs 17 and 20 ran its steps as separate
-targets (run 20: `func-gds`, `func-extract`, the timing stage, `func-gds`,
-then `signoff-base` and `signoff-eco`), and run 19, from a clean clone of
+run end to end in this form: runs 17, 20 and 22 ran its steps as separate
+targets and stage calls (run 22: the timing stage's two sessions,
+`func-gds`, `func-extract-2`, `func-timing-2`, `func-gds`, then
+`signoff-base` and `signoff-eco`), and run 19, from a clean clone of
 dc187a2, was ended with the session in `func-route`'s antenna rounds after
 about 5 h 45 min. Run 20 found that the two sign-off targets, run side by
 side, ran the flow's own steps side by side too; commit 2bf77c5 keeps
 those steps in order. Release 1.0's `make signoff`, which built and judged
 the two 1.0 revisions, took 2 h 39 min from a clean clone of commit 28a49b6
-(run 14) and 2 h 52 min at commit 5a5ff80 (run 15); both exited 0. In run 20
-the timing stage took 72 minutes, the fill and GDS 5, and each revision's
-sign-off target about an hour beside the other.
+(run 14) and 2 h 52 min at commit 5a5ff80 (run 15); both exited 0. In run 22
+the first timing round took 56 minutes (repair and routing 50, antenna
+session 6), the second round with its extraction 10, each fill and GDS 5,
+and each revision's sign-off target about an hour beside the other.
 `SIGNOFF_FLAGS=--record` records the figures. Other targets: `make place`,
 `make cts`, `make route`, `make final`, `make eco`, `make eco-wires`, `make
 views`, `make views-check`, `make eco-ports`, `make gate-proof`, `make
