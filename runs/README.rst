@@ -38,6 +38,7 @@ Run  Record                            Stage       WNS ns   TNS ns   Hold ns  Ov
 20   `<20_repair_routing.rst>`_        1.1 final   +0.12    0.00     +0.08    0         0        381,608
 21   `<20_repair_routing.rst>`_        1.1 repair  +0.04    n/a      +0.08    0         not run  not recorded
 22   `<22_release_1_1.rst>`_           1.1 final   +0.15    0.00     +0.08    0         0        381,631
+23   `<23_first_routing_trial.rst>`_   1.1 trial   not run  n/a      n/a      0         not run  not recorded
 ===  ================================  ==========  =======  =======  =======  ========  =======  ============
 
 Runs 01 and 02 placed a development netlist with the real ports and SRAMs,
@@ -82,6 +83,8 @@ slacks are the stage's own before the repair's routing, which was stopped.
 Run 22 takes the committed stages from run 21's antenna rounds to both 1.1
 revisions signed off; its figures are sign-off's for the 1.1 base (release
 1.1, RELEASES.md), and its area is sign-off's cell area.
+Run 23 is a trial of the functional ECO's first routing without box
+guides, with a local change that is not committed; it was not timed.
 
 2. Commands
 -----------

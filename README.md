@@ -248,8 +248,10 @@ Closed:
   (run 13), each with its own checks and views; both again from one clean
   `make signoff` (run 14, commit 28a49b6, release 1.0 in RELEASES.md).
 - The interface specification, the specification, the review table and the
-  integration notes (doc/), with the figures of runs 12 and 13. RTL freeze
-  at commit a4fc895; the ECO changes no RTL.
+  integration notes (doc/), with the figures of runs 12 and 13 for release
+  1.0 and of run 22 for release 1.1 (integration notes, section 10). RTL
+  freeze at commit a4fc895; the one RTL change since is release 1.1's
+  interface change (commit 59046b4), and the I/O ECO changes no RTL.
 - The RTL at full size: six units, 16 multipliers at TAPS = 4, nine SRAMs.
 - The bit-exact reference model and its generated cases (model/, tests/cases/).
 - The testbench: twelve runs, which pass on RTL and, in gate-level
@@ -285,7 +287,11 @@ Open:
   thread), the antenna rounds
   about 40, the first timing round 50, the second 10, fills, GDS and
   extractions about 25, and the sign-off of both revisions about 75. The
-  first routing is the step to shorten; it was not worked on.
+  first routing is the step to shorten: a trial without the box guides
+  that the stage gives far-routed patch nets (run 23,
+  runs/23_first_routing_trial.rst, a local change, not committed) routed
+  with no fault in 61.5 minutes and its first antenna round in about 5,
+  but its timing was not judged, so the flow still uses the boxes.
 - The timing repair's routing, with guides along the wires, ran its
   optimization iterations from the 9th to the 12th for 5 to 7 minutes each
   on one thread (run 22), slower than with the global router's guides
