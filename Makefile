@@ -427,8 +427,9 @@ func-extract:
 # Timing repair of the routed patch with those parasitics and the sign-off
 # constraints: only ECO cells are resized and buffers added, then their nets
 # are routed again. It starts from the first routing's database, kept as
-# 5_2_route_untimed.odb, whose box guides eco/wire_guides.py first replaces
-# by guides along the routed wires (5_2_route_guided.odb), and writes
+# 5_2_route_untimed.odb, in which eco/wire_guides.py first replaces any box
+# guides (given by the first routing up to run 22) by guides along the routed
+# wires (5_2_route_guided.odb; with none, a copy), and writes
 # 5_2_route.odb again. The repair and its routing end in 5_2_timing_drt.odb,
 # and the antenna rounds that follow run in a second session resumed from it,
 # so that each can be restarted. Its routing runs on
@@ -437,7 +438,7 @@ FUNC_TIMING_CORES ?= 8
 
 func-timing: kit
 	@test -f $(FUNC_RESULTS)/5_2_route_untimed.odb || cp $(FUNC_RESULTS)/5_2_route.odb $(FUNC_RESULTS)/5_2_route_untimed.odb
-	openroad -exit -no_init -python eco/wire_guides.py --odb $(FUNC_RESULTS)/5_2_route_untimed.odb \
+	openroad -exit -no_init -python eco/wire_guides.py --allow-none --odb $(FUNC_RESULTS)/5_2_route_untimed.odb \
 	  --out $(FUNC_RESULTS)/5_2_route_guided.odb 2>&1 | grep -v '^swig/python detected a memory leak' > $(FUNC_LOGS)/wire_guides.log; \
 	  grep '^GUIDES [0-9]' $(FUNC_LOGS)/wire_guides.log || { tail -5 $(FUNC_LOGS)/wire_guides.log; exit 1; }
 	FUNC_RESUME=$(FUNC_RESULTS)/5_2_route_guided.odb FUNC_TIMING_SPEF=$(FUNC_TIMING_SPEF) FUNC_TIMING_SDC=$(FUNC_TIMING_SDC) \

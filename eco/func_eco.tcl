@@ -152,62 +152,8 @@ proc mark_for_routing {nets} {
   }
 }
 
-proc straighten_guides {nets} {
-  set tech [ord::get_db_tech]
-  set replaced 0
-  foreach net $nets {
-    set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
-    foreach iterm [$net getITerms] {
-      set box [[$iterm getInst] getBBox]
-      set x0 [expr {min($x0, [$box xMin])}]
-      set y0 [expr {min($y0, [$box yMin])}]
-      set x1 [expr {max($x1, [$box xMax])}]
-      set y1 [expr {max($y1, [$box yMax])}]
-    }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      set x0 [expr {min($x0, [$box xMin])}]
-      set y0 [expr {min($y0, [$box yMin])}]
-      set x1 [expr {max($x1, [$box xMax])}]
-      set y1 [expr {max($y1, [$box yMax])}]
-    }
-    if {$x1 < $x0} {
-      continue
-    }
-    set x0 [expr {int($x0) - $::guide_margin}]
-    set y0 [expr {int($y0) - $::guide_margin}]
-    set x1 [expr {int($x1) + $::guide_margin}]
-    set y1 [expr {int($y1) + $::guide_margin}]
-    set inside 1
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      if {[$box xMin] < $x0 || [$box yMin] < $y0 || [$box xMax] > $x1 || [$box yMax] > $y1} {
-        set inside 0
-        break
-      }
-    }
-    if {$inside} {
-      continue
-    }
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-    }
-    set layers $::guide_layers
-    for {set i 0} {$i < [llength $layers]} {incr i} {
-      set layer [$tech findLayer [lindex $layers $i]]
-      set via [$tech findLayer [lindex $layers [expr {min($i + 1, [llength $layers] - 1)}]]]
-      set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0]
-      if {$i == 0} {
-        $guide setIsConnectedToTerm 1
-      }
-    }
-    incr replaced
-  }
-  return $replaced
-}
-
-# Nets whose guides are one box, the same on every layer, as
-# straighten_guides writes them. A net of the global router confined to one
+# Nets whose guides are one box, the same on every layer, as this stage gave
+# them up to run 22. A net of the global router confined to one
 # gcell has guides smaller than the margin on each side, and is left out.
 proc boxed_nets {} {
   set found {}
@@ -528,7 +474,10 @@ if {!$resume} {
     note "wires of [llength $restored] base nets that the router took put back [lrange $restored 0 4]"
     source [string map {_edits.tcl _late_edits.tcl} $edits]
   }
-  note "guides of [straighten_guides $touched] touched nets replaced by their pins' box"
+  # The touched nets keep the global router's guides. Up to run 22 this
+  # stage gave the nets that the global router sent far round their pins'
+  # box on every layer instead; with those boxes the first detailed routing
+  # took 153 minutes (run 19), and without them 61.5 (run 23).
 
   # ----------------------------------------------------------------------------
   # Timing of the patch
@@ -610,7 +559,6 @@ if {!$resume} {
   incremental_route "second incremental route"
   set restored [restore_wires]
   note "wires of [llength $restored] base nets that the router took put back [lrange $restored 0 4]"
-  note "guides of [straighten_guides $touched] touched nets replaced by their pins' box"
 
   estimate_parasitics -placement
   patch_timing routed_globally

@@ -2,13 +2,16 @@
 # wire_guides.py   routing guides along the routed wires of box-guided nets
 # ============================================================================
 #
-# The functional ECO's first routing guides each touched net by its pins' box
-# on every routing layer (straighten_guides in eco/func_eco.tcl). Once routed,
+# Up to run 22 the functional ECO's first routing guided some touched nets by
+# their pins' box on every routing layer (eco/func_eco.tcl). Once routed,
 # such a net keeps that box, and when a later routing puts the net in a fault,
 # the router's guide-tile iterations search the whole box on one thread (over
 # 33 minutes in one iteration in run 21). Before the timing repair, each such
 # net is given guides along its routed wires and pins instead, grown by a
 # margin, and the database is written again. Run with openroad -python.
+# The first routing now keeps the global router's guides, so the timing stage
+# runs this with --allow-none: a database of an earlier run still has its
+# boxes replaced, and any other is written again unchanged.
 import argparse
 import sys
 
