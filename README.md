@@ -287,11 +287,14 @@ Open:
   thread), the antenna rounds
   about 40, the first timing round 50, the second 10, fills, GDS and
   extractions about 25, and the sign-off of both revisions about 75. The
-  first routing is the step to shorten: a trial without the box guides
-  that the stage gives far-routed patch nets (run 23,
-  runs/23_first_routing_trial.rst, a local change, not committed) routed
-  with no fault in 61.5 minutes and its first antenna round in about 5,
-  but its timing was not judged, so the flow still uses the boxes.
+  first routing was the step to shorten: a trial without the box guides
+  that the stage gave far-routed patch nets (run 23,
+  runs/23_first_routing_trial.rst) routed with no fault in 61.5 minutes
+  and its first antenna round in about 5. Commit b5eaac0 takes that change
+  into the flow (the touched nets keep the global router's guides), so the
+  1.1 base that the flow now builds is a new layout of the same 1.1 netlist,
+  not release 1.1's database; its timing and sign-off are run 24's, in a
+  clean clone of b5eaac0.
 - The timing repair's routing, with guides along the wires, ran its
   optimization iterations from the 9th to the 12th for 5 to 7 minutes each
   on one thread (run 22), slower than with the global router's guides

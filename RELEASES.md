@@ -31,9 +31,12 @@ off). They are not release 1.1.
 Runs 18 to 21 (runs/18_north_budget.rst, runs/20_repair_routing.rst) led
 to release 1.1 without making it: run 20's database met the north budget
 but failed `electrical` (6_final.odb MD5 3a7c0d19372b9f9aca1daaeeefbca242),
-and run 21 was stopped in the repair's routing. Commits after f5eb4ec
-change records and documents only, not the design, the flow or the
-constraints.
+and run 21 was stopped in the repair's routing. Commits after f5eb4ec up
+to c6275e3 change records and documents only. Commit b5eaac0 changes the
+functional ECO's first routing (the touched nets keep the global router's
+guides), so the flow at b5eaac0 and later builds a 1.1 layout that differs
+from release 1.1's databases above; the RTL, the netlist and the
+constraints are unchanged.
 
 The 1.0 RTL is kept in release/1.0/rtl, so that the 1.0 base can be built
 again from any later commit (`make release-1.0-base`).
