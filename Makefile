@@ -281,7 +281,7 @@ ECO_CORES   ?= 4
 ECO_ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ECO_WORK) \
            KIT_DIR=$(FLOW_WORK)/kit NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco PRE_FILLCELL_TCL=
 
-.PHONY: eco eco-check eco-check-fault eco-ports signoff-eco eco-wires func-wires
+.PHONY: eco eco-check eco-check-fault eco-ports signoff-eco signoff-eco-run signoff-eco-own eco-wires func-wires
 
 eco: kit
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
@@ -338,25 +338,34 @@ SIGNOFF_ECO_CONFIG := signoff/loure_tical_eco.toml
 SIGNOFF_ECO_OUT    := build/signoff/loure_tical_eco
 
 signoff-eco: eco
+	@$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-eco-run signoff-eco-own
+
+# The sign-off run and the checks that read its parasitics, in order
+signoff-eco-run:
 	@status=0; \
 	signoff run $(SIGNOFF_ECO_CONFIG) -D base=$(ECO_BASE) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT) || status=1; \
-	for target in eco-check eco-check-fault eco-wires; do \
-	  $(MAKE) --no-print-directory $$target || { echo "MISS $$target"; status=1; }; \
-	done; \
 	mkdir -p build/eco/clock; \
 	for corner in $(CLOCK_CORNERS); do \
 	  CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_CORNER=$$corner CLOCK_SPEF=$(SIGNOFF_ECO_OUT)/parasitics/$$corner.spef \
 	    openroad -exit -no_init -threads 4 scripts/clock_tree_check.tcl > build/eco/clock/$$corner.log 2>&1 || status=1; \
 	  grep -A2 '^CLOCK' build/eco/clock/$$corner.log || { echo "CLOCK FAIL $$corner: no verdict"; status=1; }; \
 	done; \
-	bash scripts/scan_shift.sh $(ECO_RESULTS)/6_final.odb build/eco/scan || { echo "MISS scan-shift"; status=1; }; \
 	$(MAKE) --no-print-directory sram-slew SRAM_SLEW_ODB=$(ECO_RESULTS)/6_final.odb SRAM_SLEW_SPEF_DIR=$(SIGNOFF_ECO_OUT)/parasitics \
 	    SRAM_SLEW_SDC=eco/func.sdc SRAM_SLEW_OUT=build/eco/sramslew || { echo "MISS sram-slew"; status=1; }; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SYNTH=$(SYNTH_1_1_ODB) \
-	    CHECK_COR_SIDE=north CHECK_CHAIN_SPREAD=10 || { echo "MISS check-floorplan"; status=1; }; \
 	for target in views-eco views-check-eco; do \
 	  $(MAKE) --no-print-directory $$target || { echo "MISS $$target"; status=1; }; \
 	done; \
+	exit $$status
+
+# The checks that read only the databases, beside the sign-off run
+signoff-eco-own:
+	@status=0; \
+	for target in eco-check eco-check-fault eco-wires; do \
+	  $(MAKE) --no-print-directory $$target || { echo "MISS $$target"; status=1; }; \
+	done; \
+	bash scripts/scan_shift.sh $(ECO_RESULTS)/6_final.odb build/eco/scan || { echo "MISS scan-shift"; status=1; }; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SYNTH=$(SYNTH_1_1_ODB) \
+	    CHECK_COR_SIDE=north CHECK_CHAIN_SPREAD=10 || { echo "MISS check-floorplan"; status=1; }; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -458,7 +467,9 @@ func-timing: kit
 # Second round of the timing repair, on the routed result of the first with
 # its own sign-off extraction: rerouting the first round's nets moved the
 # worst setup path by -0.11 ns in run 22, so this round works to 0.15 ns.
-# It starts from a copy of the first round's result (5_2_route_timed_1.odb)
+# It starts from a copy of the first round's result (5_2_route_timed_1.odb),
+# in which eco/wire_guides.py replaces the box guides of any net that the
+# first round routed again within its pins' box (5_2_route_guided_2.odb),
 # and writes 5_2_timing_drt.odb and 5_2_route.odb again.
 FUNC_SPEF_2 := build/func/parasitics_2
 
@@ -469,7 +480,10 @@ func-extract-2:
 
 func-timing-2: kit
 	@test -f $(FUNC_RESULTS)/5_2_route_timed_1.odb || cp $(FUNC_RESULTS)/5_2_route.odb $(FUNC_RESULTS)/5_2_route_timed_1.odb
-	FUNC_RESUME=$(FUNC_RESULTS)/5_2_route_timed_1.odb FUNC_TIMING_SPEF=$(FUNC_SPEF_2)/parasitics FUNC_TIMING_SDC=$(FUNC_TIMING_SDC) \
+	openroad -exit -no_init -python eco/wire_guides.py --allow-none --odb $(FUNC_RESULTS)/5_2_route_timed_1.odb \
+	  --out $(FUNC_RESULTS)/5_2_route_guided_2.odb 2>&1 | grep -v '^swig/python detected a memory leak' > $(FUNC_LOGS)/wire_guides_2.log; \
+	  grep '^GUIDES [0-9]' $(FUNC_LOGS)/wire_guides_2.log || { tail -5 $(FUNC_LOGS)/wire_guides_2.log; exit 1; }
+	FUNC_RESUME=$(FUNC_RESULTS)/5_2_route_guided_2.odb FUNC_TIMING_SPEF=$(FUNC_SPEF_2)/parasitics FUNC_TIMING_SDC=$(FUNC_TIMING_SDC) \
 	  FUNC_TIMING_NORTH_SDC=$(FUNC_TIMING_NORTH_SDC) FUNC_TIMING_ONLY=1 FUNC_SETUP_MARGIN=0.15 FUNC_SETUP_TARGET=0.15 \
 	  FUNC_BASE_ODB=$(RESULTS)/6_final.odb FUNC_EDITS=$(FUNC_RESULTS)/touched_edits.tcl FUNC_RESULTS=$(FUNC_RESULTS) FUNC_REPORTS=$(FUNC_REPORTS) \
 	  FUNC_TOUCHED=$(FUNC_RESULTS)/touched.txt FUNC_CELLS=$(FUNC_RESULTS)/touched_cells.txt FUNC_SRAM_SLEW=$(FUNC_SRAM_SLEW) \
@@ -629,9 +643,13 @@ early:
 # side, each writing its own folders. A failing step does not stop the others.
 SIGNOFF_OUT   := build/signoff/loure_tical
 SIGNOFF_FLAGS ?=
-SIGNOFF_OWN := scan-shift scan-shift-fault clock-tree clock-tree-fault \
-               fourstate fourstate-fault fill-map-fault sram-slew sram-slew-fault func-wires patch-timing
+# Own checks that read sign-off's parasitics run after it; the others run
+# beside it.
+SIGNOFF_OWN_SPEF := clock-tree sram-slew sram-slew-fault patch-timing
+SIGNOFF_OWN_FREE := scan-shift scan-shift-fault clock-tree-fault fourstate fourstate-fault fill-map-fault func-wires
 SIGNOFF_VIEWS := views-base views-check-base views-check-fault
+
+.PHONY: signoff-base signoff-base-run signoff-base-own
 
 signoff: final
 	@status=0; \
@@ -643,17 +661,27 @@ signoff: final
 # Sign-off of the 1.1 base as it stands in build/, then its own checks and
 # views; `make signoff` runs it after the functional ECO.
 signoff-base:
+	@$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-base-run signoff-base-own
+
+signoff-base-run:
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	for target in $(SIGNOFF_OWN); do \
+	for target in $(SIGNOFF_OWN_SPEF); do \
 	  $(MAKE) --no-print-directory $$target CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || { echo "MISS $$target"; status=1; }; \
+	done; \
+	for target in $(SIGNOFF_VIEWS); do \
+	  $(MAKE) --no-print-directory $$target || { echo "MISS $$target"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-base-own:
+	@status=0; \
+	for target in $(SIGNOFF_OWN_FREE); do \
+	  $(MAKE) --no-print-directory $$target || { echo "MISS $$target"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FUNC_RESULTS)/6_final.odb CHECK_SYNTH=$(SYNTH_1_1_ODB) \
 	    CHECK_CHAIN_SPREAD=10 || { echo "MISS check-floorplan"; status=1; }; \
 	$(MAKE) --no-print-directory check-floorplan-fault CHECK_ODB=$(RESULTS)/3_place.odb || { echo "MISS check-floorplan-fault"; status=1; }; \
-	for target in $(SIGNOFF_VIEWS); do \
-	  $(MAKE) --no-print-directory $$target || { echo "MISS $$target"; status=1; }; \
-	done; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
