@@ -39,6 +39,10 @@ Run  Record                            Stage       WNS ns   TNS ns   Hold ns  Ov
 21   `<20_repair_routing.rst>`_        1.1 repair  +0.04    n/a      +0.08    0         not run  not recorded
 22   `<22_release_1_1.rst>`_           1.1 final   +0.15    0.00     +0.08    0         0        381,631
 23   `<23_first_routing_trial.rst>`_   1.1 trial   not run  n/a      n/a      0         not run  not recorded
+24   `<24_far_nets.rst>`_              1.1 repair  -4.08    n/a      +0.08    0         not run  not recorded
+25   `<24_far_nets.rst>`_              1.1 final   +0.15    0.00     +0.08    0         0        not recorded
+26   `<24_far_nets.rst>`_              1.1 route   not run  n/a      n/a      n/a       not run  not recorded
+27   `<24_far_nets.rst>`_              1.1 route   not run  n/a      n/a      n/a       not run  not recorded
 ===  ================================  ==========  =======  =======  =======  ========  =======  ============
 
 Runs 01 and 02 placed a development netlist with the real ports and SRAMs,
@@ -85,6 +89,13 @@ revisions signed off; its figures are sign-off's for the 1.1 base (release
 1.1, RELEASES.md), and its area is sign-off's cell area.
 Run 23 is a trial of the functional ECO's first routing without box
 guides, with a local change that is not committed; it was not timed.
+Run 24 is a clean-clone ``make signoff`` of commit b5eaac0, stopped in the
+1.0 base's routing; its row gives the stage's own slack with sign-off's
+parasitics after the first round's resizing, on run 23's first routing.
+Run 25 routes run 23's far nets again and takes the result to sign-off;
+its row gives sign-off's figures of its first sign-off (``electrical``
+failed, record section 6). Runs 26 and 27 are routing trials that were
+stopped; their fault counts are in the record.
 
 2. Commands
 -----------

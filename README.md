@@ -109,6 +109,23 @@ from run 21's first routing to both revisions signed off:
   the final commit has not been run: it takes about seven hours on this
   machine (below).
 
+The flow after release 1.1 (commits b5eaac0 and 410fda6, runs 24 to 27,
+runs/24_far_nets.rst) builds a new layout of the same 1.1 netlist, to
+shorten `make signoff`: the functional ECO's first routing keeps the global
+router's guides instead of box guides, and routes again, along corridors
+between their pins, the nets that it leaves over 300 um out of their pins'
+box (two nets, one of them 4,629 um long for pins 394 um apart, which had
+cost -5.975 ns of setup at ss). Its timing repair also steps base gates
+over their slew and capacitance limits, and the own sign-off checks that
+read no parasitics run beside the sign-off runs. Run 25 took run 23's first
+routing through these stages, as a chain of make targets, to both revisions
+ending `signoff run` with no failed check (`SIGNOFF PASS loure_tical: 31
+passed` for the base; neither run used `--record` or `--release`): setup
++0.148 ns at ss, hold +0.077 ns at ff, `eco_cells_changed` 589, `smp_clk`
+3.370 / 0.523 ns at ss, and every own check and view check passing on the
+base (record, section 7). Those databases are not a release; release 1.1
+stays the databases of run 22.
+
 | 1.1 base, run 22 | 1.1 north, run 22 | Patch region, run 22 |
 |---|---|---|
 | ![Routed 1.1 base, run 22](runs/img/route_v11_base_run22.png) | ![Routed 1.1 north revision, run 22](runs/img/route_v11_north_run22.png) | ![Patch cells highlighted, 320 um across, run 22](runs/img/patch_routed_run22.png) |
@@ -279,26 +296,27 @@ Open:
 - `make signoff` from a clean clone of the final commit has not been run
   to its end, so release 1.1 rests on its stages run as separate targets
   and stage calls (run 22), and release 1.0's base rebuilt byte-identical
-  in a clean clone (runs 17 and 19). From the step times the whole target
-  takes about seven hours on this machine, more than a session holds: the
-  rebuild of 1.0's base 56 to 71 minutes (runs 17 and 19), the patch's
-  first detailed routing 153 minutes (run 19; its optimization iterations
-  from the 10th to the 16th ran 8 to 24 minutes each, nearly all on one
-  thread), the antenna rounds
-  about 40, the first timing round 50, the second 10, fills, GDS and
-  extractions about 25, and the sign-off of both revisions about 75. The
-  first routing was the step to shorten: a trial without the box guides
-  that the stage gave far-routed patch nets (run 23,
-  runs/23_first_routing_trial.rst) routed with no fault in 61.5 minutes
-  and its first antenna round in about 5. Commit b5eaac0 takes that change
-  into the flow (the touched nets keep the global router's guides), so the
-  1.1 base that the flow now builds is a new layout of the same 1.1 netlist,
-  not release 1.1's database; its timing and sign-off are run 24's, in a
-  clean clone of b5eaac0.
+  in a clean clone (runs 17 and 19). With the box guides of release 1.1's
+  flow it takes about seven hours on this machine, more than a session
+  holds: its first detailed routing alone took 153 minutes (run 19). The
+  flow of commit 410fda6 shortens it (runs 24 to 27,
+  runs/24_far_nets.rst). From the step times of runs 19, 23 and 25 it
+  should take 4.6 to 5.4 hours: the rebuild of 1.0's base 56 to 76
+  minutes, the patch's first routing with its far-net routing and antenna
+  rounds 115 to 140, both timing rounds with their fills and extractions
+  52, and both sign-offs 48. Run 24, a clean-clone `make signoff` of commit
+  b5eaac0, was stopped at 55 minutes, since that commit's stages miss setup
+  by 5.975 ns (section 2 of the record).
 - The timing repair's routing, with guides along the wires, ran its
   optimization iterations from the 9th to the 12th for 5 to 7 minutes each
   on one thread (run 22), slower than with the global router's guides
-  (run 20, try C); the cause in the router was not found.
+  (run 20, try C); the cause in the router was not found. Without the
+  first routing's boxes, the whole first round took 28 minutes (run 25).
+- The far-net routing of commit 410fda6 took 47 minutes in run 25, nearly
+  all of it in the router's guide-tile and stubborn-tile iterations on the
+  31 faults that the two corridors made in the crowded region; its
+  single-thread iterations are the next step to shorten. The corridors are
+  one L per pin pair, not chosen by congestion.
 - The first timing round leaves the slack that rerouting changes: 0.113 ns
   was lost between the repair's estimate and sign-off in run 22, which the
   second round made up. The second round reroutes its own few nets (8 in
@@ -308,7 +326,10 @@ Open:
 - The functional ECO's detailed router rerouted 1,231 nets whose pins did
   not change, 48 of them clock leaf nets (run 22, `make func-wires`), while
   clearing the crowded patch region; only the 188 non-default-rule nets are
-  held. So "only the nets whose pins changed are rerouted" is not met.
+  held. So "only the nets whose pins changed are rerouted" is not met. The
+  flow of commit 410fda6 reroutes 1,067, 38 of them clock nets (run 25),
+  and one of them, 22 um longer, put a base o21ai_0 over its capacitance
+  limit until the repair was let step base gates.
 - The clock-pin slew at tt is 148.8 ps in 1.1 against 150 ps (1.0: 105.2
   ps), at the new flop `swap_count_q[2]`: 9 of the 17 new flops joined one
   leaf net (11 to 20 sinks), since the stage picks each flop's leaf net by

@@ -34,9 +34,13 @@ but failed `electrical` (6_final.odb MD5 3a7c0d19372b9f9aca1daaeeefbca242),
 and run 21 was stopped in the repair's routing. Commits after f5eb4ec up
 to c6275e3 change records and documents only. Commit b5eaac0 changes the
 functional ECO's first routing (the touched nets keep the global router's
-guides), so the flow at b5eaac0 and later builds a 1.1 layout that differs
+guides), and commit 410fda6 routes again the nets that it leaves far out
+and lets the timing repair step base gates over their slew and capacitance
+limits, so the flow at b5eaac0 and later builds a 1.1 layout that differs
 from release 1.1's databases above; the RTL, the netlist and the
-constraints are unchanged.
+constraints are unchanged. Run 25 (runs/24_far_nets.rst) took such a layout
+to both revisions passing `signoff run` without `--record` or `--release`;
+it is not a release.
 
 The 1.0 RTL is kept in release/1.0/rtl, so that the 1.0 base can be built
 again from any later commit (`make release-1.0-base`).
