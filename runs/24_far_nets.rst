@@ -124,9 +124,12 @@ the crowded region cost the router as much as the boxes did.
 ---------------------------
 
 Try 25b's database was taken through the rest of ``make signoff``'s steps
-as make targets in the same clone (commit b5eaac0 with the far-net stage of
-commit 410fda6, by content; the Makefile's sign-off targets as committed in
-410fda6), one after the other:
+as make targets in the same clone, one after the other. The clone's
+eco/func_eco.tcl was commit 410fda6's without the step of base gates that
+section 7 adds (and with older comments), and its Makefile was 410fda6's:
+the own sign-off checks beside the sign-off runs were copied in at 08:44,
+before the sign-off step, and its other targets are as in b5eaac0 but for
+eco/wire_guides.py in ``func-timing-2``.
 
 ==========================  ===========================  =============
 Step                        Target                       Time (UTC)
@@ -187,9 +190,12 @@ failed check:
 ::
 
    SIGNOFF PASS loure_tical: 31 passed; not applicable: rebuilt, levels, faults
-   loure_tical_eco: verdict PASS (report.json; its summary line is in the
-   sign-off target's log, which was still writing the views when this
-   record was written)
+   SIGNOFF PASS loure_tical_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The north database's 6_final.odb has MD5 a6c9b8a387a49f7392a458df7c8ac1f9;
+its I/O ECO changed 57 port nets and no other wire (``eco-wires``).
+``make -k -j 2 signoff-base signoff-eco`` exited 0 at 10:35:48, 50 minutes
+after it started.
 
 =========================  ==========================  ==========================
 Figure (sign-off, base)    Run 25                      Run 22 (release 1.1)
@@ -205,11 +211,12 @@ Nets with the same pins    1,067, 38 of them clock     1,231, 48 of them clock
 rerouted (``func-wires``)  nets                        nets
 =========================  ==========================  ==========================
 
-The base's own checks all passed: scan shift, the clock tree at every
-corner, ``sram-slew`` at every corner, the four-state check, the floorplan
-check, the patch timing (+0.148 ns into the patch at ss) and the views
-check (LEF 215 items, Liberty 836 arcs a corner, 0 misses), each fault
-check failing on its bad input as it must. These are trial figures: the
+The own checks all passed in both revisions: scan shift, the clock tree at
+every corner (3.370 / 0.523 ns at ss in both), ``sram-slew`` at every
+corner, the floorplan check, the ECO check and wire comparisons, the
+four-state check and the patch timing (+0.148 ns into the patch at ss) on
+the base, and the views check (LEF 215 items, Liberty 836 arcs a corner, 0
+misses) on each, every fault check failing on its bad input as it must. These are trial figures: the
 databases came from run 23's first routing and a chain of targets, not
 from one ``make signoff``; neither revision was signed off with
 ``--record`` or ``--release``, and they are not a release.
@@ -224,7 +231,7 @@ From the step times above and of runs 19 and 23, with the flow of commit
 1.1 synthesis and the patch about 5; the patch's global route about 4 and
 its first detailed routing 61.5 (run 23); the far nets 47 and the antenna
 rounds 22 to 29 (run 25, on 5 to 12 cores); both timing rounds with their
-fills and extractions 52; both sign-offs with their own checks 48 to 60.
+fills and extractions 52; both sign-offs with their own checks 48 to 50 (run 25).
 That is 4.6 to 5.5 hours, against about seven before, so a clean-clone
 ``make signoff`` fits a session only if it starts at the session's start.
 It has not been run.

@@ -93,8 +93,9 @@ Run 24 is a clean-clone ``make signoff`` of commit b5eaac0, stopped in the
 1.0 base's routing; its row gives the stage's own slack with sign-off's
 parasitics after the first round's resizing, on run 23's first routing.
 Run 25 routes run 23's far nets again and takes the result to sign-off;
-its row gives sign-off's figures of its first sign-off (``electrical``
-failed, record section 6). Runs 26 and 27 are routing trials that were
+its row gives sign-off's figures of its second sign-off, which both
+revisions passed without ``--record`` (the first failed ``electrical``,
+record sections 6 and 7). Runs 26 and 27 are routing trials that were
 stopped; their fault counts are in the record.
 
 2. Commands

@@ -120,10 +120,11 @@ over their slew and capacitance limits, and the own sign-off checks that
 read no parasitics run beside the sign-off runs. Run 25 took run 23's first
 routing through these stages, as a chain of make targets, to both revisions
 ending `signoff run` with no failed check (`SIGNOFF PASS loure_tical: 31
-passed` for the base; neither run used `--record` or `--release`): setup
+passed` and `SIGNOFF PASS loure_tical_eco: 31 passed`; neither run used
+`--record` or `--release`): setup
 +0.148 ns at ss, hold +0.077 ns at ff, `eco_cells_changed` 589, `smp_clk`
-3.370 / 0.523 ns at ss, and every own check and view check passing on the
-base (record, section 7). Those databases are not a release; release 1.1
+3.370 / 0.523 ns at ss, and every own check and view check passing in both
+revisions (record, section 7). Those databases are not a release; release 1.1
 stays the databases of run 22.
 
 | 1.1 base, run 22 | 1.1 north, run 22 | Patch region, run 22 |
@@ -304,7 +305,7 @@ Open:
   should take 4.6 to 5.4 hours: the rebuild of 1.0's base 56 to 76
   minutes, the patch's first routing with its far-net routing and antenna
   rounds 115 to 140, both timing rounds with their fills and extractions
-  52, and both sign-offs 48. Run 24, a clean-clone `make signoff` of commit
+  52, and both sign-offs 48 to 50. Run 24, a clean-clone `make signoff` of commit
   b5eaac0, was stopped at 55 minutes, since that commit's stages miss setup
   by 5.975 ns (section 2 of the record).
 - The timing repair's routing, with guides along the wires, ran its
