@@ -57,19 +57,20 @@ that the routing left 746 um out of its pins' box:
 
 .. image:: img/far_nets_run23.png
 
-The global router sent them that way. In its guides, 20 two-pin patch
-nets run 1.5 to 2.8 mm for pins 340 to 600 um apart (guide length 8 to 16
-times the pins' span, read from 5_1_patch_grt.odb); the detailed router
-brought all but these two back near their pins, and no other touched net
-ended more than 103 um out of its box. The region itself is not full: the
+The global router sent them that way. In its guides (5_1_patch_grt.odb),
+18 two-pin patch nets have guides whose box spans 1.2 to 2.8 mm (half
+perimeter) for pins 339 to 605 um apart; the detailed router brought all
+but these two back near their pins, and no other touched net ended more
+than 103 um out of its box. The region itself is not full: the
 routed wires between 1,450 / 730 and 1,740 / 920 um fill 22% of the met1
 tracks, 32% of met2, 36% of met3 and 28% of met4 (run 23's 5_2_drt.odb).
 
 A probe of the global route alone (the stage up to 5_1_patch_grt.odb, with
 ``FUNC_STOP``) with the patch's layer adjustments at 0 on met1 to met4
 instead of 0.20, 0.15, 0.05 and 0.05 halved the detours but did not remove
-them: the longest guides were then 2.0 to 2.8 mm for pins 300 to 370 um
-apart. A control run at the flow's values gave the same guides as run 23.
+them: the widest guide boxes then spanned 1.1 to 1.3 mm (half perimeter)
+for pins 298 to 364 um apart, against 2.2 to 2.8 mm at the flow's values.
+A control run at the flow's values gave the same guides as run 23.
 
 4. Run 25: the far nets routed again
 ------------------------------------
