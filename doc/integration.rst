@@ -301,3 +301,16 @@ What changes for the integrator in release 1.1, from run 22:
   arcs change with the timing inside the block.
 - The figures of sections 1 to 9 are release 1.0's where this list does not
   name a 1.1 figure.
+
+Release 1.1.1 is release 1.1's logic, netlist, constraints, pins and views'
+names, with the layout that one ``make signoff`` rebuilds from a clean clone
+(run 28; RELEASES.md lists its commit and databases). Its figures differ
+from the list above as follows, from run 28's sign-off: setup +0.148 ns at
+ss and hold +0.077 ns at ff inside the block; ``smp_clk`` insertion 3.370 ns
+and skew 0.523 ns at ss, 1.889 and 0.295 ns at tt, 1.243 and 0.183 ns at
+ff; clock-pin slew 144.9 ps at tt; worst SRAM input slew 0.436 ns at ss;
+power 136.9 mW at tt; the north revision meets its 6.0 ns budget for
+``adc_*`` with +0.191 ns and its 6.3 ns for ``cor_*`` with +0.932 ns at ss,
+hold +0.268 and +0.523 ns at ff (``make eco-ports`` on run 28's north
+database, after ``make signoff``). Its views are written and checked as for
+1.1 (``make views-base``, ``make views-eco``).

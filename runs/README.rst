@@ -43,6 +43,7 @@ Run  Record                            Stage       WNS ns   TNS ns   Hold ns  Ov
 25   `<24_far_nets.rst>`_              1.1 final   +0.15    0.00     +0.08    0         0        not recorded
 26   `<24_far_nets.rst>`_              1.1 route   not run  n/a      n/a      n/a       not run  not recorded
 27   `<24_far_nets.rst>`_              1.1 route   not run  n/a      n/a      n/a       not run  not recorded
+28   `<28_clean_signoff.rst>`_         1.1 final   +0.15    0.00     +0.08    0         0        381,642
 ===  ================================  ==========  =======  =======  =======  ========  =======  ============
 
 Runs 01 and 02 placed a development netlist with the real ports and SRAMs,
@@ -96,7 +97,9 @@ Run 25 routes run 23's far nets again and takes the result to sign-off;
 its row gives sign-off's figures of its second sign-off, which both
 revisions passed without ``--record`` (the first failed ``electrical``,
 record sections 6 and 7). Runs 26 and 27 are routing trials that were
-stopped; their fault counts are in the record.
+stopped; their fault counts are in the record. Run 28 is ``make signoff``
+from a clean clone of commit 5cd9a76 (release 1.1.1); its row gives
+sign-off's figures of the 1.1 base, and its area is sign-off's cell area.
 
 2. Commands
 -----------

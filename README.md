@@ -127,6 +127,23 @@ passed` and `SIGNOFF PASS loure_tical_eco: 31 passed`; neither run used
 revisions (record, section 7). Those databases are not a release; release 1.1
 stays the databases of run 22.
 
+Run 28 (runs/28_clean_signoff.rst) is `make signoff` from a clean clone
+of commit 5cd9a76, whose flow files equal the final commit's. It built the
+same layout as run 25 by its figures (databases: base MD5
+89b89e1dead31939ff45dd40ad7deeff, north 88a3b75930e6a88186154c11d90251e8),
+and each revision ended `signoff run --record` and then `--release` with
+SIGNOFF PASS (30 and 31 passed each). RELEASES.md lists these databases as
+release 1.1.1: the 1.1 logic and netlist with the layout that one `make
+signoff` rebuilds. Sign-off figures of run 28 (base): setup +0.148 ns at
+ss, hold +0.077 ns at ff, `eco_cells_changed` 589, `smp_clk` 3.370 / 0.523
+ns at ss, clock-pin slew 144.9 ps at tt, SRAM input slew at most 0.436 ns.
+`make signoff` exited 2 in that run, for three north steps that a mistaken
+second sign-off run broke (Open, below).
+
+| 1.1.1 base, run 28 | 1.1.1 north, run 28 | Patch region, run 28 |
+|---|---|---|
+| ![Routed 1.1 base, run 28](runs/img/route_v11_base_run28.png) | ![Routed 1.1 north revision, run 28](runs/img/route_v11_north_run28.png) | ![Patch cells highlighted, 320 um across, run 28](runs/img/patch_cells_run28.png) |
+
 | 1.1 base, run 22 | 1.1 north, run 22 | Patch region, run 22 |
 |---|---|---|
 | ![Routed 1.1 base, run 22](runs/img/route_v11_base_run22.png) | ![Routed 1.1 north revision, run 22](runs/img/route_v11_north_run22.png) | ![Patch cells highlighted, 320 um across, run 22](runs/img/patch_routed_run22.png) |
@@ -245,7 +262,11 @@ Closed:
   revision (worst 0.436 ns at ss), with each buffered pin driven over a
   short wire (run 22).
 - The electrical misses of run 20 (signoff/pending is empty again).
-- CI under 20 minutes: 18 min 9 s from a clean clone of commit f5eb4ec
+- Release 1.1.1 (run 28, RELEASES.md): both revisions of the layout that
+  `make signoff` builds from a clean clone, each signed off with `--record`
+  and `--release`.
+- CI under 20 minutes: 16 min 27 s from a clean clone of commit 5cd9a76
+  with an empty HOME, beside run 28's far-net routing; 18 min 9 s from a clean clone of commit f5eb4ec
   with an empty HOME, beside run 22's sign-off runs; 16 min 53 s at commit
   229b2cd and 16 min 7 s at 8f8afc9 (run 20).
 - The routing of the functional ECO's timing repair converges: 44 minutes
@@ -294,20 +315,20 @@ Closed:
   release, is outside the specification and is not simulated.
 
 Open:
-- `make signoff` from a clean clone of the final commit has not been run
-  to its end, so release 1.1 rests on its stages run as separate targets
-  and stage calls (run 22), and release 1.0's base rebuilt byte-identical
-  in a clean clone (runs 17 and 19). With the box guides of release 1.1's
-  flow it takes about seven hours on this machine, more than a session
-  holds: its first detailed routing alone took 153 minutes (run 19). The
-  flow of commit 410fda6 shortens it (runs 24 to 27,
-  runs/24_far_nets.rst). From the step times of runs 19, 23 and 25 it
-  should take 4.6 to 5.4 hours: the rebuild of 1.0's base 56 to 76
-  minutes, the patch's first routing with its far-net routing and antenna
-  rounds 115 to 140, both timing rounds with their fills and extractions
-  52, and both sign-offs 48 to 50. Run 24, a clean-clone `make signoff` of commit
-  b5eaac0, was stopped at 55 minutes, since that commit's stages miss setup
-  by 5.975 ns (section 2 of the record).
+- `make signoff` from a clean clone has now run end to end (run 28,
+  runs/28_clean_signoff.rst, clean clone of 5cd9a76, whose flow files equal
+  the final commit's): 5 hours, from 10:52 to 15:52. It rebuilt release
+  1.0's base byte-identical (ac7bc1ae3fb9b0fa8ef41c56a3e72039), repeated run
+  23's first routing byte for byte, and both 1.1 revisions ended `signoff
+  run --record` with SIGNOFF PASS (30 passed each); `--release` on each
+  database then ended SIGNOFF PASS (31 passed each). It did not exit 0:
+  three steps of the north target (`sram-slew`, `views-eco`,
+  `views-check-eco`) failed because a second sign-off run, started by
+  mistake in the same clone, emptied their parasitics folder under them.
+  They ran again afterwards as targets on the same database and passed
+  (no SRAM input over 0.5 ns at any corner; views check 0 misses; record,
+  section 6). A `make signoff` that exits 0 with every own check and view
+  check in the one command is still to be run.
 - The timing repair's routing, with guides along the wires, ran its
   optimization iterations from the 9th to the 12th for 5 to 7 minutes each
   on one thread (run 22), slower than with the global router's guides
@@ -328,11 +349,12 @@ Open:
   not change, 48 of them clock leaf nets (run 22, `make func-wires`), while
   clearing the crowded patch region; only the 188 non-default-rule nets are
   held. So "only the nets whose pins changed are rerouted" is not met. The
-  flow of commit 410fda6 reroutes 1,067, 38 of them clock nets (run 25),
+  flow of commit 410fda6 reroutes 1,067, 38 of them clock nets (runs 25
+  and 28),
   and one of them, 22 um longer, put a base o21ai_0 over its capacitance
   limit until the repair was let step base gates.
-- The clock-pin slew at tt is 148.8 ps in 1.1 against 150 ps (1.0: 105.2
-  ps), at the new flop `swap_count_q[2]`: 9 of the 17 new flops joined one
+- The clock-pin slew at tt is 148.8 ps in 1.1 and 144.9 ps in 1.1.1 (run
+  28) against 150 ps (1.0: 105.2 ps), at the new flop `swap_count_q[2]`: 9 of the 17 new flops joined one
   leaf net (11 to 20 sinks), since the stage picks each flop's leaf net by
   distance alone.
 - The functional ECO inserts 10 of its 17 flops into chain 2 (541 flops,
