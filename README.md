@@ -133,8 +133,8 @@ same layout as run 25 by its figures (databases: base MD5
 89b89e1dead31939ff45dd40ad7deeff, north 88a3b75930e6a88186154c11d90251e8),
 and each revision ended `signoff run --record` and then `--release` with
 SIGNOFF PASS (30 and 31 passed each). RELEASES.md lists these databases as
-release 1.1.1: the 1.1 logic and netlist with the layout that one `make
-signoff` rebuilds. Sign-off figures of run 28 (base): setup +0.148 ns at
+release 1.1.1 (commit 7ca68a2): the 1.1 logic and netlist with the layout
+that one `make signoff` rebuilds. Sign-off figures of run 28 (base): setup +0.148 ns at
 ss, hold +0.077 ns at ff, `eco_cells_changed` 589, `smp_clk` 3.370 / 0.523
 ns at ss, clock-pin slew 144.9 ps at tt, SRAM input slew at most 0.436 ns.
 `make signoff` exited 2 in that run, for three north steps that a mistaken

@@ -8,7 +8,7 @@ this list only; it carries no git tag. A release is signed off when
 |---|---|---|---|---|---|
 | 1.0 | 28a49b6 | 0x4C540100 | base `loure_tical` (`cor_*` on the east edge); ECO `loure_tical_eco` (`cor_*` on the north edge, I/O ECO on the routed base) | run 14, `make signoff` from a clean clone of 28a49b6 (runs/14_release_signoff.rst); `--release` on runs 12 and 13 | base: `SIGNOFF PASS loure_tical: 29 passed` (run 14), `--release` 30 passed (run 12's database); ECO: `SIGNOFF PASS loure_tical_eco: 30 passed` (run 14), `--release` 31 passed (run 13's database) |
 | 1.1 | f5eb4ec | 0x4C540101 | base `loure_tical` (functional ECO on 1.0's routed base); north `loure_tical_eco` (I/O ECO on the 1.1 base) | run 22 (runs/22_release_1_1.rst): the ECO stages of commit f5eb4ec run as separate targets and stage calls on run 21's first routing, not from a clean clone | base: `SIGNOFF PASS loure_tical: 30 passed` (`--record`), `--release` `SIGNOFF PASS loure_tical: 31 passed`; north: `SIGNOFF PASS loure_tical_eco: 30 passed` (`--record`), `--release` `SIGNOFF PASS loure_tical_eco: 31 passed` |
-| 1.1.1 | the commit that adds runs/28_clean_signoff.rst (its message names run 28) | 0x4C540101 | the 1.1 logic and netlist, with the layout that `make signoff` builds at that commit: base `loure_tical` (functional ECO on 1.0's routed base), north `loure_tical_eco` (I/O ECO on that base) | run 28 (runs/28_clean_signoff.rst): `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 5cd9a76, whose flow files equal that commit's; then `--release` on each database | base: `SIGNOFF PASS loure_tical: 30 passed` (`--record`), `--release` `SIGNOFF PASS loure_tical: 31 passed`; north: `SIGNOFF PASS loure_tical_eco: 30 passed` (`--record`), `--release` `SIGNOFF PASS loure_tical_eco: 31 passed` |
+| 1.1.1 | 7ca68a2 | 0x4C540101 | the 1.1 logic and netlist, with the layout that `make signoff` builds at 7ca68a2: base `loure_tical` (functional ECO on 1.0's routed base), north `loure_tical_eco` (I/O ECO on that base) | run 28 (runs/28_clean_signoff.rst): `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 5cd9a76, whose flow files equal that commit's; then `--release` on each database | base: `SIGNOFF PASS loure_tical: 30 passed` (`--record`), `--release` `SIGNOFF PASS loure_tical: 31 passed`; north: `SIGNOFF PASS loure_tical_eco: 30 passed` (`--record`), `--release` `SIGNOFF PASS loure_tical_eco: 31 passed` |
 
 Release 1.0 databases, as built by run 14 and again by run 15 from a clean
 clone (MD5 of 6_final.odb):
