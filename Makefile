@@ -35,6 +35,7 @@ all: place
 SIGNOFF_CONFIG := signoff/loure_tical.toml
 
 include mk/sram_slew.mk
+include mk/unit.mk
 
 # ----------------------------------------------------------------------------
 # Flow stages
@@ -700,7 +701,7 @@ ci:
 
 CI_FLOW_CHECKS := ci-flow-check ci-flow-fault early ci-floorplan ci-floorplan-fault
 CI_SIM_LANE    := model bench mutants coverage bench-assert bench-assert-fault gate-proof gate-proof-fault \
-                  fourstate fourstate-fault fill-map-fault
+                  fourstate fourstate-fault fill-map-fault swap-count swap-count-fault
 
 ci-flow-lane:
 	$(MAKE) --no-print-directory -j 1 ci-place

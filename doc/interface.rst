@@ -113,9 +113,9 @@ gives the edges in test mode.
 The block holds an active set (4 offsets and 4 x ``TAPS`` taps) and a shadow
 set of the same shape. A swap copies the whole shadow set into the active set.
 A swap is pending once the estimator has completed the shadow set, or the
-control port has requested one (section 6). While a swap is pending, the
-next record start performs it: if ``adc_frame`` is 1 in cycle t and the swap
-was pending in cycle t-1, then
+control port has requested one (``CTRL.SWAP``, section 5.3). While a swap is
+pending, the next record start performs it: if ``adc_frame`` is 1 in cycle t
+and the swap was pending in cycle t-1, then
 
 - samples 4t and later are corrected with the new offsets, earlier samples
   with the old ones;
