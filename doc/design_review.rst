@@ -150,9 +150,12 @@ No.  Failing case                        Severity  Fix                          
 ===  ==================================  ========  ==================================  ============================
 C1   The readout software could not      moderate  Logic revision 1.1: the read-only   Bench runs swap, estimator,
      tell which coefficient set                    register ``SWAP_COUNT`` (0x0008)    cancel, ctl, fir, reset_smp
-     corrected a record. ``PASS_COUNT``            counts every swap performed, at     and reset_ctl; equivalence
-     counts passes, but a cancelled                its record start, and ``ID`` reads  of the functional ECO with
-     pass or a control-port swap breaks            0x4C540101. It reaches the layout   the 1.1 synthesized netlist
-     the link between passes and                   as a functional ECO on release      and the 1.1 RTL (sign-off
-     coefficient sets.                             1.0's routed base.                  ``equiv`` and ``rtl``)
+     corrected a record. ``PASS_COUNT``            counts every swap performed, at     and reset_ctl; unit test
+     counts passes, but a cancelled                its record start, and ``ID`` reads  ``make swap-count`` (every
+     pass or a control-port swap breaks            0x4C540101. It reaches the layout   counter bit, the wrap);
+     the link between passes and                   as a functional ECO on release      equivalence of the
+     coefficient sets.                             1.0's routed base.                  functional ECO with the 1.1
+                                                                                       synthesized netlist and the
+                                                                                       1.1 RTL (sign-off ``equiv``
+                                                                                       and ``rtl``)
 ===  ==================================  ========  ==================================  ============================

@@ -265,7 +265,9 @@ Closed:
 - Release 1.1.1 (run 28, RELEASES.md): both revisions of the layout that
   `make signoff` builds from a clean clone, each signed off with `--record`
   and `--release`.
-- CI under 20 minutes: 16 min 27 s from a clean clone of commit 5cd9a76
+- CI under 20 minutes: 16 min 29 s from a clean clone of commit 160ced7
+  (with the `SWAP_COUNT` unit test) with an empty HOME, beside run 29's
+  base flow; 16 min 27 s from a clean clone of commit 5cd9a76
   with an empty HOME, beside run 28's far-net routing; 18 min 9 s from a clean clone of commit f5eb4ec
   with an empty HOME, beside run 22's sign-off runs; 16 min 53 s at commit
   229b2cd and 16 min 7 s at 8f8afc9 (run 20).
@@ -363,10 +365,19 @@ Open:
 - The bench's check of a read in the swap cycle rests on two readings that
   the ports cannot show: that an access executing in cycle x changes the
   pending flag from x+1, and that a read and a write launched alike execute
-  in the same cycle. The wrap of `SWAP_COUNT` from 65535 to 0 is not
-  simulated (about 65,536 swaps, three times the whole bench), and no run
-  counts past about 43, so a counter bit above bit 5 stuck at 0 would not be
-  caught.
+  in the same cycle. The bench does not simulate the wrap of `SWAP_COUNT`
+  from 65535 to 0 (about 65,536 swaps, three times the whole bench), and no
+  bench run counts past about 43, so sign-off's mutant draw, which runs the
+  bench, would not catch a counter bit above bit 5 stuck at 0. The unit
+  test `make swap-count` (commit 160ced7, in `make ci`) covers the counter
+  itself: it reads every bit as 1 and as 0, the wrap to 0, non-swap input
+  cycles, writes of 0 and 0xFFFFFFFF, and 16 reads that race swaps, with
+  the control port's execute strobe probed (9 of them executed in a swap's
+  cycle and returned the count before it). It fails on a counter with bit 9
+  stuck at 0 and on one that stops at 65535 (`make swap-count-fault`). It
+  drives the unit's swap inputs directly, so it does not show that the
+  capture unit and the sequencer raise them as the interface specification
+  (section 3.4) requires; the bench does that for the counts it reaches.
 - One mutant survivor in sign-off's draw, the averager clock gate's enable
   stuck at 1, which its analysis leaves undecided. The bench cannot reach
   inside the design under sign-off (`design` fails such a bench), so the gate
@@ -406,7 +417,8 @@ It checks the model's cases, runs the bench, the mutants and coverage
 through `signoff`, the bench with assertions and its deliberate faults, the
 formal proof of the averager's clock gate and its faults, the
 Icarus four-state check (a functional start, and a start in test mode taken
-to functional mode under reset) and its two faults, the fill map's fault, the flow through
+to functional mode under reset) and its two faults, the fill map's fault,
+the `SWAP_COUNT` unit test of the control port and its two faults, the flow through
 global placement with its checks on unconstrained endpoints, unmatched
 constraints, macros and supplies, `signoff run --early` on the placed
 database, and the floorplan check and its fault. The flow lane and the
