@@ -304,7 +304,8 @@ What changes for the integrator in release 1.1, from run 22:
 
 Release 1.1.1 is release 1.1's logic, netlist, constraints, pins and views'
 names, with the layout that one ``make signoff`` rebuilds from a clean clone
-(run 28; RELEASES.md lists its commit and databases). Its figures differ
+(run 28, and byte-identical again in run 29; RELEASES.md lists its commit
+and databases). Its figures differ
 from the list above as follows, from run 28's sign-off: setup +0.148 ns at
 ss and hold +0.077 ns at ff inside the block; ``smp_clk`` insertion 3.370 ns
 and skew 0.523 ns at ss, 1.889 and 0.295 ns at tt, 1.243 and 0.183 ns at

@@ -44,6 +44,7 @@ Run  Record                            Stage       WNS ns   TNS ns   Hold ns  Ov
 26   `<24_far_nets.rst>`_              1.1 route   not run  n/a      n/a      n/a       not run  not recorded
 27   `<24_far_nets.rst>`_              1.1 route   not run  n/a      n/a      n/a       not run  not recorded
 28   `<28_clean_signoff.rst>`_         1.1 final   +0.15    0.00     +0.08    0         0        381,642
+29   `<29_clean_signoff.rst>`_         1.1 final   +0.15    0.00     +0.08    0         0        381,642
 ===  ================================  ==========  =======  =======  =======  ========  =======  ============
 
 Runs 01 and 02 placed a development netlist with the real ports and SRAMs,
@@ -100,6 +101,9 @@ record sections 6 and 7). Runs 26 and 27 are routing trials that were
 stopped; their fault counts are in the record. Run 28 is ``make signoff``
 from a clean clone of commit 5cd9a76 (release 1.1.1); its row gives
 sign-off's figures of the 1.1 base, and its area is sign-off's cell area.
+Run 29 is ``make signoff`` again from a clean clone of commit c73d298,
+which exited 0; its databases are byte-identical to run 28's, so its row
+repeats run 28's figures.
 
 2. Commands
 -----------

@@ -138,7 +138,18 @@ that one `make signoff` rebuilds. Sign-off figures of run 28 (base): setup +0.14
 ss, hold +0.077 ns at ff, `eco_cells_changed` 589, `smp_clk` 3.370 / 0.523
 ns at ss, clock-pin slew 144.9 ps at tt, SRAM input slew at most 0.436 ns.
 `make signoff` exited 2 in that run, for three north steps that a mistaken
-second sign-off run broke (Open, below).
+second sign-off run broke.
+
+Run 29 (runs/29_clean_signoff.rst) is `make signoff` from a clean clone of
+commit c73d298, left alone until it ended; the final commit differs from it
+only in the `SWAP_COUNT` unit test, the two Makefile lines that add it to
+`make ci`, and documents. It exited 0 after 5 h 51 min (16:56 to 22:48), with
+every own check and view check of both revisions passing inside the one
+command. Every database that run 28 recorded came out byte-identical, the
+1.1.1 base and north revisions included, and each sign-off run, comparing
+its figures with run 28's (`record`), ended `SIGNOFF PASS loure_tical: 31
+passed` and `SIGNOFF PASS loure_tical_eco: 31 passed`. Its figures are run
+28's.
 
 | 1.1.1 base, run 28 | 1.1.1 north, run 28 | Patch region, run 28 |
 |---|---|---|
@@ -265,6 +276,13 @@ Closed:
 - Release 1.1.1 (run 28, RELEASES.md): both revisions of the layout that
   `make signoff` builds from a clean clone, each signed off with `--record`
   and `--release`.
+- `make signoff` from a clean clone, end to end and exiting 0 (run 29,
+  clean clone of c73d298): 5 h 51 min. It rebuilt release 1.0's base
+  byte-identical, built both 1.1.1 revisions byte-identical to run 28's,
+  ended SIGNOFF PASS for each (31 passed, `record` against run 28's
+  figures), and ran every own check and view check of both to a pass.
+  `signoff run --release` on those databases ended SIGNOFF PASS in run 28
+  (31 passed each).
 - CI under 20 minutes: 16 min 29 s from a clean clone of commit 160ced7
   (with the `SWAP_COUNT` unit test) with an empty HOME, beside run 29's
   base flow; 16 min 27 s from a clean clone of commit 5cd9a76
@@ -317,20 +335,6 @@ Closed:
   release, is outside the specification and is not simulated.
 
 Open:
-- `make signoff` from a clean clone has now run end to end (run 28,
-  runs/28_clean_signoff.rst, clean clone of 5cd9a76, whose flow files equal
-  the final commit's): 5 hours, from 10:52 to 15:52. It rebuilt release
-  1.0's base byte-identical (ac7bc1ae3fb9b0fa8ef41c56a3e72039), repeated run
-  23's first routing byte for byte, and both 1.1 revisions ended `signoff
-  run --record` with SIGNOFF PASS (30 passed each); `--release` on each
-  database then ended SIGNOFF PASS (31 passed each). It did not exit 0:
-  three steps of the north target (`sram-slew`, `views-eco`,
-  `views-check-eco`) failed because a second sign-off run, started by
-  mistake in the same clone, emptied their parasitics folder under them.
-  They ran again afterwards as targets on the same database and passed
-  (no SRAM input over 0.5 ns at any corner; views check 0 misses; record,
-  section 6). A `make signoff` that exits 0 with every own check and view
-  check in the one command is still to be run.
 - The timing repair's routing, with guides along the wires, ran its
   optimization iterations from the 9th to the 12th for 5 to 7 minutes each
   on one thread (run 22), slower than with the global router's guides

@@ -39,7 +39,11 @@ released databases. Run 28's `make signoff` exited 2: three steps of the
 north target (`sram-slew`, `views-eco`, `views-check-eco`) failed because
 a second sign-off run, started by mistake, emptied their parasitics folder
 under them; they ran again afterwards as targets on the same database
-(runs/28_clean_signoff.rst, section 6).
+(runs/28_clean_signoff.rst, section 6). Run 29 (runs/29_clean_signoff.rst),
+`make signoff` from a clean clone of commit c73d298, rebuilt both 1.1.1
+databases byte-identical (the MD5s above) and exited 0 after 5 h 51 min, with
+both sign-off runs ending `SIGNOFF PASS` (31 passed each, comparing with
+run 28's figures) and every own check and view check passing.
 
 Run 17's 1.1 databases (MD5 of 6_final.odb): base
 be1ea1a5c469e09e6343101ab8069aa0 (signed off); north 36631dd796fcf800cf10c03fd9cc52a0 (not signed
