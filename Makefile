@@ -7,8 +7,9 @@ FLOW_CONFIG := $(CURDIR)/flow/config.mk
 FLOW_CORES  ?= 8
 
 # The flow's base variant is release 1.0's base, built from the 1.0 RTL kept
-# in release/1.0. Logic revision 1.1 reaches the layout only as a functional
-# ECO on that routed database.
+# in release/1.0. In release 1.1.1, logic revision 1.1 reaches the layout as
+# a functional ECO on that routed database. Release 1.2 takes the 1.1 RTL
+# through the whole flow (variant v12).
 RELEASE_1_0 := release/1.0
 BASE_FILES   = $(shell python3 -c "import json; print(' '.join('$(CURDIR)/$(RELEASE_1_0)/' + f for f in json.load(open('design.json'))['files']))")
 
@@ -32,10 +33,45 @@ KIT_VIEWS    := $(FLOW_WORK)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
 all: place
 
-SIGNOFF_CONFIG := signoff/loure_tical.toml
+SIGNOFF_CONFIG = $(SIGNOFF_DIR)/loure_tical.toml
+
+# ----------------------------------------------------------------------------
+# Release under sign-off
+# ----------------------------------------------------------------------------
+
+# The sign-off and own-check targets judge release 1.2 unless RELEASE = 1.1
+# names release 1.1.1's databases, whose outputs keep their old folders.
+RELEASE ?= 1.2
+
+ifeq ($(RELEASE),1.1)
+BASE_RESULTS      = $(FUNC_RESULTS)
+BASE_SYNTH_ODB    = $(SYNTH_1_1_ODB)
+BASE_PLACED       = $(RESULTS)/3_place.odb
+BASE_CHAIN_SPREAD = 10
+RELEASE_OUT       = build
+SIGNOFF_DIR       = signoff/release_1_1
+ECO_CONFIG        = $(FLOW_CONFIG)
+RELEASE_OWN_SPEF  = patch-timing
+RELEASE_OWN_FREE  = func-wires
+RELEASE_ECO_OWN   =
+else ifeq ($(RELEASE),1.2)
+BASE_RESULTS      = $(RESULTS_1_2)
+BASE_SYNTH_ODB    = $(RESULTS_1_2)/1_synth.odb
+BASE_PLACED       = $(RESULTS_1_2)/3_place.odb
+BASE_CHAIN_SPREAD = 1
+RELEASE_OUT       = build/1.2
+SIGNOFF_DIR       = signoff
+ECO_CONFIG        = $(CONFIG_1_2)
+RELEASE_OWN_SPEF  =
+RELEASE_OWN_FREE  = spare-reach-base
+RELEASE_ECO_OWN   = spare-reach-eco
+else
+$(error RELEASE is 1.2 or 1.1, not $(RELEASE))
+endif
 
 include mk/sram_slew.mk
 include mk/unit.mk
+include mk/spare.mk
 
 # ----------------------------------------------------------------------------
 # Flow stages
@@ -68,12 +104,34 @@ clean-flow:
 	$(ORFS) clean_all
 
 # ----------------------------------------------------------------------------
+# Release 1.2
+# ----------------------------------------------------------------------------
+
+# The 1.1 RTL through the whole flow on release 1.0's floorplan, with spare
+# cell islands placed after global placement
+CONFIG_1_2  := $(CURDIR)/flow/config_1_2.mk
+RESULTS_1_2 := $(FLOW_WORK)/results/sky130hd/loure_tical/v12
+LOGS_1_2    := $(FLOW_WORK)/logs/sky130hd/loure_tical/v12
+REPORTS_1_2 := $(FLOW_WORK)/reports/sky130hd/loure_tical/v12
+ORFS_1_2     = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG_1_2) WORK_HOME=$(FLOW_WORK) \
+               NUM_CORES=$(FLOW_CORES) FLOW_VARIANT=v12
+
+.PHONY: place-1.2 final-1.2
+
+place-1.2: kit
+	$(ORFS_1_2) place
+
+final-1.2: kit
+	$(ORFS_1_2) finish
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
-# Flow through global placement, then each mode's constraints, the macros and
-# the supplies are checked on its database.
-CI_ODB = $(RESULTS)/3_3_place_gp.odb
+# Release 1.2's flow through global placement and its spare islands, then
+# each mode's constraints, the macros and the supplies are checked on its
+# database.
+CI_ODB = $(RESULTS_1_2)/3_3_place_gp.odb
 
 ci-flow: ci-place
 	$(MAKE) --no-print-directory ci-flow-check
@@ -81,14 +139,15 @@ ci-flow: ci-place
 ci-flow-check:
 	@status=0; \
 	for mode in flow func shift; do \
-	  CHECK_MODE=$$mode CHECK_ODB=$(CI_ODB) openroad -exit -no_init -threads 2 \
-	    scripts/ci_flow_check.tcl > $(LOGS)/ci_flow_$$mode.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL)' $(LOGS)/ci_flow_$$mode.log; \
+	  sdc=constraints/$$mode.sdc; [ $$mode = flow ] && sdc=constraints/flow_1_2.sdc; \
+	  CHECK_MODE=$$mode CHECK_SDC=$$sdc CHECK_ODB=$(CI_ODB) openroad -exit -no_init -threads 2 \
+	    scripts/ci_flow_check.tcl > $(LOGS_1_2)/ci_flow_$$mode.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)' $(LOGS_1_2)/ci_flow_$$mode.log; \
 	done; \
 	exit $$status
 
 ci-place: kit
-	$(ORFS) 3_3_place_gp
+	$(ORFS_1_2) 3_3_place_gp
 
 CHECK_ODB ?= $(RESULTS)/3_place.odb
 
@@ -222,13 +281,13 @@ fill-map-fault:
 	grep -q 'gives met2 fill 69/28, the kit 41/28' build/fill_fault/out.txt
 	@echo "fill-map-fault: the map failed on the deliberate bad input, as it must"
 
-SCAN_ODB ?= $(FUNC_RESULTS)/6_final.odb
+SCAN_ODB ?= $(BASE_RESULTS)/6_final.odb
 
 scan-shift:
-	bash scripts/scan_shift.sh $(SCAN_ODB) build/scan
+	bash scripts/scan_shift.sh $(SCAN_ODB) $(RELEASE_OUT)/scan
 
 # The shift must fail on a copy of the database with chain 3 cut.
-SCAN_FAULT := build/scan/fault
+SCAN_FAULT = $(RELEASE_OUT)/scan/fault
 
 scan-shift-fault:
 	mkdir -p $(SCAN_FAULT)
@@ -241,26 +300,26 @@ scan-shift-fault:
 
 # Insertion delay and skew of smp_clk, SRAM clock pins included, at each
 # corner. CLOCK_SPEF_DIR names a folder of CORNER.spef files to use.
-CLOCK_ODB    ?= $(FUNC_RESULTS)/6_final.odb
+CLOCK_ODB    ?= $(BASE_RESULTS)/6_final.odb
 CLOCK_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 clock-tree:
-	@mkdir -p build/clock
+	@mkdir -p $(RELEASE_OUT)/clock
 	@status=0; \
 	for corner in $(CLOCK_CORNERS); do \
 	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$$corner \
 	    $(if $(CLOCK_SPEF_DIR),CLOCK_SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef) \
-	    openroad -exit -no_init -threads 4 scripts/clock_tree_check.tcl > build/clock/$$corner.log 2>&1 || status=1; \
-	  grep -A2 '^CLOCK' build/clock/$$corner.log || { echo "CLOCK FAIL $$corner: no verdict"; status=1; }; \
+	    openroad -exit -no_init -threads 4 scripts/clock_tree_check.tcl > $(RELEASE_OUT)/clock/$$corner.log 2>&1 || status=1; \
+	  grep -A2 '^CLOCK' $(RELEASE_OUT)/clock/$$corner.log || { echo "CLOCK FAIL $$corner: no verdict"; status=1; }; \
 	done; \
 	exit $$status
 
 # The check must fail with one SRAM clock pin made 2 ns late.
 clock-tree-fault:
-	@mkdir -p build/clock
+	@mkdir -p $(RELEASE_OUT)/clock
 	! CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=tt_025C_1v80 CLOCK_FAULT=tests/faults/clock_late_sram.tcl \
-	    openroad -exit -no_init -threads 4 scripts/clock_tree_check.tcl > build/clock/fault.log 2>&1
-	grep -q '^CLOCK FAIL tt_025C_1v80 sinks' build/clock/fault.log
+	    openroad -exit -no_init -threads 4 scripts/clock_tree_check.tcl > $(RELEASE_OUT)/clock/fault.log 2>&1
+	grep -q '^CLOCK FAIL tt_025C_1v80 sinks' $(RELEASE_OUT)/clock/fault.log
 	@echo "clock-tree-fault: the check failed on the deliberate bad input, as it must"
 
 # ----------------------------------------------------------------------------
@@ -272,14 +331,15 @@ clock-tree-fault:
 # base's route repair ahead of the fillers is left out, because it would
 # repair nets far from the ECO, which does its own repair on the nets it
 # touches.
-ECO_BASE    ?= $(FUNC_RESULTS)
-ECO_WORK    := $(CURDIR)/build/eco/flow
-ECO_RESULTS := build/eco/flow/results/sky130hd/loure_tical/eco
-ECO_REPORTS := build/eco/flow/reports/sky130hd/loure_tical/eco
-ECO_LOGS    := build/eco/flow/logs/sky130hd/loure_tical/eco
+ECO_BASE    ?= $(BASE_RESULTS)
+ECO_OUT      = $(RELEASE_OUT)/eco
+ECO_WORK     = $(CURDIR)/$(ECO_OUT)/flow
+ECO_RESULTS  = $(ECO_OUT)/flow/results/sky130hd/loure_tical/eco
+ECO_REPORTS  = $(ECO_OUT)/flow/reports/sky130hd/loure_tical/eco
+ECO_LOGS     = $(ECO_OUT)/flow/logs/sky130hd/loure_tical/eco
 ECO_CORES   ?= 4
 
-ECO_ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ECO_WORK) \
+ECO_ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(ECO_CONFIG) WORK_HOME=$(ECO_WORK) \
            KIT_DIR=$(FLOW_WORK)/kit NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco PRE_FILLCELL_TCL=
 
 .PHONY: eco eco-check eco-check-fault eco-ports signoff-eco signoff-eco-run signoff-eco-own eco-wires func-wires
@@ -299,11 +359,11 @@ eco-check:
 
 # The check must fail on a pin order with two pins swapped.
 eco-check-fault:
-	@mkdir -p build/eco
+	@mkdir -p $(ECO_OUT)
 	! openroad -exit -no_init -python eco/check_eco.py --odb $(ECO_RESULTS)/6_final.odb \
-	    --base $(ECO_BASE)/6_final.odb --pin-order tests/faults/eco_pin_order_swapped.txt > build/eco/check_fault.out 2>&1
-	grep -q '^FAIL  pin order' build/eco/check_fault.out
-	grep -q '^ECO CHECK FAIL$$' build/eco/check_fault.out
+	    --base $(ECO_BASE)/6_final.odb --pin-order tests/faults/eco_pin_order_swapped.txt > $(ECO_OUT)/check_fault.out 2>&1
+	grep -q '^FAIL  pin order' $(ECO_OUT)/check_fault.out
+	grep -q '^ECO CHECK FAIL$$' $(ECO_OUT)/check_fault.out
 	@echo "eco-check-fault: the check failed on the deliberate bad input, as it must"
 
 # Slacks of the ADC and readout ports at each corner, ECO budgets, for the
@@ -314,17 +374,17 @@ PORTS_SPEF_DIR ?= $(SIGNOFF_ECO_OUT)/parasitics
 eco-ports:
 	@for corner in $(CLOCK_CORNERS); do \
 	  PORT_ODB=$(PORTS_ODB) PORT_SPEF=$(PORTS_SPEF_DIR)/$$corner.spef PORT_SDC=eco/func.sdc PORT_CORNER=$$corner \
-	    openroad -exit -no_init -threads 4 eco/port_timing.tcl > build/eco/ports_$$corner.log 2>&1; \
-	  grep '^PORTS' build/eco/ports_$$corner.log || { echo "PORTS FAIL $$corner: no figures"; exit 1; }; \
+	    openroad -exit -no_init -threads 4 eco/port_timing.tcl > $(ECO_OUT)/ports_$$corner.log 2>&1; \
+	  grep '^PORTS' $(ECO_OUT)/ports_$$corner.log || { echo "PORTS FAIL $$corner: no figures"; exit 1; }; \
 	done
 
 # Signal nets whose wires differ from the base's, for the run record. Rule
 # markers that carry no shape are counted apart.
 eco-wires:
-	@mkdir -p build/eco
+	@mkdir -p $(ECO_OUT)
 	openroad -exit -no_init -python eco/wire_diff.py --base $(ECO_BASE)/6_final.odb \
-	    --eco $(ECO_RESULTS)/6_final.odb > build/eco/wire_diff.txt 2>&1
-	@grep '^WIRES' build/eco/wire_diff.txt || { echo "WIRES FAIL: no summary"; exit 1; }
+	    --eco $(ECO_RESULTS)/6_final.odb > $(ECO_OUT)/wire_diff.txt 2>&1
+	@grep '^WIRES' $(ECO_OUT)/wire_diff.txt || { echo "WIRES FAIL: no summary"; exit 1; }
 
 # The same comparison between release 1.0's base and the 1.1 base
 func-wires:
@@ -335,8 +395,8 @@ func-wires:
 
 # Sign-off of the ECO database, then the own checks on it and its views. Scan
 # shift and the clock tree are judged as for the base, with logs of their own.
-SIGNOFF_ECO_CONFIG := signoff/loure_tical_eco.toml
-SIGNOFF_ECO_OUT    := build/signoff/loure_tical_eco
+SIGNOFF_ECO_CONFIG  = $(SIGNOFF_DIR)/loure_tical_eco.toml
+SIGNOFF_ECO_OUT     = $(RELEASE_OUT)/signoff/loure_tical_eco
 
 signoff-eco: eco
 	@$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-eco-run signoff-eco-own
@@ -345,14 +405,14 @@ signoff-eco: eco
 signoff-eco-run:
 	@status=0; \
 	signoff run $(SIGNOFF_ECO_CONFIG) -D base=$(ECO_BASE) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT) || status=1; \
-	mkdir -p build/eco/clock; \
+	mkdir -p $(ECO_OUT)/clock; \
 	for corner in $(CLOCK_CORNERS); do \
 	  CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_CORNER=$$corner CLOCK_SPEF=$(SIGNOFF_ECO_OUT)/parasitics/$$corner.spef \
-	    openroad -exit -no_init -threads 4 scripts/clock_tree_check.tcl > build/eco/clock/$$corner.log 2>&1 || status=1; \
-	  grep -A2 '^CLOCK' build/eco/clock/$$corner.log || { echo "CLOCK FAIL $$corner: no verdict"; status=1; }; \
+	    openroad -exit -no_init -threads 4 scripts/clock_tree_check.tcl > $(ECO_OUT)/clock/$$corner.log 2>&1 || status=1; \
+	  grep -A2 '^CLOCK' $(ECO_OUT)/clock/$$corner.log || { echo "CLOCK FAIL $$corner: no verdict"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory sram-slew SRAM_SLEW_ODB=$(ECO_RESULTS)/6_final.odb SRAM_SLEW_SPEF_DIR=$(SIGNOFF_ECO_OUT)/parasitics \
-	    SRAM_SLEW_SDC=eco/func.sdc SRAM_SLEW_OUT=build/eco/sramslew || { echo "MISS sram-slew"; status=1; }; \
+	    SRAM_SLEW_SDC=eco/func.sdc SRAM_SLEW_OUT=$(ECO_OUT)/sramslew || { echo "MISS sram-slew"; status=1; }; \
 	for target in views-eco views-check-eco; do \
 	  $(MAKE) --no-print-directory $$target || { echo "MISS $$target"; status=1; }; \
 	done; \
@@ -364,9 +424,12 @@ signoff-eco-own:
 	for target in eco-check eco-check-fault eco-wires; do \
 	  $(MAKE) --no-print-directory $$target || { echo "MISS $$target"; status=1; }; \
 	done; \
-	bash scripts/scan_shift.sh $(ECO_RESULTS)/6_final.odb build/eco/scan || { echo "MISS scan-shift"; status=1; }; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SYNTH=$(SYNTH_1_1_ODB) \
-	    CHECK_COR_SIDE=north CHECK_CHAIN_SPREAD=10 || { echo "MISS check-floorplan"; status=1; }; \
+	bash scripts/scan_shift.sh $(ECO_RESULTS)/6_final.odb $(ECO_OUT)/scan || { echo "MISS scan-shift"; status=1; }; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SYNTH=$(BASE_SYNTH_ODB) \
+	    CHECK_COR_SIDE=north CHECK_CHAIN_SPREAD=$(BASE_CHAIN_SPREAD) || { echo "MISS check-floorplan"; status=1; }; \
+	for target in $(RELEASE_ECO_OWN); do \
+	  $(MAKE) --no-print-directory $$target || { echo "MISS $$target"; status=1; }; \
+	done; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -381,7 +444,7 @@ RELEASE_1_0_BASE_MD5 := ac7bc1ae3fb9b0fa8ef41c56a3e72039
 
 release-1.0-base: final
 
-release-1.0-check:
+release-1.0-check: final
 	@sum=$$(md5sum $(RESULTS)/6_final.odb | cut -d' ' -f1); \
 	if [ "$$sum" = "$(RELEASE_1_0_BASE_MD5)" ]; then \
 	  echo "RELEASE 1.0 base rebuilt byte-identical ($$sum)"; \
@@ -549,17 +612,17 @@ patch-timing:
 # Views of each revision, from the parasitics of its sign-off run. Each
 # Liberty model is written in a session of its own, from a copy of the
 # constraints without set_driving_cell.
-VIEWS_OUT := build/views
+VIEWS_OUT = $(RELEASE_OUT)/views
 
 .PHONY: views-base views-eco views-check views-check-base views-check-eco views-check-fault
 
 views: views-base views-eco
 
 views-base views-check-base: VIEWS_REVISION = base
-views-base views-check-base: VIEWS_ODB      = $(FUNC_RESULTS)/6_final.odb
+views-base views-check-base: VIEWS_ODB      = $(BASE_RESULTS)/6_final.odb
 views-base views-check-base: VIEWS_FUNC     = constraints/func.sdc
 views-base views-check-base: VIEWS_SPEF     = $(SIGNOFF_OUT)/parasitics
-views-base:                  VIEWS_GDS      = $(FUNC_RESULTS)/6_final.gds
+views-base:                  VIEWS_GDS      = $(BASE_RESULTS)/6_final.gds
 views-eco views-check-eco:   VIEWS_REVISION = eco
 views-eco views-check-eco:   VIEWS_ODB      = $(ECO_RESULTS)/6_final.odb
 views-eco views-check-eco:   VIEWS_FUNC     = eco/func.sdc
@@ -614,10 +677,10 @@ views-check-base views-check-eco:
 
 # The check must fail on a copy of the base views with two LEF pins swapped
 # and one Liberty arc 0.2 ns late.
-VIEWS_FAULT := build/views_fault
+VIEWS_FAULT = $(RELEASE_OUT)/views_fault
 
 views-check-fault: VIEWS_REVISION = base
-views-check-fault: VIEWS_ODB      = $(FUNC_RESULTS)/6_final.odb
+views-check-fault: VIEWS_ODB      = $(BASE_RESULTS)/6_final.odb
 views-check-fault: VIEWS_FUNC     = constraints/func.sdc
 views-check-fault:
 	rm -rf $(VIEWS_FAULT)
@@ -637,30 +700,35 @@ views-check-fault:
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_ODB) -j 8 --out build/signoff/early
 
-# The whole sign-off: release 1.0's base is built again from its RTL and
-# compared with its release database, the functional ECO makes the 1.1 base
-# on it, and each 1.1 revision is judged with its own checks and views (the
-# north revision in signoff-eco). The two revisions' sign-offs run side by
-# side, each writing its own folders. A failing step does not stop the others.
-SIGNOFF_OUT   := build/signoff/loure_tical
+# The whole sign-off of release 1.2: the flow builds its base, the I/O ECO
+# makes the north revision on it, and each revision is judged with its own
+# checks and views. The two revisions' sign-offs run side by side, each
+# writing its own folders. A failing step does not stop the others.
+SIGNOFF_OUT    = $(RELEASE_OUT)/signoff/loure_tical
 SIGNOFF_FLAGS ?=
 # Own checks that read sign-off's parasitics run after it; the others run
 # beside it.
-SIGNOFF_OWN_SPEF := clock-tree sram-slew sram-slew-fault patch-timing
-SIGNOFF_OWN_FREE := scan-shift scan-shift-fault clock-tree-fault fourstate fourstate-fault fill-map-fault func-wires
+SIGNOFF_OWN_SPEF = clock-tree sram-slew sram-slew-fault $(RELEASE_OWN_SPEF)
+SIGNOFF_OWN_FREE = scan-shift scan-shift-fault clock-tree-fault fourstate fourstate-fault fill-map-fault $(RELEASE_OWN_FREE)
 SIGNOFF_VIEWS := views-base views-check-base views-check-fault
 
-.PHONY: signoff-base signoff-base-run signoff-base-own
+.PHONY: signoff-base signoff-base-run signoff-base-own signoff-1.1
 
-signoff: final
+signoff: final-1.2
+	@$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse signoff-base signoff-eco RELEASE=1.2
+
+# Release 1.1.1 again: release 1.0's base is built from its RTL and compared
+# with its release database, the functional ECO makes the 1.1 base on it, and
+# both 1.1 revisions are signed off.
+signoff-1.1: final
 	@status=0; \
-	$(MAKE) --no-print-directory release-1.0-check || { echo "MISS release-1.0-check"; status=1; }; \
-	$(MAKE) --no-print-directory func-eco || { echo "MISS func-eco"; exit 1; }; \
-	$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse signoff-base signoff-eco || status=1; \
+	$(MAKE) --no-print-directory release-1.0-check RELEASE=1.1 || { echo "MISS release-1.0-check"; status=1; }; \
+	$(MAKE) --no-print-directory func-eco RELEASE=1.1 || { echo "MISS func-eco"; exit 1; }; \
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse signoff-base signoff-eco RELEASE=1.1 || status=1; \
 	exit $$status
 
-# Sign-off of the 1.1 base as it stands in build/, then its own checks and
-# views; `make signoff` runs it after the functional ECO.
+# Sign-off of the release's base as it stands in build/, then its own checks
+# and views
 signoff-base:
 	@$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-base-run signoff-base-own
 
@@ -680,9 +748,9 @@ signoff-base-own:
 	for target in $(SIGNOFF_OWN_FREE); do \
 	  $(MAKE) --no-print-directory $$target || { echo "MISS $$target"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FUNC_RESULTS)/6_final.odb CHECK_SYNTH=$(SYNTH_1_1_ODB) \
-	    CHECK_CHAIN_SPREAD=10 || { echo "MISS check-floorplan"; status=1; }; \
-	$(MAKE) --no-print-directory check-floorplan-fault CHECK_ODB=$(RESULTS)/3_place.odb || { echo "MISS check-floorplan-fault"; status=1; }; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(BASE_RESULTS)/6_final.odb CHECK_SYNTH=$(BASE_SYNTH_ODB) \
+	    CHECK_CHAIN_SPREAD=$(BASE_CHAIN_SPREAD) || { echo "MISS check-floorplan"; status=1; }; \
+	$(MAKE) --no-print-directory check-floorplan-fault CHECK_ODB=$(BASE_PLACED) || { echo "MISS check-floorplan-fault"; status=1; }; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -699,7 +767,8 @@ signoff-base-own:
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-flow-lane ci-sim-lane
 
-CI_FLOW_CHECKS := ci-flow-check ci-flow-fault early ci-floorplan ci-floorplan-fault
+CI_FLOW_CHECKS := ci-flow-check ci-flow-fault early ci-floorplan ci-floorplan-fault \
+                  spare-reach spare-reach-fault ci-flow-spare-fault
 CI_SIM_LANE    := model bench mutants coverage bench-assert bench-assert-fault gate-proof gate-proof-fault \
                   fourstate fourstate-fault fill-map-fault swap-count swap-count-fault
 

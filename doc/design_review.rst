@@ -142,8 +142,9 @@ S5   Cancelling a pending swap left the  serious   The estimator commits its new
 3 Changes after release
 =======================
 
-Changes made after release 1.0 are entered below in the same form. A change
-reaches the layout as an ECO on the routed database of the release.
+Changes made after release 1.0 are entered below in the same form. Change C1
+reached the layout as an ECO on the routed database of release 1.0, and C2 as
+a new run of the whole flow.
 
 ===  ==================================  ========  ==================================  ============================
 No.  Failing case                        Severity  Fix                                 Cover
@@ -158,4 +159,12 @@ C1   The readout software could not      moderate  Logic revision 1.1: the read-
                                                                                        synthesized netlist and the
                                                                                        1.1 RTL (sign-off ``equiv``
                                                                                        and ``rtl``)
+
+C2   The layout of record held no        moderate  Release 1.2: the 1.1 RTL through    Spare reach check (``make
+     spare cells, so the next late                 the whole flow on 1.0's floorplan,  spare-reach``) on the placed
+     fix could be taken only as                    with 100 spare islands of 13 cells  database in CI and on both
+     another all-layer ECO.                        placed from the flop density        routed 1.2 databases in
+                                                   (loure-tical specification,         ``make signoff``; sign-off of
+                                                   section 13.2), so that a fix can    both 1.2 revisions (run 30)
+                                                   be made in metal alone.
 ===  ==================================  ========  ==================================  ============================

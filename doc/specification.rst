@@ -601,6 +601,90 @@ rerouting the first round's nets moves the worst path by about 0.1 ns.
 
 The north revision of 1.1 is the I/O ECO of section 13, run on the 1.1 base.
 
+13.2 Release 1.2 and its spare cells
+------------------------------------
+
+Release 1.2 is the 1.1 RTL taken through the whole flow again, on release
+1.0's outline, core, macro places, pins, power grid and keep-outs, with
+spare-cell islands added so that a later fix can be made in metal alone. The
+flow closes the paths from ``adc_*`` at the north revision's 6.0 ns budget,
+so that one base serves both revisions, and holds every SRAM input to
+0.5 ns after the clock tree. The north revision is the I/O ECO of section 13
+on the 1.2 base, with the 3% bound counted against the placed cells of the
+ECO database.
+
+The islands are placed by the flow stage ``spare_cells.tcl`` right after
+global placement, where the flops' density is known, and legalized with the
+rest of the design. They are fixed from detailed placement on, so that the
+tree, the repairs and routing work around them. Every flip-flop must have a
+spare of each type within 150 um (Manhattan, centre to centre). The stage
+counts the design's flops in 20 um bins and covers them greedily: the bin
+centre that reaches the most uncovered flops within 100 um becomes the next
+island, until every flop is reached. The 50 um left of the bound take up the
+bin size, the 30 um spread of an island over two rows and legalization. A
+second pass covers the flops of the regions where late changes are likeliest
+at 80 um, counting the islands already placed. These are the control port's
+register file, read multiplexer and ``SWAP_COUNT`` (``u_ctl``), the
+estimator's sequencer, the capture unit's shadow and swap registers, and the
+capture registers at the SRAM ``dout`` pins (``u_mem*``, ``u_history``).
+
+Each island holds the mix below, chosen from the cells that the synthesized
+netlist uses most and from the edits that a metal fix makes. The table gives
+each spare cell, its count in an island and its use.
+
+=========================  =====  ==============================================
+Cell (sky130_fd_sc_hd)     Count  Use in a metal fix
+=========================  =====  ==============================================
+sdfrtp_1                   2      Add a register or a two-flop synchronizer,
+                                  with the design's own scan flop and reset
+nand2_1                    2      Gate a term (the design's most used gate)
+inv_1                      2      Invert a term
+nor2_1                     1      Gate a term of the other polarity
+nand3_1                    1      Gate with two conditions
+a21oi_1                    1      Force a term (AND-OR with inversion)
+o21ai_0                    1      Force a term (OR-AND with inversion)
+xor2_1                     1      Invert a term under a condition, compare
+mux2_2                     1      Mux in a constant or another source
+conb_1                     1      The island's own tie cell
+=========================  =====  ==============================================
+
+Every spare input is tied low through the island's tie cell, the spare
+flops' resets (``RESET_B``) are tied high, and every output is left open. The
+spare flops' clock pins are tied low as well, so they are no sink of the
+tree. Spare instances are named ``spare_<island>_<cell>_<n>`` and their tie
+nets ``spare_<island>_lo`` and ``spare_<island>_hi``, and no other instance
+is named ``spare_*``. The gates and tie nets are marked dont_touch, so that
+the resizer leaves them alone, while the flops stay free, because the clock
+tree builder stops on a dont_touch flop.
+
+In run 30 the first pass placed 80 islands and the second 20, so the design
+holds 1,300 spare cells (100 islands of 13), which is 2.61% of the 49,878
+design cells at global placement. Figures for the routed database are in
+the run's record and in the README.
+
+The checks treat the spares as follows.
+
+=======================  ======================================================
+Check                    Treatment of ``spare_*``
+=======================  ======================================================
+Equivalence (sign-off)   Nothing is excluded. The spares drive no net, so they
+                         add no observable logic to the routed netlist.
+Scan                     The spare flops are on no chain. The scan shift and
+                         the floorplan check count them apart by name.
+Clocks                   The spare flops' clock pins are tied low, so the tree
+                         and its checks see no spare sink.
+Unconstrained endpoints  Sign-off is run unchanged. The CI check lists the
+                         spare flops' findings apart by name, and still fails
+                         on a design flop without a clock.
+Electrical               Nothing is excluded. Tied inputs and open outputs
+                         load no net of the design.
+Power                    Nothing is excluded. The spares leak, and their
+                         leakage is part of the reported power.
+Spare reach (own)        Per spare type, the count and the largest distance
+                         from any design flop to its nearest spare of that
+                         type. It fails over 150 um.
+=======================  ======================================================
+
 14 Sizing
 =========
 

@@ -272,6 +272,14 @@ utl::info FLW 954 "$ruled clock nets of the upper levels take the double spacing
 
 repair_timing_helper
 
+# Release 1.2 holds the SRAM inputs to 0.5 ns, which the functional ECO of
+# 1.1 repaired on its routed database. The repair works 25% under the limit,
+# because placement parasitics read low against the extracted slews.
+if {[info exists ::env(LOURE_SRAM_SLEW)]} {
+  source [file join $::env(LOURE_CONSTRAINTS) .. eco sram_slew.tcl]
+  sram_slew_repair $::env(LOURE_SRAM_SLEW)
+}
+
 set_placement_padding -global \
   -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

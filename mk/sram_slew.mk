@@ -4,12 +4,12 @@
 
 # SRAM_SLEW_ODB names the database and SRAM_SLEW_SPEF_DIR a folder of
 # CORNER.spef files for it.
-SRAM_SLEW_ODB      ?= $(FUNC_RESULTS)/6_final.odb
+SRAM_SLEW_ODB      ?= $(BASE_RESULTS)/6_final.odb
 SRAM_SLEW_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 SRAM_SLEW_SDC      ?= constraints/func.sdc
 SRAM_SLEW_LIMIT    ?= 0.5
 SRAM_SLEW_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-SRAM_SLEW_OUT      ?= build/sramslew
+SRAM_SLEW_OUT      ?= $(RELEASE_OUT)/sramslew
 
 .PHONY: sram-slew sram-slew-fault
 

@@ -30,6 +30,7 @@ MACRO_NAMES = {
     "T": re.compile(r"^u_template[./]u_mem([0-3])[./]u_macro$"),
     "H": re.compile(r"^u_estimator[./]u_history[./]u_macro$"),
 }
+SPARE = "spare_"
 FLOP = re.compile(r"^sky130_fd_sc_hd__s?e?df")
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__se?df")
 PASS_THROUGH = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)")
@@ -325,7 +326,18 @@ def clock_port(inst):
 
 
 def check_scan(check, block, spread=1):
-    flops = [inst for inst in block.getInsts() if FLOP.match(inst.getMaster().getName())]
+    # Spare flops are on no chain by design and stay out of every count.
+    flops = []
+    spares = 0
+    for inst in block.getInsts():
+        if not FLOP.match(inst.getMaster().getName()):
+            continue
+        if inst.getName().startswith(SPARE):
+            spares += 1
+        else:
+            flops.append(inst)
+    print(f"      {spares} spare flops ({SPARE}*) left out of the scan counts")
+
     first_stages = [inst for inst in flops if "meta_q" in inst.getName()]
     plain = [inst.getName() for inst in flops
              if "meta_q" not in inst.getName() and not SCAN_FLOP.match(inst.getMaster().getName())]

@@ -55,9 +55,39 @@ verdict "$mode: names match" [expr {[llength $warnings] == 0}] \
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -multiple_clock
 set setup_log [utl::teeStringEnd]
-set findings [regexp -all -inline -line {^(Warning|Error|\[WARNING|\[ERROR).*$} $setup_log]
-verdict "$mode: check_setup" [expr {[llength $findings] == 0}] \
-  [expr {[llength $findings] ? [lindex $findings 0] : "no unconstrained endpoint, unclocked register or loop"}]
+
+set findings {}
+foreach line [split $setup_log \n] {
+  if {[regexp {^(Warning|Error|\[WARNING|\[ERROR)} $line]} {
+    lappend findings [list $line {}]
+  } elseif {[regexp {^\s+(\S+)\s*$} $line -> object] && [llength $findings]} {
+    lset findings end 1 [concat [lindex $findings end 1] [list $object]]
+  }
+}
+
+# Spare flops are unclocked on purpose. A finding is set apart only when it
+# lists as many objects as its count and every one is a spare_* pin, so that
+# a shortened list can hide no design pin.
+set faults {}
+set spare_pins 0
+foreach finding $findings {
+  lassign $finding header objects
+  set design [lsearch -inline -not -glob $objects spare_*]
+  if {[llength $objects] && $design eq "" &&
+      [regexp {There (?:is|are) (\d+) } $header -> count] && $count == [llength $objects]} {
+    puts "      $mode: spare_* only, $header"
+    incr spare_pins $count
+  } elseif {$design ne ""} {
+    lappend faults "[string trimright $header .], first $design"
+  } else {
+    lappend faults $header
+  }
+}
+set clean "no unconstrained endpoint, unclocked register or loop"
+if {$spare_pins} {
+  append clean " outside the spares ($spare_pins spare pins)"
+}
+verdict "$mode: check_setup" [expr {[llength $faults] == 0}] [expr {[llength $faults] ? [lindex $faults 0] : $clean}]
 
 if {$mode ne "flow"} {
   puts "ci_flow_check: $misses misses"

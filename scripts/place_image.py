@@ -18,6 +18,9 @@ SOFT_KEEP_OUT = (250, 235, 170)
 MACRO = (90, 110, 140)
 FLOP = (200, 60, 40)
 PIN = (20, 20, 200)
+SPARE = (20, 150, 40)
+SPARE_REACH = (120, 200, 120)
+SPARE_REACH_UM = 150.0
 
 
 def write_png(path, pixels, width, height):
@@ -39,6 +42,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
     parser.add_argument("--png", required=True)
+    parser.add_argument("--spares", action="store_true", help="draw the spare islands and their reach")
     args = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -81,6 +85,35 @@ def main():
             pixels[index] = (shade, shade, shade)
     for index in flops:
         pixels[index] = FLOP
+
+    # Spare islands as green squares, each with the diamond of its reach
+    if args.spares:
+        islands = {}
+        for inst in block.getInsts():
+            name = inst.getName()
+            if name.startswith("spare_"):
+                box = inst.getBBox()
+                islands.setdefault(name.split("_")[1], []).append(
+                    ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
+        reach = SPARE_REACH_UM * block.getDbUnitsPerMicron() * scale
+        centres = []
+        for points in islands.values():
+            cx = sum(point[0] for point in points) / len(points)
+            cy = sum(point[1] for point in points) / len(points)
+            centres.append(((cx - die.xMin()) * scale, (die.yMax() - cy) * scale))
+        for column, row in centres:
+            for step in range(int(4 * reach)):
+                offset = step / 4.0
+                for x, y in ((column + offset, row + reach - offset), (column + offset, row - reach + offset),
+                             (column - offset, row + reach - offset), (column - offset, row - reach + offset)):
+                    if 0 <= int(x) < WIDTH and 0 <= int(y) < height and pixels[int(y) * WIDTH + int(x)] != FLOP:
+                        pixels[int(y) * WIDTH + int(x)] = SPARE_REACH
+        for column, row in centres:
+            for y in range(int(row) - 2, int(row) + 3):
+                for x in range(int(column) - 2, int(column) + 3):
+                    if 0 <= x < WIDTH and 0 <= y < height:
+                        pixels[y * WIDTH + x] = SPARE
+        print(f"place_image: {len(islands)} spare islands drawn")
 
     for inst in block.getInsts():
         if inst.getMaster().isBlock():

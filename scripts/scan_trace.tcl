@@ -15,9 +15,16 @@ set block [ord::get_db_block]
 # Scan flops
 # ----------------------------------------------------------------------------
 
-set scan_flops {}
+# Spare flops lie on no chain by design and are counted apart.
+set scan_flops  {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL" && [[$inst getMaster] getType] eq "CORE"} {
+  if {[$inst findITerm SCD] eq "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     lappend scan_flops $inst
   }
 }
@@ -175,6 +182,7 @@ foreach name [lrange $unchained 0 9] {
   puts "SCAN trace: $name lies on no chain"
 }
 puts "SCAN trace: [llength $scan_flops] scan flops, $chained on exactly one chain"
+puts "SCAN trace: $spare_flops spare flops (spare_*) left out"
 
 # ----------------------------------------------------------------------------
 # Chain table for the testbench

@@ -1,42 +1,22 @@
 # ============================================================================
-# loure_tical.toml   sign-off configuration of the base revision
+# loure_tical.toml   release 1.2 sign-off, base revision
 # ============================================================================
 
 include = "signoff/loure_tical.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The 1.1 base is the functional ECO on release 1.0's routed base, which the
-# flow builds from the 1.0 RTL. Its reference for equivalence is the 1.1 RTL
-# synthesized with the flow's own settings.
+# The 1.2 base is the 1.1 RTL through the whole flow, with spare-cell islands.
+# Its reference for equivalence is the flow's own synthesized netlist. The
+# spares (spare_*) have tied inputs and open outputs, so they add no logic,
+# no clock sink and no timing endpoint with a clock.
 [vars]
-base = "build/flow/results/sky130hd/loure_tical/base"
-func = "build/func/flow/results/sky130hd/loure_tical/func"
+base = "build/flow/results/sky130hd/loure_tical/v12"
 
 [files]
-synth = "build/flow/results/sky130hd/loure_tical/v11/1_2_yosys.v"
-odb   = "$func/6_final.odb"
-gds   = "$func/6_final.gds"
-
-# ----------------------------------------------------------------------------
-# Frozen 1.0 base
-# ----------------------------------------------------------------------------
-
-[frozen]
-start  = "$base/6_final.odb"
-keep   = ["clock_tree", "outline", "ports", "pins"]
-except = ["u_ctl/swap_count_q*", "u_ctl/is_swap_count*"]
-reason = "the functional ECO adds the SWAP_COUNT logic and the new ID to the routed 1.0 base; the tree, the outline, the ports and their pins stay as routed, and the 17 new scan flops of SWAP_COUNT join existing smp_clk leaf nets as new clock sinks, with no clock cell added, moved or resized"
-
-# At most 1% of 1.0's 53,945 placed cells (539) for the functional patch,
-# and 3% (1,618) with the SRAM input slew repair, which the ECO stage counts
-# apart (eco/func_eco.tcl). The frozen check does not count added diodes, so
-# cells are counted as added from the growth of placed_cells, with the
-# removed ones.
-[[goal]]
-figure = "eco_cells_changed"
-value  = "cells_moved + cells_resized + cells_removed + (placed_cells - 53945 + cells_removed)"
-max    = 1618
+synth = "$base/1_2_yosys.v"
+odb   = "$base/6_final.odb"
+gds   = "$base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros

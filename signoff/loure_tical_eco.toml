@@ -1,39 +1,39 @@
 # ============================================================================
-# loure_tical_eco.toml   sign-off configuration of the ECO revision
+# loure_tical_eco.toml   release 1.2 sign-off, north revision
 # ============================================================================
 
 include = "signoff/loure_tical_eco.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The north revision is the I/O ECO on the routed 1.1 base. Its RTL is the
-# 1.1 RTL, so the 1.1 synthesized netlist is the reference for equivalence.
+# The north revision is the I/O ECO on the routed 1.2 base. Its RTL is the
+# 1.1 RTL, so the 1.2 base's synthesized netlist is the reference for
+# equivalence.
 [vars]
-base = "build/func/flow/results/sky130hd/loure_tical/func"
-eco  = "build/eco/flow/results/sky130hd/loure_tical/eco"
+base = "build/flow/results/sky130hd/loure_tical/v12"
+eco  = "build/1.2/eco/flow/results/sky130hd/loure_tical/eco"
 
 [files]
-synth = "build/flow/results/sky130hd/loure_tical/v11/1_2_yosys.v"
+synth = "$base/1_2_yosys.v"
 odb   = "$eco/6_final.odb"
 gds   = "$eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
-# Frozen 1.1 base
+# Frozen 1.2 base
 # ----------------------------------------------------------------------------
 
 [frozen]
 start  = "$base/6_final.odb"
 keep   = ["clock_tree", "logic", "outline", "ports"]
-reason = "the ECO moves the corrected-sample pins on the routed 1.1 base and repairs only their nets; the tree, the logic, the outline and the port list stay as routed"
+reason = "the ECO moves the corrected-sample pins on the routed 1.2 base and repairs only their nets; the tree, the logic, the spare cells, the outline and the port list stay as routed"
 
 # At most 3% of the placed cells may be added, removed, moved or resized. The
-# bound is 3% of release 1.0's 53,945 placed cells (1,618), which is below 3%
-# of the 1.1 base's, since that base has more cells. The frozen check does not
-# count added antenna diodes, which the ECO stage reports itself.
+# frozen check does not count added antenna diodes, which the ECO stage
+# reports itself.
 [[goal]]
-figure = "eco_cells_changed"
-value  = "cells_moved + cells_removed + cells_added + cells_resized"
-max    = 1618
+figure = "eco_cells_changed_pct"
+value  = "100 * (cells_moved + cells_removed + cells_added + cells_resized) / placed_cells"
+max    = 3.0
 
 # ----------------------------------------------------------------------------
 # Macros
