@@ -315,3 +315,29 @@ power 136.9 mW at tt; the north revision meets its 6.0 ns budget for
 hold +0.268 and +0.523 ns at ff (``make eco-ports`` on run 28's north
 database, after ``make signoff``). Its views are written and checked as for
 1.1 (``make views-base``, ``make views-eco``).
+
+11 Release 1.2
+==============
+
+Release 1.2 is the 1.1 logic (``ID`` 0x4C540101) taken through the whole
+flow again, with spare-cell islands in its base layers, so that a late fix
+can be made in metal alone (loure-tical specification, section 13.2). The
+outline, macro places, pin places and order, power grid, keep-outs,
+constraints and register map are those of release 1.1, and the north
+revision is again the I/O ECO of section 4, run on the 1.2 base.
+
+What changes for the integrator:
+
+- Spares: 104 islands of 13 cells (1,352 cells in run 30's placement), each
+  with its own tie cell, named ``spare_*``. Their inputs are tied, their
+  outputs open and their flops' clock pins tied low, so they add no port,
+  no clock sink and no timing arc at the block's pins. A metal ECO that uses
+  them is made on the block's own database.
+- Views: the same files and names as section 9. The LEF, pin order and SDC
+  are unchanged in content; the Liberty arcs, SPEF and GDS follow the new
+  placement and routing.
+- Timing: the flow closes the ``adc_*`` inputs at the north revision's
+  6.0 ns in both revisions, 1.2 ns more of the cycle than the base's own
+  4.8 ns budget leaves outside. Setup, hold, clock insertion and skew, clock-pin
+  slew and power of release 1.2 are given by its sign-off run, which has
+  not been run yet. Until then, release 1.1.1 is the release to integrate.

@@ -619,11 +619,16 @@ rest of the design. They are fixed from detailed placement on, so that the
 tree, the repairs and routing work around them. Every flip-flop must have a
 spare of each type within 150 um (Manhattan, centre to centre). The stage
 counts the design's flops in 20 um bins and covers them greedily: the bin
-centre that reaches the most uncovered flops within 100 um becomes the next
-island, until every flop is reached. The 50 um left of the bound take up the
-bin size, the 30 um spread of an island over two rows and legalization. A
-second pass covers the flops of the regions where late changes are likeliest
-at 80 um, counting the islands already placed. These are the control port's
+centre that reaches the most uncovered flops within 110 um becomes the next
+island, until every flop is reached. The 40 um left of the bound take up the
+bin size, the 24 um width of an island over two rows and legalization. An
+island keeps its centre 60 um from every SRAM, and a bin centre closer than
+that is moved out by the shortest way. The rows along an SRAM's pin edge
+hold its capture registers and the escapes of its ``dout`` nets, and islands
+nearer than that left global routing with 11 to 22 overflows at the SRAM pin
+edges in run 30, where none remained once they were removed. A second pass
+covers the flops of the regions where late changes are likeliest at 100 um,
+counting the islands already placed. These are the control port's
 register file, read multiplexer and ``SWAP_COUNT`` (``u_ctl``), the
 estimator's sequencer, the capture unit's shadow and swap registers, and the
 capture registers at the SRAM ``dout`` pins (``u_mem*``, ``u_history``).
@@ -657,10 +662,14 @@ is named ``spare_*``. The gates and tie nets are marked dont_touch, so that
 the resizer leaves them alone, while the flops stay free, because the clock
 tree builder stops on a dont_touch flop.
 
-In run 30 the first pass placed 80 islands and the second 20, so the design
-holds 1,300 spare cells (100 islands of 13), which is 2.61% of the 49,878
-design cells at global placement. Figures for the routed database are in
-the run's record and in the README.
+In run 30 the first pass placed 91 islands and the second 13, so the design
+holds 1,352 spare cells (104 islands of 13), which is 2.71% of the 49,878
+design cells at global placement, against about 2% planned and 3% at most.
+The count is set by the 150 um bound over a layout whose flops lie in two
+central clusters and along the edges of nine SRAMs, and by the 60 um that
+the islands keep from the SRAMs, which splits the islands along the SRAM
+edges from those of the logic. The routed database's share is given in its
+run record.
 
 The checks treat the spares as follows.
 

@@ -22,3 +22,4 @@ export LOURE_FLOW_SDC = $(PROJECT_DIR)/constraints/flow_1_2.sdc
 
 # SRAM inputs repaired to the own slew limit after the tree
 export LOURE_SRAM_SLEW = 0.5
+

@@ -11,11 +11,18 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 
 # Every island holds the whole mix, so the reach of each type is the distance
-# to the nearest island. The cover radii leave 50 um of the 150 um bound for
-# the 20 um flop bins, the spread of an island and legalization.
+# to the nearest island. The cover radius leaves 40 um of the 150 um bound
+# for the 20 um flop bins, the spread of an island and legalization.
 set bin_size     20.0
-set cover_radius 100.0
-set hot_radius   80.0
+set cover_radius 110.0
+set hot_radius   100.0
+
+# Island centres keep 60 um from the SRAMs. In run 30, islands nearer than
+# that took the routing that the capture registers' dout nets need at the
+# SRAM pin edges, and global routing overflowed there (11 cells with islands
+# on the capture rows, 17 to 22 with island centres 30 um away, none with
+# the islands within 40 um of an SRAM removed).
+set macro_clearance 60.0
 
 set mix {
   sdfrtp_1 2
@@ -77,16 +84,43 @@ proc flop_bins {block dbu bin_size patterns} {
   return $bins
 }
 
-# Greedy cover: the bin centre that reaches the most uncovered flops becomes
-# the next island, until none is left. Islands already placed cover first.
-proc cover {bins radius bin_size islands} {
-  set keys [dict keys $bins]
+# Island site for a flop bin: its centre, pushed out of any macro's
+# clearance by the shortest way, or nothing where that lands in another one
+proc island_site {macros bin_size clearance key} {
+  lassign $key bx by
+  set x [expr {($bx + 0.5) * $bin_size}]
+  set y [expr {($by + 0.5) * $bin_size}]
+  foreach box $macros {
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {$x0 - $clearance}]
+    set y0 [expr {$y0 - $clearance}]
+    set x1 [expr {$x1 + $clearance}]
+    set y1 [expr {$y1 + $clearance}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] -> x y
+    }
+  }
+  foreach box $macros {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $clearance + 0.01 && $x < $x1 + $clearance - 0.01 &&
+        $y > $y0 - $clearance + 0.01 && $y < $y1 + $clearance - 0.01} {
+      return {}
+    }
+  }
+  return [list $x $y]
+}
+
+# Greedy cover: the site that reaches the most uncovered flops becomes the
+# next island, until none is left. Islands already placed cover first.
+proc cover {bins radius bin_size islands sites} {
   set uncovered [dict create]
   dict for {key count} $bins {
-    set reached 0
     lassign $key bx by
     set x [expr {($bx + 0.5) * $bin_size}]
     set y [expr {($by + 0.5) * $bin_size}]
+    set reached 0
     foreach island $islands {
       lassign $island ix iy
       if {abs($ix - $x) + abs($iy - $y) <= $radius} {
@@ -100,47 +134,67 @@ proc cover {bins radius bin_size islands} {
   }
 
   set reach [dict create]
-  foreach key [dict keys $uncovered] {
-    lassign $key ax ay
+  dict for {site position} $sites {
+    lassign $position sx sy
     set near {}
-    foreach other [dict keys $uncovered] {
-      lassign $other bx by
-      if {(abs($ax - $bx) + abs($ay - $by)) * $bin_size <= $radius} {
-        lappend near $other
+    foreach key [dict keys $uncovered] {
+      lassign $key bx by
+      if {abs($sx - ($bx + 0.5) * $bin_size) + abs($sy - ($by + 0.5) * $bin_size) <= $radius} {
+        lappend near $key
       }
     }
-    dict set reach $key $near
+    if {[llength $near]} {
+      dict set reach $site $near
+    }
   }
 
   set added {}
   while {[dict size $uncovered]} {
     set best ""
     set best_count 0
-    dict for {key near} $reach {
+    dict for {site near} $reach {
       set count 0
-      foreach other $near {
-        if {[dict exists $uncovered $other]} {
-          incr count [dict get $uncovered $other]
+      foreach key $near {
+        if {[dict exists $uncovered $key]} {
+          incr count [dict get $uncovered $key]
         }
       }
       if {$count > $best_count} {
-        set best $key
+        set best $site
         set best_count $count
       }
     }
-    foreach other [dict get $reach $best] {
-      dict unset uncovered $other
+    if {$best eq ""} {
+      utl::error FLW 975 "[dict size $uncovered] flop bins lie beyond $radius um of every island site."
+    }
+    foreach key [dict get $reach $best] {
+      dict unset uncovered $key
     }
     dict unset reach $best
-    lassign $best bx by
-    lappend added [list [expr {($bx + 0.5) * $bin_size}] [expr {($by + 0.5) * $bin_size}]]
+    lappend added [dict get $sites $best]
   }
   return $added
 }
 
-set islands [cover [flop_bins $block $dbu $bin_size {}] $cover_radius $bin_size {}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macros [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                         [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+set all_bins [flop_bins $block $dbu $bin_size {}]
+set sites [dict create]
+foreach key [dict keys $all_bins] {
+  set site [island_site $macros $bin_size $macro_clearance $key]
+  if {[llength $site]} {
+    dict set sites $key $site
+  }
+}
+set islands [cover $all_bins $cover_radius $bin_size {} $sites]
 set plain [llength $islands]
-lappend islands {*}[cover [flop_bins $block $dbu $bin_size $hot_patterns] $hot_radius $bin_size $islands]
+lappend islands {*}[cover [flop_bins $block $dbu $bin_size $hot_patterns] $hot_radius $bin_size $islands $sites]
 utl::info FLW 970 "Spare islands: $plain from the flop density, [expr {[llength $islands] - $plain}] more\
   in the likely-change regions."
 

@@ -13,7 +13,7 @@ utl::info FLW 974 "Placement violations [check_placement -verbose]."
 set fixed 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match spare_* [$inst getName]]} {
-    $inst setPlacementStatus FIXED
+    $inst setPlacementStatus FIRM
     incr fixed
   }
 }

@@ -1,0 +1,125 @@
+Run 30: release 1.2 through the flow with spare cells
+====================================================
+
+1. Run
+------
+
+Run 30 takes the 1.1 RTL through the whole flow again (variant ``v12``,
+``make final-1.2``) on release 1.0's outline, core, macro places, pins,
+power grid and keep-outs, with the spare-cell stage of the loure-tical
+specification, section 13.2. It ran in the working checkout on 8 threads,
+from commit 546c02b onward, and each trial below restarted the flow from the
+stage that its change touched. All times are UTC on 2026-12-26 and 27.
+
+The floorplan is pinned by ``DIE_AREA`` and ``CORE_AREA`` to release 1.0's
+(3,029.865 x 2,019.91 um, core 15.18, 10.88 to 3,014.84, 2,007.36 um). The
+floorplan log gives the same 734 rows of 6,521 sites as release 1.0's, and
+the floorplan check passes on the placed database with 0 misses (46.10% of
+5.989 mm2 for the 1.1 netlist, pins, macros, strips and channels as
+before). Two more changes against release 1.0's flow serve both revisions:
+the flow constraints (constraints/flow_1_2.sdc) close ``adc_*`` at the north
+revision's 6.0 ns, and the SRAM inputs are repaired to 0.5 ns after the
+tree, 25% under the limit with placement parasitics, by the procedure that
+the functional ECO of release 1.1.1 used on its routed database.
+
+2. Trials
+---------
+
+Each trial was stopped where it failed, and the fix went into the next. The
+table gives the trials in order.
+
+=====  =============================  ==========================================  ==========================================
+Trial  Stage reached                  Finding                                     Fix
+=====  =============================  ==========================================  ==========================================
+a      global placement               The new checks failed on the placed         Every input of a spare is tied, clock
+                                      database: 200 spare flop clock pins open    pins included, and the supplies are
+                                      (typed CLOCK, not SIGNAL) and 4,400 spare   connected before the gates are marked
+                                      supply pins open (global_connect skips      dont_touch.
+                                      dont_touch instances).
+b      detailed placement (3_5)       The improvement pass left two design tie    ``ENABLE_DPO`` = 0, and the hook runs the
+                                      cells one site apart, inside their          improvement pass followed by a second
+                                      padding, and the stock step stopped         legalization (flow/spare_fix.tcl).
+                                      (DPL-0033).
+c      detailed placement (3_5)       ``FIXED`` is no placement status of the     The spares are set ``FIRM``.
+                                      database API.
+d      global routing (5_1)           11 overflows, on rows at the SRAM pin       Island centres kept 30 um from the
+                                      edges. The hot pass had put islands on      SRAMs.
+                                      the capture-register rows.
+e      global routing (5_1)           17 overflows at the same edges.             Section 3.
+f      global routing (5_1)           The route allowed to go on with the         Taken back. Every later session that
+                                      overflows (``-allow_congestion`` on every   estimates global-route parasitics would
+                                      global route) stopped after antenna         meet the same, so the cause was removed
+                                      repair with EST-0005.                       instead (section 3).
+g      running                        Section 4.
+=====  =============================  ==========================================  ==========================================
+
+3. Cause of the overflows
+-------------------------
+
+Release 1.0's flow routes the same floorplan with no overflow, and the
+overflows of trials d and e lay only in the cells along the SRAM pin edges
+(``capacity:0 usage:1`` on met2 at the top edge of the template SRAMs, y
+469.2 um, and at the history SRAM), on ``dout`` nets. Global routing alone
+was run on trial e's clock-tree database in scratch sessions, with no other
+change:
+
+============================================  ================================
+Spares in the database                        Global routing
+============================================  ================================
+all 1,443 (111 islands)                       22 overflow cells reported
+none                                          no congestion reported
+all but the 51 islands within 40 um of an     no congestion reported
+SRAM (663 cells removed)
+============================================  ================================
+
+The islands near the SRAMs take routing that the ``dout`` nets need to leave
+the pin edge, so island centres now keep 60 um from every SRAM (cells at
+least 46 um away). To keep the count near 2% with the islands further out,
+the cover radius went from 100 to 110 um and the hot pass from 80 to
+100 um.
+
+4. Trial g
+----------
+
+Trial g restarted at global placement at 02:42 with the 60 um clearance.
+The spare stage placed 91 islands from the flop density and 13 more in the
+likely-change regions: 1,352 spare cells, 2.71% of the 49,878 design cells
+at that point. On the placed database the CI checks pass: the spare reach
+check (worst nand2_1, 122.3 um, limit 150), its fault (xor2_1 removed near
+the core centre, 210.4 um, fails as it must), the floorplan check (0
+misses, chains of 533 and 534 flops and 86 in ``ctl_clk``), the CI
+constraint check in all three modes (208 spare flop clock pins set apart, no design
+finding), and its fault (a design flop with its clock removed fails, 209
+unclocked pins).
+
+The picture shows the islands (green, with the diamond of their 150 um
+reach) over the placed design, drawn by scripts/place_image.py --spares.
+
+.. image:: img/spares_v12_run30.png
+
+STATUS_OF_TRIAL_G
+
+5. Other runs
+-------------
+
+``make release-1.0-check`` from a clean clone of commit 546c02b (empty HOME
+and build folder) rebuilt release 1.0's base byte-identical
+(``RELEASE 1.0 base rebuilt byte-identical
+(ac7bc1ae3fb9b0fa8ef41c56a3e72039)``) in 94 minutes, beside the trials
+above, so the hooks that release 1.2 adds to shared flow files
+(post_cts.tcl) leave release 1.0's flow unchanged.
+
+CI (``.ci/run`` from a clean clone of 546c02b, empty HOME) exited 0 in
+1,261 s, with trial a's flow running beside it. That is over the 20 minutes
+that CI should stay under, and CI_TIME_FINAL
+
+6. Not run
+----------
+
+``make signoff`` of release 1.2 (both revisions, sign-off, own checks and
+views), ``signoff run --release`` and the north revision's I/O ECO were not
+run in this run, so release 1.2 is not signed off and has no row in
+RELEASES.md. ``make signoff-1.1`` was not run; its chain is release
+1.1.1's, with sign-off configurations moved to signoff/release_1_1, and its
+``record`` check compares with runs/signoff.csv, which holds 1.1.1's
+figures until release 1.2 is recorded.

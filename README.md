@@ -47,6 +47,11 @@ typical-only Liberty makes slacks through them estimates.
 RELEASES.md gives every release's databases, verdicts and figures, and
 runs/history.rst the runs behind them and the repository's layout.
 
+Release 1.2, the 1.1 logic taken through the whole flow again with 104
+spare-cell islands (loure-tical specification, section 13.2), is in the
+flow (run 30) and is not yet signed off, so the table gives release
+1.1.1.
+
 ## 2. Closed and open
 
 Closed:
@@ -56,11 +61,21 @@ Closed:
 - `make signoff` from a clean clone of c73d298 exits 0 with every own check
   and view check of both revisions passing (run 29, 5 h 51 min). It rebuilds
   release 1.0's base and both 1.1.1 databases byte-identical.
-- CI in 16 min 29 s from a clean clone of 160ced7, under 20 minutes.
+- `make release-1.0-check` from a clean clone of 546c02b rebuilt release
+  1.0's base byte-identical (run 30, section 5).
+- CI from a clean clone of 546c02b passed (run 30, section 5).
 - The 1.1 RTL, bench, model, unit test, gate proof and own checks, each seen
   to fail on its deliberate bad input.
 
 Open:
+- Release 1.2 is not signed off. Run 30 took it through placement with its
+  spare islands (1,352 cells, every spare type within 122.3 um of every
+  flop at global placement, limit 150 um) and found the islands near the
+  SRAMs to be the cause of 11 to 22 global-route overflows at the SRAM pin
+  edges. `make signoff` of both 1.2 revisions, `--release`, the 1.2 row of
+  RELEASES.md and its comparison with release 1.0 are still to come.
+- `make signoff-1.1` (release 1.1.1's chain) was not run again after its
+  sign-off configurations moved to signoff/release_1_1.
 - The far-net corridors are one L per pin pair, not chosen by congestion.
   Their routing (35 minutes in run 28) and the timing repair's routing spend
   most of their time in single-thread router iterations.
@@ -112,8 +127,10 @@ with its deliberate faults. The main targets are listed below.
 
 | Command | Result |
 |---|---|
-| `make signoff` | release 1.0's base, `release-1.0-check`, the functional ECO, then `signoff-base` and `signoff-eco` side by side, exiting non-zero on any miss |
-| `make release-1.0-check` | rebuilt 1.0 base compared byte for byte with the release |
+| `make signoff` | release 1.2: its base by the flow (`final-1.2`), then `signoff-base` and `signoff-eco` side by side (the north revision's I/O ECO first), exiting non-zero on any miss |
+| `make signoff-1.1` | release 1.1.1: release 1.0's base, `release-1.0-check`, the functional ECO, then both revisions' sign-offs (`RELEASE=1.1`) |
+| `make release-1.0-check` | release 1.0's base built from its RTL and compared byte for byte with the release |
+| `make final-1.2`, `spare-reach` | release 1.2's flow to GDS, and the spare reach check (`SPARE_ODB`) |
 | `SIGNOFF_FLAGS=--record` | records the figures in runs/signoff.csv |
 | `make place`, `cts`, `route`, `final` | the flow's stages in build/flow |
 | `make eco`, `eco-wires`, `eco-ports` | I/O ECO, its wire comparison, its port budgets |
