@@ -97,7 +97,36 @@ reach) over the placed design, drawn by scripts/place_image.py --spares.
 
 .. image:: img/spares_v12_run30.png
 
-STATUS_OF_TRIAL_G
+Trial g then ran on through the tree and global routing. The table gives
+the flow's own reports at each stage (flow constraints, ss for setup and ff
+for hold), beside release 1.0's base at the same stages (run 29's rebuild).
+
+================================  ==================  ==================
+Figure                            Run 30, trial g     Release 1.0 base
+================================  ==================  ==================
+Setup after the tree, placement   +0.05 ns            -0.60 ns
+parasitics
+Hold after the tree               +0.10 ns            not read
+SRAM inputs over 0.375 ns after   181, repaired by    not repaired
+the tree (placement parasitics)   239 cells
+Global-route overflow             0                   0
+Setup after global routing        +0.11 ns            +0.01 ns
+Hold after global routing and     -0.04 ns (TNS       +0.10 ns
+antenna repair                    -0.08 ns)
+Slew / capacitance misses after   52 / 21             5 / 5
+antenna repair
+Global-routing step               35.5 min            11.6 min
+================================  ==================  ==================
+
+Global routing still needed its extra rounds to reach no overflow, which,
+with the antenna repair of 1,475 diodes and 285 jumpers, made the step three
+times as long as release 1.0's. The slew and capacitance misses are left to
+the repair ahead of detailed routing (pre_detail_route.tcl), which read 21
+and 12 in its own session and 0 of each after it. The hold miss of 0.04 ns at ff rests on global-route
+parasitics after the diodes. Whether it remains with extracted parasitics is
+for the sign-off run to show; if it does, it must be repaired on the routed
+database by a scripted stage, as the functional ECO of release 1.1.1 does.
+Detailed routing started at 03:39.
 
 5. Other runs
 -------------
@@ -111,7 +140,12 @@ above, so the hooks that release 1.2 adds to shared flow files
 
 CI (``.ci/run`` from a clean clone of 546c02b, empty HOME) exited 0 in
 1,261 s, with trial a's flow running beside it. That is over the 20 minutes
-that CI should stay under, and CI_TIME_FINAL
+that CI should stay under. CI from a clean clone of 9450b9c, whose flow and
+check files are the final commit's, exited 0 in 1,521 s (25 min 21 s) with
+trial g's detailed routing on 8 threads beside it. CI has not been timed on
+an otherwise idle machine since the flow lane moved to release 1.2 (run 29's
+CI, on the 1.0 flow lane and idle, took 16 min 29 s), so whether it stays
+under 20 minutes is still open.
 
 6. Not run
 ----------

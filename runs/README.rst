@@ -45,6 +45,7 @@ Run  Record                            Stage       WNS ns   TNS ns   Hold ns  Ov
 27   `<24_far_nets.rst>`_              1.1 route   not run  n/a      n/a      n/a       not run  not recorded
 28   `<28_clean_signoff.rst>`_         1.1 final   +0.15    0.00     +0.08    0         0        381,642
 29   `<29_clean_signoff.rst>`_         1.1 final   +0.15    0.00     +0.08    0         0        381,642
+30   `<30_release_1_2_flow.rst>`_      1.2 route   +0.11    0.00     -0.04    0         not run  not recorded
 ===  ================================  ==========  =======  =======  =======  ========  =======  ============
 
 Runs 01 and 02 placed a development netlist with the real ports and SRAMs,
@@ -104,6 +105,10 @@ sign-off's figures of the 1.1 base, and its area is sign-off's cell area.
 Run 29 is ``make signoff`` again from a clean clone of commit c73d298,
 which exited 0; its databases are byte-identical to run 28's, so its row
 repeats run 28's figures.
+Run 30 takes release 1.2 (the 1.1 RTL with spare islands) through the whole
+flow in trials; its row gives the flow's own report after global routing
+and antenna repair of its trial g (flow constraints, global-route
+parasitics), which was in detailed routing when it was recorded.
 
 2. Commands
 -----------

@@ -63,7 +63,7 @@ Closed:
   release 1.0's base and both 1.1.1 databases byte-identical.
 - `make release-1.0-check` from a clean clone of 546c02b rebuilt release
   1.0's base byte-identical (run 30, section 5).
-- CI from a clean clone of 546c02b passed (run 30, section 5).
+- CI from clean clones of 546c02b and 9450b9c passed (run 30, section 5).
 - The 1.1 RTL, bench, model, unit test, gate proof and own checks, each seen
   to fail on its deliberate bad input.
 
@@ -76,6 +76,9 @@ Open:
   RELEASES.md and its comparison with release 1.0 are still to come.
 - `make signoff-1.1` (release 1.1.1's chain) was not run again after its
   sign-off configurations moved to signoff/release_1_1.
+- CI took 21 and 25 minutes with release 1.2's flow running beside it
+  (run 30). It has not been timed on an idle machine since its flow lane
+  moved to release 1.2, so staying under 20 minutes is unconfirmed.
 - The far-net corridors are one L per pin pair, not chosen by congestion.
   Their routing (35 minutes in run 28) and the timing repair's routing spend
   most of their time in single-thread router iterations.
