@@ -126,7 +126,13 @@ and 12 in its own session and 0 of each after it. The hold miss of 0.04 ns at ff
 parasitics after the diodes. Whether it remains with extracted parasitics is
 for the sign-off run to show; if it does, it must be repaired on the routed
 database by a scripted stage, as the functional ECO of release 1.1.1 does.
-Detailed routing started at 03:39.
+Detailed routing started at 03:39. Its first pass went from 31,258
+violations to 0 in 12 iterations by 04:23 (release 1.0's: 29,907 to 0 in
+9). The antenna check then found 67 nets over the ratio, which took 157
+diodes, and the second pass went from 3,387 to 0 in 9 iterations by 04:36.
+Six nets were still over the ratio, which took 26 diodes, and the third
+pass was running when this record was written, so trial g has no routed
+database yet and was not signed off.
 
 5. Other runs
 -------------
@@ -136,7 +142,9 @@ and build folder) rebuilt release 1.0's base byte-identical
 (``RELEASE 1.0 base rebuilt byte-identical
 (ac7bc1ae3fb9b0fa8ef41c56a3e72039)``) in 94 minutes, beside the trials
 above, so the hooks that release 1.2 adds to shared flow files
-(post_cts.tcl) leave release 1.0's flow unchanged.
+(post_cts.tcl) leave release 1.0's flow unchanged. The later commits change
+only release 1.2's own flow files (flow/config_1_2.mk, flow/spare_*.tcl),
+documents and records, which release 1.0's flow does not read.
 
 CI (``.ci/run`` from a clean clone of 546c02b, empty HOME) exited 0 in
 1,261 s, with trial a's flow running beside it. That is over the 20 minutes
