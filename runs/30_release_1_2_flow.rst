@@ -131,8 +131,11 @@ violations to 0 in 12 iterations by 04:23 (release 1.0's: 29,907 to 0 in
 9). The antenna check then found 67 nets over the ratio, which took 157
 diodes, and the second pass went from 3,387 to 0 in 9 iterations by 04:36.
 Six nets were still over the ratio, which took 26 diodes, and the third
-pass was running when this record was written, so trial g has no routed
-database yet and was not signed off.
+pass reached 0 by 04:45. Two nets were then still over the ratio, and the
+fourth pass was running when this record was written (04:48), so trial g
+has no routed database yet and was not signed off. Release 1.0's routing
+step took 43 minutes, against more than 69 minutes here, most of the
+difference in the antenna rounds.
 
 5. Other runs
 -------------
