@@ -131,11 +131,31 @@ violations to 0 in 12 iterations by 04:23 (release 1.0's: 29,907 to 0 in
 9). The antenna check then found 67 nets over the ratio, which took 157
 diodes, and the second pass went from 3,387 to 0 in 9 iterations by 04:36.
 Six nets were still over the ratio, which took 26 diodes, and the third
-pass reached 0 by 04:45. Two nets were then still over the ratio, and the
-fourth pass was running when this record was written (04:48), so trial g
-has no routed database yet and was not signed off. Release 1.0's routing
-step took 43 minutes, against more than 69 minutes here, most of the
-difference in the antenna rounds.
+pass reached 0 by 04:45. Two nets were then still over the ratio, and a
+fourth pass routed them. The routing step took about 75 minutes, against
+release 1.0's 43, most of the difference in the antenna rounds. The
+router's last antenna check still reports 1 net over the ratio. The repair
+on the routed wires (route_eco.tcl) found 0 slew and 0 capacitance misses,
+and fill ran by 05:00. The final report was still running when this record
+was written, and trial g was not signed off.
+
+The spare reach check on the filled database (6_1_fill.odb, 1,352 spares,
+2.45% of 55,231 design cells) fails:
+
+::
+
+   FAIL  reach sdfrtp_1   208 spares, farthest flop  517.5 um (limit 150) at u_averager/u_mem3/read_data\[1\]$_DFF_P_
+   FAIL  reach mux2_2     104 spares, farthest flop  528.5 um (limit 150) at u_averager/u_mem3/read_data\[1\]$_DFF_P_
+   SPARE FAIL
+
+Every type fails at the same flop. That capture register of the averager
+SRAM in the north-east corner (A3) lay FIRM at its slot at the SRAM pins
+at global placement, (2,396.6, 1,494.6) um, where the islands reached it.
+Detailed placement then moved it 432 um, to (2,391.5, 1,927.1) um, above
+the macro, where no island lies. The check on the placed database cannot
+see such a move. Both the move, which also lengthens that ``dout`` net, and
+the reach are open: the islands must be placed from the legalized flops,
+or the capture registers kept at their slots through legalization.
 
 5. Other runs
 -------------

@@ -72,7 +72,9 @@ Open:
   spare islands (1,352 cells, every spare type within 122.3 um of every
   flop at global placement, limit 150 um) and found the islands near the
   SRAMs to be the cause of 11 to 22 global-route overflows at the SRAM pin
-  edges. `make signoff` of both 1.2 revisions, `--release`, the 1.2 row of
+  edges. On its routed database the spare reach check fails (517.5 um),
+  because detailed placement moved one capture register of SRAM A3 432 um
+  from its slot, beyond every island. `make signoff` of both 1.2 revisions, `--release`, the 1.2 row of
   RELEASES.md and its comparison with release 1.0 are still to come.
 - `make signoff-1.1` (release 1.1.1's chain) was not run again after its
   sign-off configurations moved to signoff/release_1_1.
