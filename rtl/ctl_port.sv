@@ -187,8 +187,10 @@ module ctl_port #(
 
   // armed_q is set once the request has been seen low, since the last access
   // or since the start of a sample-domain reset. A request that stays high
-  // across a reset is therefore acknowledged as aborted and never replayed,
-  // while one raised during the reset executes when the reset ends.
+  // across a reset is therefore never replayed: if it had executed, done_q
+  // stays set through the reset and it is acknowledged with its result, and
+  // otherwise it is aborted when the reset ends. A request raised during the
+  // reset executes when the reset ends.
   logic in_reset_q;
   logic armed_q;
   logic decoded_q;
@@ -281,7 +283,7 @@ module ctl_port #(
   assign held = (state == PASS) & (is_template | (is_poly & hold_we)) | (is_history & ~hold_we & log_busy);
 
   assign execute = request & armed_q & decoded_q & ~held;
-  assign abort   = request & ~armed_q & ~done_q & ~busy;
+  assign abort   = request & ~armed_q & ~done_q & ~busy & ~rst;
   assign write   = execute & hold_we;
   assign read    = execute & ~hold_we;
 
@@ -394,7 +396,10 @@ module ctl_port #(
     else
       memory_value = history_rdata;
 
-  // writes, refused reads and aborted accesses return 0
+  // Writes, refused reads and aborted accesses return 0. result_q changes
+  // only while done_q is 0, and done_q is set together with its last change
+  // and held until the request falls, so the word is stable whenever the
+  // acknowledge synchronizer can hold 1.
   always_ff @(posedge clk)
     if (read_ready_q)
       result_q <= memory_value;
@@ -403,9 +408,11 @@ module ctl_port #(
     else if (write | abort)
       result_q <= 32'd0;
 
+  // A reset clears done_q only once the request is low, since its 1 may
+  // already be in the acknowledge synchronizer.
   always_ff @(posedge clk)
     if (rst)
-      done_q <= 1'b0;
+      done_q <= done_q & request;
     else if (~request)
       done_q <= 1'b0;
     else if ((execute & ~memory_read) | read_ready_q | abort)
