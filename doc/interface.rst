@@ -47,20 +47,20 @@ stream, path p carrying sample 4t+p.
 The formats are listed below. Qm.n means a two's complement number with n
 fraction bits.
 
-=====================  ======  ======  ========================================
-Quantity               Bits    Format  Unit
-=====================  ======  ======  ========================================
-ADC sample             12      Q12.0   ADC LSB
-Offset                 14      Q12.2   ADC LSB
-Corrected sample       14      Q12.2   ADC LSB
-Tap coefficient        10      Q2.8    --
-Gain                   16      Q2.14   --
-Skew                   16      Q1.15   sample periods
-Polynomial coefficient 16      Q2.14   tap units
-Template expected      16      Q14.2   ADC LSB, bits 15:0 of a template word
-Template derivative    16      Q16.0   bits 31:16 of a template word
-Averager entry         32      Q30.2   sum of corrected samples
-=====================  ======  ======  ========================================
+=======================  ======  ======  ========================================
+Quantity                 Bits    Format  Unit
+=======================  ======  ======  ========================================
+ADC sample               12      Q12.0   ADC LSB
+Offset                   14      Q12.2   ADC LSB
+Corrected sample         14      Q12.2   ADC LSB
+Tap coefficient          10      Q2.8    --
+Gain                     16      Q2.14   --
+Skew                     16      Q1.15   sample periods
+Polynomial coefficient   16      Q2.14   tap units
+Template expected        16      Q14.2   ADC LSB, bits 15:0 of a template word
+Template derivative      16      Q16.0   bits 31:16 of a template word
+Averager entry           32      Q30.2   sum of corrected samples
+=======================  ======  ======  ========================================
 
 ``sat_n(v)`` clamps v to the range of an n-bit two's complement number.
 ``v >>> s`` is an arithmetic shift right, rounding toward minus infinity.
@@ -114,8 +114,9 @@ The block holds an active set (4 offsets and 4 x ``TAPS`` taps) and a shadow
 set of the same shape. A swap copies the whole shadow set into the active set.
 A swap is pending once the estimator has completed the shadow set, or the
 control port has requested one (``CTRL.SWAP``, section 5.3). While a swap is
-pending, the next record start performs it: if ``adc_frame`` is 1 in cycle t
-and the swap was pending in cycle t-1, then
+pending, the next record start performs it: if ``adc_frame`` is 1 in cycle t,
+the swap was pending in cycle t-1 and no swap was performed in cycle t-2 or
+t-1, then
 
 - samples 4t and later are corrected with the new offsets, earlier samples
   with the old ones;
@@ -126,8 +127,9 @@ All four paths change in the same cycle. At ``TAPS`` = 6, outputs 4t-3 to
 4t-1 combine old taps with some new-offset samples, and outputs 4t and 4t+1
 combine new taps with some old-offset samples, which is T-1 = 5 outputs in
 total. The reference model reproduces this exactly. The swap clears the
-pending flag. A swap that becomes pending in cycle t waits for the next
-record start.
+pending flag at the edge that ends cycle t+1, so a shadow write or
+``CTRL.SWAP`` that executes in cycle t+1 still meets a pending swap. A swap
+that becomes pending in cycle t waits for the next record start.
 
 Each swap that is performed, by the estimator or by the control port,
 increments ``SWAP_COUNT`` (section 5.3) at the edge that ends cycle t, so the
@@ -153,13 +155,14 @@ Code   State       Activity
 4      WAIT        The estimator's swap is pending, waiting for a record start
 =====  ==========  ===================================================================
 
-The sequencer leaves IDLE for ACCUMULATE at a cycle in which ``CTRL.LOOP``
-is 1 and no swap is pending. ACCUMULATE ends after 2^K windows, DRAIN then
-lasts until the last write has retired, PASS ends with the shadow set
-complete, and WAIT ends with the swap (then ACCUMULATE if ``CTRL.LOOP`` is
-1, else IDLE) or with a cancel (then IDLE). K and DELAY are taken from
-``AVG_CFG`` when ACCUMULATE starts, and the shifts from ``STEP`` when PASS
-starts.
+The sequencer moves from IDLE to ACCUMULATE at the end of a cycle in which
+``CTRL.LOOP`` is 1 and no swap is pending. ACCUMULATE ends after 2^K windows,
+DRAIN then lasts until the last write has retired, and PASS ends with the
+shadow set complete. WAIT ends one cycle after the swap, so after a swap in
+cycle t the sequencer is in ACCUMULATE (or IDLE, if ``CTRL.LOOP`` is 0) from
+cycle t+2. A cancel ends WAIT and returns the sequencer to IDLE. K and DELAY
+are taken from ``AVG_CFG`` when ACCUMULATE starts, and the shifts from
+``STEP`` when PASS starts.
 
 4.2 Averaging
 -------------
@@ -167,14 +170,16 @@ starts.
 In ACCUMULATE the averager arms on ``pulse_mark``. For a marker in cycle m,
 entry i (0 to 511) of path p's averager memory receives the corrected output
 of sample 4(m+D+i)+p, where D is ``AVG_CFG.DELAY``. The first window of an
-ACCUMULATE writes that value, sign-extended to 32 bits. Each later window adds
-it to the entry. A window is open from its marker cycle m to cycle m+D+511.
-A marker in an open window, or in the cycle in which the sequencer enters
-ACCUMULATE, is ignored, and ``MISSED`` counts it (saturating at 65535). A
-marker outside ACCUMULATE is ignored and not counted. After 2^K windows
-(K = 0 to 8) the sequencer moves to DRAIN. With the marker of the last window
-in cycle m, the last cycle of ACCUMULATE is m+D+517, DRAIN takes cycles
-m+D+518 to m+D+520, and PASS is entered in cycle m+D+521.
+ACCUMULATE writes that value, sign-extended to 32 bits. Each later window
+adds it to the entry. A window is open from its marker cycle m to cycle
+m+D+511. A marker in an open window, in the cycle in which the sequencer
+enters ACCUMULATE, or in ACCUMULATE after the last window has closed is
+ignored and counted in ``MISSED`` (saturating at 65535). ``MISSED`` counts a
+marker of cycle m from cycle m+2. A marker outside ACCUMULATE is ignored and
+not counted. After 2^K windows (K = 0 to 8) the sequencer moves to DRAIN.
+With the marker of the last window in cycle m, the last cycle of ACCUMULATE
+is m+D+517, DRAIN takes cycles m+D+518 to m+D+520, and PASS is entered in
+cycle m+D+521.
 
 4.3 Estimator pass
 ------------------
@@ -203,8 +208,9 @@ P1[j], P2[j] for tap j, section 6.3)::
 
 The shadow offset of path p is offset'. The estimator's committed state
 (offset, gain, skew of each path) takes the candidate values only when the
-swap is performed. A cancel discards the candidate state, so the next pass
-starts again from the state that matches the active set.
+swap is performed. A cancel discards the candidate state and leaves the
+shadow set as the pass wrote it, so the next pass starts again from the state
+that matches the active set.
 
 A pass takes at most 2,200 cycles from the cycle in which PASS is entered to
 the cycle in which the shadow set is complete (the first cycle of WAIT).
@@ -263,13 +269,14 @@ Where a control access meets a resource in use it has the outcome given in
 the table below. An access is held only behind an event that the block
 bounds.
 
-==========================================  ==========================  ==================================================
+==========================================  ==========================  ==============================================================================================
 Access                                      While                       Outcome
-==========================================  ==========================  ==================================================
+==========================================  ==========================  ==============================================================================================
 Template write or read, polynomial write    PASS                        Held until PASS ends, at most 2,200 cycles
 Shadow write, estimator-state write         not IDLE, or swap pending   Acknowledged, discarded, ``ERROR.SHADOW`` set
-``CTRL.SWAP`` = 1                           not IDLE                    Acknowledged, discarded, ``ERROR.SWAP`` set
+``CTRL.SWAP`` = 1                           not IDLE                    Acknowledged, the whole write discarded (``LOOP`` and ``CANCEL`` included), ``ERROR.SWAP`` set
 ``CTRL.SWAP`` = 1                           IDLE                        Swap pending (no change if already pending)
+``CTRL.SWAP`` and ``CTRL.CANCEL`` = 1       IDLE                        As ``CTRL.CANCEL`` = 1 alone
 ``CTRL.CANCEL`` = 1                         swap pending                Pending cleared; WAIT goes to IDLE, candidate state discarded
 ``CTRL.CANCEL`` = 1                         no swap pending             No effect
 ``CTRL.CANCEL`` = 1 in the swap's cycle     record start with pending   The swap is performed, the cancel has no effect
@@ -277,7 +284,7 @@ Averager read                               not IDLE                    Acknowle
 History read                                the 16-word log is written  Held until the log ends, at most 16 cycles
 Any access                                  unmapped address            Acknowledged, reads 0, writes ignored
 Write to a read-only register               any                         Acknowledged, ignored
-==========================================  ==========================  ==================================================
+==========================================  ==========================  ==============================================================================================
 
 A control write that is accepted in IDLE in the same cycle in which the
 sequencer would leave IDLE is ordered before the sequencer: a ``CTRL.SWAP``
@@ -291,15 +298,15 @@ ACCUMULATE or PASS.
 The registers are listed below. Addresses are word addresses. Unused bits
 read 0.
 
-=============  ============  ====  ============================================================
+=============  ============  ====  ========================================================================================
 Address        Name          Type  Fields
-=============  ============  ====  ============================================================
+=============  ============  ====  ========================================================================================
 0x0000         ID            RO    0x4C540101
 0x0001         CTRL          RW    0 LOOP, 1 SWAP (write 1, reads 0), 2 CANCEL (write 1, reads 0)
 0x0002         STATUS        RO    2:0 STATE, 4 PENDING, 5 ABORTED, 8 VALID (cor_valid), 31:16 MISSED
 0x0003         ERROR         W1C   0 SHADOW, 1 SWAP, 2 AVERAGER
 0x0004         AVG_CFG       RW    3:0 K (writes above 8 store 8), 31:16 DELAY
-0x0005         STEP          RW    5:0 OFFSET, 13:8 GAIN, 21:16 SKEW (shift counts, 0 to 47)
+0x0005         STEP          RW    5:0 OFFSET, 13:8 GAIN, 21:16 SKEW (shift counts, 0 to 47, larger values are not allowed)
 0x0006         PASS_COUNT    RO    Completed passes
 0x0007         PASS_CYCLES   RO    Length of the last pass in cycles
 0x0008         SWAP_COUNT    RO    15:0 coefficient swaps performed, wraps from 65535 to 0
@@ -312,17 +319,19 @@ Address        Name          Type  Fields
 0x1000+512p+i  TEMPLATE      RW    Template word i of path p
 0x2000+512p+i  AVERAGE       RO    Averager entry i of path p
 0x3000+i       HISTORY       RO    History word i, i < 256
-=============  ============  ====  ============================================================
+=============  ============  ====  ========================================================================================
 
 Every other address is unmapped. ``ABORTED`` is set by an access aborted
 across a sample-domain reset (section 7) and cleared by reading ``STATUS``.
+It is held in the sample domain, so a sample-domain reset clears it and a
+control-domain reset leaves it.
 
 After a sample-domain reset the active and shadow sets and the committed
 state are the identity: all offsets 0, c[p][h] = 256 and other taps 0, gain
 0x4000, skew 0. The polynomial table resets to P0[h] = 0x4000 and all other
 entries 0, so a pass with zero residuals reproduces the identity taps.
-``CTRL``, ``ERROR``, ``AVG_CFG``, ``STEP``, the counters (``SWAP_COUNT``
-included) and ``MISSED`` reset to 0. Memory contents are kept.
+``CTRL``, ``ERROR``, ``AVG_CFG``, ``STEP``, ``PASS_COUNT``, ``PASS_CYCLES``,
+``SWAP_COUNT`` and ``MISSED`` reset to 0. Memory contents are kept.
 
 6 Clock gating and memories
 ===========================
@@ -353,24 +362,30 @@ it rises. The minimum low time of ``smp_rst_n`` is 2 periods of ``smp_clk``
 A sample-domain reset alone returns the sequencer to IDLE, clears the
 pipeline (``cor_valid`` falls at the third rising edge after ``smp_rst_n``
 falls), and resets every sample-domain register as in section 5.3. It leaves
-the control domain as it is. The control port holds a new access while the
-sample domain is in reset and until 2 ``ctl_clk`` cycles after it ends, then
-executes it. An access that was in flight when the reset began is
-acknowledged after the reset ends with read data 0 and ``STATUS.ABORTED``
-set; it executed at most once.
+the control domain as it is.
+
+An access whose request reaches the sample side after the reset has begun
+executes when the reset ends. An access that the sample side had completed
+when the reset began (a memory read once its data had returned) is
+acknowledged with its own result, possibly while the sample domain is still
+in reset. Any other access in flight when the reset began is acknowledged
+after the reset ends with read data 0, and ``STATUS.ABORTED`` then reads 1.
+In each case the access executes at most once, and its read data are stable
+while ``ctl_ack`` is 1.
 
 7.2 Control domain
 ------------------
 
 ``ctl_rst_n`` resets the control domain asynchronously, and its release is
-synchronized by two flip-flops on ``ctl_clk``. A control-domain reset alone
-drops ``ctl_ack`` and ``ctl_rdata`` to 0 and abandons the request in flight.
-The sample side either completes that access intact, with the address and
-data that were launched, or drops it, if its synchronized request falls
-before it executes. It never completes it later. The sample domain is not
-affected otherwise. The minimum low time of ``ctl_rst_n`` is 2 periods of
-``ctl_clk`` (100 ns), which also covers the 4 ``smp_clk`` cycles that the
-sample side needs to see the request fall.
+synchronized by two flip-flops on ``ctl_clk``. The master holds ``ctl_req``
+at 0 while ``ctl_rst_n`` is 0. A control-domain reset alone drops ``ctl_ack``
+and ``ctl_rdata`` to 0 and abandons the request in flight. The sample side
+either completes that access intact, with the address and data that were
+launched, or drops it, if its synchronized request falls before it executes.
+It never completes it later. The sample domain is not affected otherwise. The
+minimum low time of ``ctl_rst_n`` is 2 periods of ``ctl_clk`` (100 ns), which
+also covers the 4 ``smp_clk`` cycles that the sample side needs to see the
+request fall. An access that both resets meet may or may not set ``ABORTED``.
 
 7.3 Test mode
 -------------
