@@ -242,7 +242,10 @@ either reset does. Its parts are listed below.
   is armed only after it has seen the request low since its reset or its last
   access. A sample-domain reset therefore cannot replay an access that was
   already acknowledged. Read data is registered at execution, and the
-  acknowledge returns through a second synchronizer.
+  acknowledge returns through a second synchronizer. The done flag and the
+  read word are then held until the request falls, through a sample-domain
+  reset too, and an access that a reset meets before it is done is aborted
+  only once the reset has ended.
 - Acknowledge. ``ctl_ack`` is a ``ctl_clk`` register. It is set when the
   returned acknowledge is seen and cleared at the first edge that sees
   ``ctl_req`` at 0, and while it is set it masks the request into the sample

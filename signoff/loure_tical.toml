@@ -74,7 +74,7 @@ reason = "held in ctl_clk registers from the launch until the acknowledge, and u
 scheme = "qualified"
 from   = ["u_ctl.result_q"]
 to     = ["u_ctl.ctl_rdata"]
-reason = "held in smp_clk while the acknowledge is high, and captured in ctl_clk only once the acknowledge synchronizer shows it"
+reason = "held in smp_clk from the edge that sets done_q until the request falls, a sample-domain reset included, and captured in ctl_clk only once the acknowledge synchronizer shows done_q"
 
 # ----------------------------------------------------------------------------
 # SRAM pin limits
