@@ -13,15 +13,22 @@ set dbu   [$block getDbUnitsPerMicron]
 # for the largest size that the resizer may give the cell.
 set ::sram_pins_rows {}
 set ::sram_pins_used {}
+set ::sram_pins_by_y [dict create]
 foreach row [$block getRows] {
   lappend ::sram_pins_rows $row
   dict set ::sram_pins_used [$row getName] {}
+  dict lappend ::sram_pins_by_y [[$row getBBox] yMin] $row
 }
 
+# Rows are looked up by their bottom edge, since the fixed cells number tens
+# of thousands.
 proc row_at {box} {
-  foreach row $::sram_pins_rows {
+  if {![dict exists $::sram_pins_by_y [$box yMin]]} {
+    return ""
+  }
+  foreach row [dict get $::sram_pins_by_y [$box yMin]] {
     set area [$row getBBox]
-    if {[$area yMin] == [$box yMin] && [$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax]} {
+    if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax]} {
       return $row
     }
   }
