@@ -3,7 +3,7 @@
 # ============================================================================
 
 include = "signoff/loure_tical.limits.toml"
-design  = "design.json"
+design  = "release/1.1/design.json"
 patience = 4
 
 # The 1.1 base is the functional ECO on release 1.0's routed base, which the

@@ -3,7 +3,7 @@
 # ============================================================================
 
 include = "signoff/loure_tical_eco.limits.toml"
-design  = "design.json"
+design  = "release/1.1/design.json"
 patience = 4
 
 # The north revision is the I/O ECO on the routed 1.1 base. Its RTL is the
