@@ -8,10 +8,15 @@ FLOW_CORES  ?= 8
 
 # The flow's base variant is release 1.0's base, built from the 1.0 RTL kept
 # in release/1.0. In release 1.1.1, logic revision 1.1 reaches the layout as
-# a functional ECO on that routed database. Release 1.2 takes the 1.1 RTL
-# through the whole flow (variant v12).
+# a functional ECO on that routed database. Release 1.2 takes the RTL in rtl/
+# (the 1.1 logic with the control port mended) through the whole flow
+# (variant v12).
 RELEASE_1_0 := release/1.0
 BASE_FILES   = $(shell python3 -c "import json; print(' '.join('$(CURDIR)/$(RELEASE_1_0)/' + f for f in json.load(open('design.json'))['files']))")
+
+# Release 1.1.1's RTL and bench, kept in release/1.1 since the control port
+# was mended for release 1.2
+FILES_1_1    = $(shell python3 -c "import json; print(' '.join('$(CURDIR)/' + f for f in json.load(open('release/1.1/design.json'))['files']))")
 
 ORFS_RTL = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
@@ -247,7 +252,7 @@ gate-proof-fault:
 
 # Each chip-select assertion, and the gate watch, must fail on RTL broken for
 # it. A fault gives its patch and the text that its failure must print.
-ASSERT_FAULTS := $(addprefix bench-assert-fault-,write read log gate swapcount)
+ASSERT_FAULTS := $(addprefix bench-assert-fault-,write read log gate swapcount reset)
 
 bench-assert-fault-write: FAULT_PATCH = averager_write_gate_closed.patch
 bench-assert-fault-write: FAULT_TEXT  = gate_closed_write
@@ -259,9 +264,14 @@ bench-assert-fault-gate:  FAULT_PATCH = averager_gate_open.patch
 bench-assert-fault-gate:  FAULT_TEXT  = averager gated clock rose
 bench-assert-fault-swapcount: FAULT_PATCH = swap_count_double_step.patch
 bench-assert-fault-swapcount: FAULT_TEXT  = 0x0008 read 0x
+bench-assert-fault-reset:  FAULT_PATCH = ctl_done_cleared_by_reset.patch
+bench-assert-fault-reset:  FAULT_TEXT  = result_changed_under_ack
 
 .PHONY: bench-assert-fault $(ASSERT_FAULTS)
-bench-assert-fault: $(ASSERT_FAULTS)
+
+# Two builds at a time, each on 3 threads, to keep CI short
+bench-assert-fault:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target $(ASSERT_FAULTS)
 
 $(ASSERT_FAULTS): bench-assert-fault-%:
 	rm -rf build/assert_fault_$*
@@ -457,7 +467,7 @@ SYNTH_1_1     := $(FLOW_WORK)/results/sky130hd/loure_tical/v11/1_2_yosys.v
 SYNTH_1_1_ODB := $(FLOW_WORK)/results/sky130hd/loure_tical/v11/1_synth.odb
 
 synth-1.1: kit
-	$(ORFS_RTL) FLOW_VARIANT=v11 synth
+	$(ORFS_RTL) FLOW_VARIANT=v11 VERILOG_FILES="$(FILES_1_1)" synth
 
 # The patch's detailed routing is pinned to 12 threads, the count of run 16.
 FUNC_CORES   ?= 12

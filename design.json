@@ -67,7 +67,7 @@
       "+test=cancel",
       "+test=ctl",
       "+test=estimator",
-      "+test=reset_smp",
+      "+test=reset_smp,reset_read",
       "+test=reset_ctl",
       "+test=reset_both +seed=1",
       "+test=reset_both +seed=2"

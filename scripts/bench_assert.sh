@@ -1,18 +1,19 @@
 #!/usr/bin/env bash
 # ============================================================================
-# bench_assert.sh   testbench runs with assertions and the gate watch
+# bench_assert.sh   testbench runs with assertions and design watches
 # ============================================================================
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 # signoff builds the bench without --assert and may not reach inside the
-# design, so the chip-select assertions of the averager and estimator and the
-# watch on their gated clocks are compiled in here and the memory runs repeated.
+# design, so the chip-select assertions of the averager and estimator, the
+# watch on their gated clocks and the watch on the control port's read word
+# are compiled in here, and the memory and reset runs repeated.
 out=${1:-build/assert}
 kit=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 files=$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-files="$files tb/gate_watch.sv"
+files="$files tb/gate_watch.sv tb/ctl_result_watch.sv"
 
 rm -rf "$out/obj"
 mkdir -p "$out/models"
@@ -29,14 +30,15 @@ verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
     "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" $files > "$out/build.log" 2>&1
 
 status=0
-for test in workload avg_k0 avg_k8 cancel estimator; do
+for test in workload avg_k0 avg_k8 cancel estimator reset_smp reset_read; do
     "$out/obj/bench" +test=$test +period_ns=12.121 > "$out/$test.log" 2>&1 || true
     if grep -v '^- ' "$out/$test.log" | tail -n 1 | grep -q '^BENCH PASS$' && ! grep -q 'Assertion failed' "$out/$test.log" \
-        && grep -q '^gated clocks: [0-9]* windows checked$' "$out/$test.log"; then
-        echo "PASS  $test  ($(grep -m 1 '^gated clocks' "$out/$test.log"))"
+        && grep -q '^gated clocks: [0-9]* windows checked$' "$out/$test.log" \
+        && grep -q '^result watch: [1-9][0-9]* sample cycles' "$out/$test.log"; then
+        echo "PASS  $test  ($(grep -m 1 '^gated clocks' "$out/$test.log"); $(grep -m 1 '^result watch' "$out/$test.log"))"
     else
         echo "FAIL  $test"
-        grep -m 3 'Assertion failed\|BENCH FAIL\|^gated clocks' "$out/$test.log" || tail -n 3 "$out/$test.log"
+        grep -m 3 'Assertion failed\|BENCH FAIL\|^gated clocks\|^result watch' "$out/$test.log" || tail -n 3 "$out/$test.log"
         status=1
     fi
 done

@@ -20,6 +20,17 @@ package gate_watch_pkg;
   longint estimator_edges = 0;
 endpackage
 
+// ============================================================================
+// Result watch
+// ============================================================================
+
+// Filled by tb/ctl_result_watch.sv, which scripts/bench_assert.sh binds into
+// the control port for the same reason as the gate watch.
+package result_watch_pkg;
+  int     ports       = 0;
+  longint held_cycles = 0;
+endpackage
+
 module loure_tical_tb;
 
   // ==========================================================================
@@ -187,6 +198,7 @@ module loure_tical_tb;
   realtime   smp_edge_time = 0;
   realtime   ctl_edge_time = 0;
   bit [31:0] random_state  = 32'h2545_F491;
+  real       smp_stretch   = 0.0;
 
   function automatic bit [31:0] xorshift(bit [31:0] state);
     bit [31:0] next = state ^ (state << 13);
@@ -204,9 +216,12 @@ module loure_tical_tb;
     return low + int'(random_state % 32'(high - low + 1));
   endfunction
 
+  // smp_stretch lengthens the next low phase once, which moves every later
+  // edge against ctl_clk and leaves the period as it was.
   initial begin : smp_clock
     real high;
     real low;
+    real stretch;
     wait (clocks_set);
     high = $floor(smp_period * 500.0) / 1000.0;
     low  = smp_period - high;
@@ -215,8 +230,10 @@ module loure_tical_tb;
       smp_clk       = 1'b1;
       smp_edge_time = $realtime;
       #(high);
-      smp_clk = 1'b0;
-      #(low);
+      smp_clk     = 1'b0;
+      stretch     = smp_stretch;
+      smp_stretch = 0.0;
+      #(low + stretch);
     end
   end
 
@@ -262,6 +279,7 @@ module loure_tical_tb;
 
   task automatic finish_run();
     report_gates();
+    report_result_watch();
     if (miss_count == 0 && monitor_violations == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1008,6 +1026,16 @@ module loure_tical_tb;
           $sformatf("gate watch bound to %0d averager, %0d estimator and %0d other clock-gate cells, expected one each",
                     gate_watch_pkg::averager_cells, gate_watch_pkg::estimator_cells, gate_watch_pkg::other_cells));
     $display("gated clocks: %0d windows checked", gate_windows);
+  endfunction
+
+  function automatic void report_result_watch();
+    if (result_watch_pkg::ports == 0) begin
+      $display("result watch: no watch in this build, not checked");
+      return;
+    end
+    check(result_watch_pkg::ports == 1,
+          $sformatf("result watch bound to %0d control ports, expected one", result_watch_pkg::ports));
+    $display("result watch: %0d sample cycles with the acknowledge path at 1", result_watch_pkg::held_cycles);
   endfunction
 
   // ==========================================================================
@@ -2738,11 +2766,201 @@ module loure_tical_tb;
     group_end();
   endtask
 
+  // ---- reset_read -----------------------------------------------------------
+
+  localparam int  READ_PHASES = 16;
+  localparam real READ_STEP   = 3.0;     // ns between falls of smp_rst_n
+  localparam int  READ_FULL   = 5;       // misses of each length printed in full
+
+  int  read_own      [2];
+  int  read_acked    [2];
+  int  read_aborted  [2];
+  int  read_misses   [2];
+  real aborted_first [2];
+  real aborted_last  [2];
+
+  // Must be called at a ctl_tick. The stretched low phase ends well before
+  // the next ctl_clk edge, so that edge comes phase ns after an smp_clk edge.
+  task automatic align_smp_clock(real phase);
+    real ahead = ctl_edge_time + ctl_period - smp_edge_time;
+    real found = ahead - smp_period * $floor(ahead / smp_period);
+    real shift = found - phase;
+    if (shift < 0.0)
+      shift = shift + smp_period;
+    smp_stretch = shift;
+  endtask
+
+  // One read of ID, with smp_rst_n falling offset ns after the launching edge
+  task automatic reset_read_trial(int length, real low, real phase, real offset, output bit acked_first);
+    realtime   launch;
+    realtime   fall;
+    realtime   rise;
+    realtime   acked;
+    real       seen_phase;
+    real       fall_offset;
+    bit [31:0] data;
+    bit [31:0] status;
+    bit [31:0] cleared;
+    int        edges;
+    string     why;
+    string     text;
+
+    ctl_tick();
+    align_smp_clock(phase);
+    access_start(1'b0, REG_ID, 32'h0, 4 * ACK_EDGES + int'($ceil(low / ctl_period)));
+    @(posedge ctl_clk);
+    launch     = $realtime;
+    seen_phase = launch - smp_edge_time;
+    check(ctl_req === 1'b1, "reset_read: ctl_req not high at the launching edge");
+    check(seen_phase > phase - 0.01 && seen_phase < phase + 0.01,
+          $sformatf("reset_read: launching edge %0.3f ns after smp_clk rose, aimed at %0.3f ns", seen_phase, phase));
+
+    // Reset, both edges kept 1.5 ns from smp_clk edges
+    #(offset);
+    while (!apart_from(1'b1, 1'b0))
+      #(0.5);
+    fall        = $realtime;
+    fall_offset = fall - launch;
+    smp_rst_n   = 1'b0;
+    model_reset_fall();
+    #(low);
+    while (!apart_from(1'b1, 1'b0))
+      #(0.5);
+    smp_rst_n = 1'b1;
+    model_reset_rise();
+    rise          = $realtime;
+    smp_rise_time = rise;
+
+    access_wait();
+    data        = master_rdata;
+    edges       = master_edges;
+    acked       = master_ack_time;
+    acked_first = acked < fall;
+    access(1'b0, REG_STATUS, 32'h0, SMP_RESET_EDGES);
+    status  = master_rdata;
+    cleared = 32'h0;
+    if (data == 32'h0 && (status & STATUS_ABORTED) != 0) begin
+      access(1'b0, REG_STATUS, 32'h0, SMP_RESET_EDGES);
+      cleared = master_rdata;
+    end
+
+    // Outcome
+    why = "";
+    if (master_abandoned)
+      why = "read abandoned";
+    else if (data == ID_VALUE && (status & STATUS_ABORTED) != 0)
+      why = "own word, but ABORTED set";
+    else if (data == ID_VALUE)
+      read_own[length]++;
+    else if (data != 32'h0)
+      why = "wrong word";
+    else if ((status & STATUS_ABORTED) == 0)
+      why = "0 with ABORTED clear";
+    else if ((cleared & STATUS_ABORTED) != 0)
+      why = "ABORTED still set at the second STATUS read";
+    else begin
+      read_aborted[length]++;
+      if (fall_offset < aborted_first[length])
+        aborted_first[length] = fall_offset;
+      if (fall_offset > aborted_last[length])
+        aborted_last[length] = fall_offset;
+    end
+    if (acked_first && why == "" && data == ID_VALUE)
+      read_acked[length]++;
+
+    check_count++;
+    group_checks++;
+    if (why != "") begin
+      miss_count++;
+      group_misses++;
+      read_misses[length]++;
+      if (read_misses[length] <= READ_FULL)
+        text = {$sformatf("reset_read: %s. ID read launched by the ctl_clk edge at %0.3f ns, %0.3f ns after smp_clk rose, ",
+                          why, launch, seen_phase),
+                $sformatf("smp_rst_n low from %0.3f ns (launch + %0.3f ns) to %0.3f ns, ", fall, fall_offset, rise),
+                $sformatf("ctl_ack seen at %0.3f ns (%0d edges) with ctl_rdata 0x%08h, next STATUS 0x%08h",
+                          acked, edges, data, status)};
+      else
+        text = $sformatf("reset_read: %s: phase %0.3f ns, fall +%0.3f ns, low %0.1f ns, ctl_rdata 0x%08h, STATUS 0x%08h",
+                         why, seen_phase, fall_offset, rise - fall, data, status);
+      if (why == "ABORTED still set at the second STATUS read")
+        text = {text, $sformatf(", then 0x%08h", cleared)};
+      $display("BENCH FAIL %s", text);
+    end
+  endtask
+
+  task automatic run_reset_read();
+    real lows [2];
+    real limit;
+    bit  acked_first;
+    lows[0] = 24.3;
+    lows[1] = 400.0;
+    limit   = real'(ACK_EDGES + 1) * ctl_period;
+    start_bench();
+    rnd_data = 1'b1;
+    watchdog_extend(5.0e6);
+
+    // Each phase sweeps the fall until the acknowledge comes before it
+    for (int l = 0; l < 2; l++) begin
+      group_begin($sformatf("reset_read smp_rst_n low %0.1f ns", lows[l]));
+      read_own[l]      = 0;
+      read_acked[l]    = 0;
+      read_aborted[l]  = 0;
+      read_misses[l]   = 0;
+      aborted_first[l] = FAR;
+      aborted_last[l]  = -1.0;
+      for (int p = 0; p < READ_PHASES; p++)
+        for (int k = 0; real'(k) * READ_STEP <= limit; k++) begin
+          reset_read_trial(l, lows[l], (real'(p) + 0.5) * smp_period / real'(READ_PHASES), real'(k) * READ_STEP,
+                           acked_first);
+          if (acked_first)
+            break;
+        end
+      $display("reset_read low %0.1f ns: %0d reads, %0d own word (%0d acknowledged before the fall), %0d read 0 with ABORTED set, %0d missed",
+               lows[l], read_own[l] + read_aborted[l] + read_misses[l], read_own[l], read_acked[l], read_aborted[l], read_misses[l]);
+      if (read_aborted[l] > 0)
+        $display("reset_read low %0.1f ns: aborted for falls %0.1f to %0.1f ns after the launching edge",
+                 lows[l], aborted_first[l], aborted_last[l]);
+      group_end();
+    end
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
 
+  // Directed part, then the case of the same name
+  task automatic run_test(string name);
+    case (name)
+      "workload":   run_workload();
+      "fir":        run_fir();
+      "swap":       run_swap();
+      "avg_k0":     run_avg();
+      "avg_k8":     ;
+      "cancel":     run_cancel();
+      "ctl":        run_ctl();
+      "estimator":  run_estimator();
+      "reset_smp":  run_reset_smp();
+      "reset_ctl":  run_reset_ctl();
+      "reset_both": run_reset_both();
+      "reset_read": run_reset_read();
+      default:      miss($sformatf("unknown test '%s'", name));
+    endcase
+    case (name)
+      "workload": case_name = "workload";
+      "fir":      case_name = "fir_random";
+      "swap":     case_name = "swap_boundary";
+      "avg_k0":   case_name = "avg_k0";
+      "avg_k8":   case_name = "avg_k8";
+      "cancel":   case_name = "cancel";
+      default:    case_name = "";
+    endcase
+    if (case_name != "")
+      play_case(case_name, name == "workload");
+  endtask
+
   initial begin : main
+    int first;
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed))
       seeded = 1'b1;
@@ -2757,32 +2975,13 @@ module loure_tical_tb;
     log_edges  = edges_for(LOG_CYCLES);
     clocks_set = 1'b1;
 
-    // Directed part, then the case of the same name
-    case (test_name)
-      "workload":   run_workload();
-      "fir":        run_fir();
-      "swap":       run_swap();
-      "avg_k0":     run_avg();
-      "avg_k8":     ;
-      "cancel":     run_cancel();
-      "ctl":        run_ctl();
-      "estimator":  run_estimator();
-      "reset_smp":  run_reset_smp();
-      "reset_ctl":  run_reset_ctl();
-      "reset_both": run_reset_both();
-      default:      miss($sformatf("unknown test '%s'", test_name));
-    endcase
-    case (test_name)
-      "workload": case_name = "workload";
-      "fir":      case_name = "fir_random";
-      "swap":     case_name = "swap_boundary";
-      "avg_k0":   case_name = "avg_k0";
-      "avg_k8":   case_name = "avg_k8";
-      "cancel":   case_name = "cancel";
-      default:    case_name = "";
-    endcase
-    if (case_name != "")
-      play_case(case_name, test_name == "workload");
+    // Tests named in +test=, separated by commas, in that order
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name.getc(i) == ",") begin
+        run_test(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
 
     wait_ctl(4);
     if (scoreboard_on)
