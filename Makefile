@@ -770,8 +770,9 @@ signoff-base-own:
 # Two lanes run side by side. The flow lane runs the flow to global placement
 # on FLOW_CORES threads, one step at a time (the flow's own makefile fails
 # when its steps run in parallel), and then the checks on its database side
-# by side, since each reads the database alone. The simulation lane keeps to
-# 4 threads, one target at a time.
+# by side, since each reads the database alone. The simulation lane runs two
+# targets at a time, since the flow lane's placement keeps only about two of
+# its threads busy.
 .PHONY: ci-flow-lane ci-sim-lane ci-place ci-flow-check ci-floorplan ci-floorplan-fault
 
 ci:
@@ -783,8 +784,11 @@ CI_SIM_LANE    := model bench mutants coverage bench-assert bench-assert-fault g
                   fourstate fourstate-fault fill-map-fault swap-count swap-count-fault
 
 ci-flow-lane:
+	@date +'ci-flow-lane: start %T'
 	$(MAKE) --no-print-directory -j 1 ci-place
+	@date +'ci-flow-lane: placed %T'
 	$(MAKE) --no-print-directory -j 5 --output-sync=target $(CI_FLOW_CHECKS)
+	@date +'ci-flow-lane: end %T'
 
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(CI_ODB)
@@ -793,4 +797,6 @@ ci-floorplan-fault:
 	$(MAKE) --no-print-directory check-floorplan-fault CHECK_ODB=$(CI_ODB)
 
 ci-sim-lane:
-	$(MAKE) --no-print-directory -j 1 $(CI_SIM_LANE) MUTANT_JOBS=4
+	@date +'ci-sim-lane: start %T'
+	$(MAKE) --no-print-directory -j 2 --output-sync=target $(CI_SIM_LANE) MUTANT_JOBS=4
+	@date +'ci-sim-lane: end %T'
