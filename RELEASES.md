@@ -287,3 +287,17 @@ databases.
 | 1.1.1 base, run 28 | 1.1.1 north, run 28 | Patch region, run 28 |
 |---|---|---|
 | ![Routed 1.1 base, run 28](runs/img/route_v11_base_run28.png) | ![Routed 1.1 north revision, run 28](runs/img/route_v11_north_run28.png) | ![Patch cells highlighted, 320 um across, run 28](runs/img/patch_cells_run28.png) |
+
+### 4.1 Known fault
+
+In releases 1.0, 1.1 and 1.1.1 a sample-domain reset can meet a control
+read whose result the sample side has already handed to the acknowledge
+synchronizer. The reset then clears the done flag and the abort writes 0
+into the read word while `ctl_clk` may be capturing it, so the read can
+return 0 (or, in silicon, a mixed or metastable word) with
+`STATUS.ABORTED` clear, and the crossing waiver's premise that the word is
+stable under the acknowledge does not hold. The bench test `reset_read`
+shows it on the 1.1 RTL (468 of 831 reads miss with a 400 ns reset, 67 of
+831 with a 24.3 ns one). The control port was mended in commit de4b3a0
+for release 1.2. The 1.1.1 RTL and bench stay in release/1.1, so that
+`make signoff-1.1` judges the release as it was signed off.
