@@ -23,3 +23,12 @@ export LOURE_FLOW_SDC = $(PROJECT_DIR)/constraints/flow_1_2.sdc
 # SRAM inputs repaired to the own slew limit after the tree
 export LOURE_SRAM_SLEW = 0.5
 
+
+# The vertical layers keep their whole capacity in global routing. The gcells
+# that straddle an SRAM's pin face keep none or one vertical track beside the
+# macro at release 1.0's settings, so pins there overflowed. In run 31 three placements of this netlist failed to reach
+# no overflow in 30 rounds with release 1.0's settings (26 to 47 left, all at
+# SRAM pin faces, or after the post-route repair), and two reached none with
+# met2 and met4 at 0.
+export LOURE_GRT_MET2 = 0
+export LOURE_GRT_MET4 = 0
