@@ -3,6 +3,7 @@
 # ============================================================================
 
 include = "signoff/loure_tical.limits.toml"
+name    = "loure_tical_1_1"
 design  = "release/1.1/design.json"
 patience = 4
 

@@ -3,6 +3,7 @@
 # ============================================================================
 
 include = "signoff/loure_tical_eco.limits.toml"
+name    = "loure_tical_eco_1_1"
 design  = "release/1.1/design.json"
 patience = 4
 
