@@ -24,11 +24,11 @@ export LOURE_FLOW_SDC = $(PROJECT_DIR)/constraints/flow_1_2.sdc
 export LOURE_SRAM_SLEW = 0.5
 
 
-# The vertical layers keep their whole capacity in global routing. The gcells
-# that straddle an SRAM's pin face keep none or one vertical track beside the
-# macro at release 1.0's settings, so pins there overflowed. In run 31 three placements of this netlist failed to reach
-# no overflow in 30 rounds with release 1.0's settings (26 to 47 left, all at
-# SRAM pin faces, or after the post-route repair), and two reached none with
-# met2 and met4 at 0.
-export LOURE_GRT_MET2 = 0
-export LOURE_GRT_MET4 = 0
+# Global routing may finish with overflow. The gcells that straddle an SRAM
+# pin face keep none or one vertical track beside the macro, and in run 31
+# four placements of this netlist left 11 to 47 overflowing gcells there (or
+# at the SRAM corners by the central channel) after 30 to 100 rounds, with
+# release 1.0's layer adjustments, eased ones, routability-driven placement
+# and CUGR alike. The detailed router sees the real tracks at each pin, and
+# sign-off judges its result.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
