@@ -47,10 +47,10 @@ typical-only Liberty makes slacks through them estimates.
 RELEASES.md gives every release's databases, verdicts and figures, and
 runs/history.rst the runs behind them and the repository's layout.
 
-Release 1.2, the 1.1 logic taken through the whole flow again with 104
-spare-cell islands (loure-tical specification, section 13.2), is in the
-flow (run 30) and is not yet signed off, so the table gives release
-1.1.1.
+Release 1.2 takes the 1.1 logic, with the control port mended (commit
+de4b3a0), through the whole flow again with 104 spare-cell islands
+(loure-tical specification, section 13.2). It is in the flow (run 31) and
+not yet signed off, so the table gives release 1.1.1.
 
 ## 2. Closed and open
 
@@ -62,25 +62,43 @@ Closed:
   and view check of both revisions passing (run 29, 5 h 51 min). It rebuilds
   release 1.0's base and both 1.1.1 databases byte-identical.
 - `make release-1.0-check` from a clean clone of 546c02b rebuilt release
-  1.0's base byte-identical (run 30, section 5).
-- CI from clean clones of 546c02b and 9450b9c passed (run 30, section 5).
-- The 1.1 RTL, bench, model, unit test, gate proof and own checks, each seen
-  to fail on its deliberate bad input.
+  1.0's base byte-identical (run 30, section 5). The flow files that 1.0
+  uses have changed since in the SRAM pin slot step only, whose output was
+  byte-identical (run 31, section 3).
+- The control port holds the done flag and the read word through a
+  sample-domain reset (commit de4b3a0). The bench test `reset_read` makes
+  831 reads of `ID` at each of two reset lengths with no miss, and misses
+  468 and 67 of them on the old port, where the read word watch fails too
+  (`make bench-assert-fault-reset`; run 31, section 2). Releases 1.0 to
+  1.1.1 keep the fault (RELEASES.md, section 4.1).
+- The interface specification states the swap's pending flag, the end of
+  WAIT, `MISSED`, the refused and combined `CTRL` writes, `ABORTED` and the
+  resets as the RTL behaves (commit 0162502).
+- The spare reach check passes on the 1.2 detailed placement (123.4 um
+  against 150 um; run 31, section 3).
+- CI from a clean clone of b48bb09 passed in 817.7 s (13 min 38 s) with the
+  flow running beside it (run 31).
+- The RTL, bench, model, unit test, gate proof and own checks, each seen to
+  fail on its deliberate bad input.
 
 Open:
-- Release 1.2 is not signed off. Run 30 took it through placement with its
-  spare islands (1,352 cells, every spare type within 122.3 um of every
-  flop at global placement, limit 150 um) and found the islands near the
-  SRAMs to be the cause of 11 to 22 global-route overflows at the SRAM pin
-  edges. On its routed database the spare reach check fails (517.5 um),
-  because detailed placement moved one capture register of SRAM A3 432 um
-  from its slot, beyond every island. `make signoff` of both 1.2 revisions, `--release`, the 1.2 row of
-  RELEASES.md and its comparison with release 1.0 are still to come.
+- Release 1.2 is not signed off. Its global routing is allowed to finish
+  with overflow, because four trials left 11 to 47 overflowing gcells at
+  the SRAM pin faces (run 31, section 4), so the rule of starting detailed
+  routing without overflow is not kept. `make signoff` of both 1.2
+  revisions, `--release`, the 1.2 row of RELEASES.md and the comparison
+  with release 1.0 are still to come, as is a `make signoff` from a clean
+  clone timed against 4 hours.
+- `ID` reads 0x4C540101 in release 1.2 as in 1.1, so the mended logic
+  cannot be told from 1.1 by its register.
+- The arbitration table of the interface specification still gives three
+  `CTRL.CANCEL` outcomes that the RTL does not show. A cancel that executes
+  in cycle x lets a record start in x+1 still perform the swap. After it
+  `PENDING` reads 1 through x+2 while starts in x+2 and x+3 swap nothing.
+  A cancel in the cycle after a swap meets `PENDING` at 1 and has no effect.
 - `make signoff-1.1` (release 1.1.1's chain) was not run again after its
-  sign-off configurations moved to signoff/release_1_1.
-- CI took 21 and 25 minutes with release 1.2's flow running beside it
-  (run 30). It has not been timed on an idle machine since its flow lane
-  moved to release 1.2, so staying under 20 minutes is unconfirmed.
+  sign-off configurations moved to signoff/release_1_1, took their own names
+  and read the 1.1 RTL from release/1.1.
 - The far-net corridors are one L per pin pair, not chosen by congestion.
   Their routing (35 minutes in run 28) and the timing repair's routing spend
   most of their time in single-thread router iterations.
