@@ -319,8 +319,10 @@ database, after ``make signoff``). Its views are written and checked as for
 11 Release 1.2
 ==============
 
-Release 1.2 is the 1.1 logic (``ID`` 0x4C540101) taken through the whole
-flow again, with spare-cell islands in its base layers, so that a late fix
+Release 1.2 is the 1.1 logic (``ID`` 0x4C540101), with the control port
+mended so that a read met by a sample-domain reset returns its own word or 0
+with ``STATUS.ABORTED`` set (interface specification, section 7.1), taken
+through the whole flow again, with spare-cell islands in its base layers, so that a late fix
 can be made in metal alone (loure-tical specification, section 13.2). The
 outline, macro places, pin places and order, power grid, keep-outs,
 constraints and register map are those of release 1.1, and the north

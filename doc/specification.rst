@@ -607,8 +607,10 @@ The north revision of 1.1 is the I/O ECO of section 13, run on the 1.1 base.
 13.2 Release 1.2 and its spare cells
 ------------------------------------
 
-Release 1.2 is the 1.1 RTL taken through the whole flow again, on release
-1.0's outline, core, macro places, pins, power grid and keep-outs, with
+Release 1.2 is the 1.1 logic, with the control port's hold of the read word
+through a sample-domain reset (section 6), taken through the whole flow
+again, on release 1.0's outline, core, macro places, pins, power grid and
+keep-outs, with
 spare-cell islands added so that a later fix can be made in metal alone. The
 flow closes the paths from ``adc_*`` at the north revision's 6.0 ns budget,
 so that one base serves both revisions, and holds every SRAM input to
@@ -619,7 +621,9 @@ ECO database.
 The islands are placed by the flow stage ``spare_cells.tcl`` right after
 global placement, where the flops' density is known, and legalized with the
 rest of the design. They are fixed from detailed placement on, so that the
-tree, the repairs and routing work around them. Every flip-flop must have a
+tree, the repairs and routing work around them. The placement improvement
+pass keeps the stock bound of 5 sites and 1 row, so that no flop leaves the
+islands' reach after they are placed. Every flip-flop must have a
 spare of each type within 150 um (Manhattan, centre to centre). The stage
 counts the design's flops in 20 um bins and covers them greedily: the bin
 centre that reaches the most uncovered flops within 110 um becomes the next
