@@ -32,3 +32,9 @@ export LOURE_SRAM_SLEW = 0.5
 # and CUGR alike. The detailed router sees the real tracks at each pin, and
 # sign-off judges its result.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# The post-route repair runs in the hook, because the stock step's incremental
+# routing cannot keep overflow.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/post_global_route_1_2.tcl
+export LOURE_GRT_OVERFLOW      = 1
