@@ -96,3 +96,15 @@ finish with overflow (``-allow_congestion``) and leaves the pin faces to the
 detailed router, which sees each pin's real access. This breaks the rule of
 starting detailed routing only without overflow, and it is recorded here for
 that reason.
+
+With the flag, the first routing again ended without overflow (the same
+332,650 vias as the first attempt, so the flow repeats exactly at 8
+threads), and the incremental routing after the repair of 159 slew and 14
+capacitance misses passed. The timing repair then met two setup misses at
+the clock-gate enables (-0.169 ns at ``u_averager/u_gate/u_cell/GATE``) and
+its incremental routing stopped with GRT-0232, because every
+``global_route`` call, ``-end_incremental`` included, clears the flag. The
+stock repair is therefore skipped for release 1.2 (SKIP_INCREMENTAL_REPAIR)
+and repeated in flow/post_global_route_1_2.tcl with ``-allow_congestion`` on
+each incremental routing, and the slew repair before detailed routing does
+the same when LOURE_GRT_OVERFLOW is set. Release 1.0's calls are unchanged.
