@@ -37,4 +37,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # routing cannot keep overflow.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/post_global_route_1_2.tcl
-export LOURE_GRT_OVERFLOW      = 1
+
+# No repair between global and detailed routing, only the loading of the
+# routes. The rerouting after the slew repair of pre_detail_route.tcl stopped
+# with GRT-0183 (a heap underflow in maze routing) in run 31. The slew and
+# capacitance misses (9 and 6 before the antenna diodes) are left to the
+# repair on the routed database (route_eco.tcl).
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route_1_2.tcl

@@ -20,4 +20,36 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
-source [file join [file dirname [info script]] post_global_route.tcl]
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Global-route parasitics cannot be estimated after the antenna repair in
+# this session (EST-0005), so the reports come first. The repair before
+# detailed routing reports slew and capacitance after the diodes.
+estimate_parasitics -global_routing
+
+utl::teeFileBegin $::env(REPORTS_DIR)/5_1_grt_paths.rpt
+
+utl::report "Setup, slow corner, global-route parasitics, before antenna repair"
+report_worst_slack -max
+report_tns -max
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format summary
+
+utl::report "Hold, fast corner"
+report_worst_slack -min
+report_tns -min
+
+utl::report "Slew and capacitance before antenna repair"
+utl::report "max slew misses [sta::max_slew_violation_count], max capacitance misses [sta::max_capacitance_violation_count]"
+
+utl::teeFileEnd
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# As in post_global_route.tcl
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_after_repair.log

@@ -19,12 +19,10 @@ estimate_parasitics -global_routing
 utl::info FLW 981 "Before the repair: [sta::max_slew_violation_count] slew and\
   [sta::max_capacitance_violation_count] capacitance misses."
 
-# A flow variant whose global routing keeps overflow sets LOURE_GRT_OVERFLOW.
-set overflow [expr {[info exists ::env(LOURE_GRT_OVERFLOW)] ? {-allow_congestion} : {}}]
-global_route -start_incremental {*}$overflow
+global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
-global_route -end_incremental {*}$overflow -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antennas.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antennas.rpt
 
 repair_antennas -iterations 2 -ratio_margin 30
 check_placement -verbose
