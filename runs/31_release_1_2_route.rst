@@ -106,5 +106,34 @@ its incremental routing stopped with GRT-0232, because every
 ``global_route`` call, ``-end_incremental`` included, clears the flag. The
 stock repair is therefore skipped for release 1.2 (SKIP_INCREMENTAL_REPAIR)
 and repeated in flow/post_global_route_1_2.tcl with ``-allow_congestion`` on
-each incremental routing, and the slew repair before detailed routing does
-the same when LOURE_GRT_OVERFLOW is set. Release 1.0's calls are unchanged.
+each incremental routing. Release 1.0's calls are unchanged.
+
+The hook's first version still stopped with GRT-0232, from inside
+``repair_design``: the resizer reroutes each net it changes through the
+global router, which keeps the flag of the last ``global_route`` call, and
+that was the stock power recovery's. Both repairs now run inside incremental
+sessions opened with ``-allow_congestion``. They then took 37 s and 10 s,
+against 20 to 35 minutes each time one ran outside such a session. Three
+more stops followed, each at the next step:
+
+=========================================  ===================================
+Stop                                       Change
+=========================================  ===================================
+EST-0005 after the hook's antenna repair   reports moved ahead of the diodes
+EST-0005 in the slew repair before          the routes loaded by an incremental
+detailed routing (new session)             session first
+GRT-0183, heap underflow in maze routing,  no slew repair before detailed
+in that repair's rerouting                 routing; route_eco.tcl repairs slew
+                                           and capacitance on the routed
+                                           database
+"Global routing failed" (no routes in the  pre_detail_route_1_2.tcl opens and
+detailed-routing session)                  closes an incremental session
+=========================================  ===================================
+
+The flow's report after global routing, before the antenna diodes::
+
+    worst slack max 0.08
+    worst slack min 0.11
+    max slew misses 4, max capacitance misses 6
+
+Detailed routing started at 16:35.
