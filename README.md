@@ -82,13 +82,16 @@ Closed:
   fail on its deliberate bad input.
 
 Open:
-- Release 1.2 is not signed off. Its global routing is allowed to finish
-  with overflow, because four trials left 11 to 47 overflowing gcells at
-  the SRAM pin faces (run 31, section 4), so the rule of starting detailed
-  routing without overflow is not kept. `make signoff` of both 1.2
-  revisions, `--release`, the 1.2 row of RELEASES.md and the comparison
-  with release 1.0 are still to come, as is a `make signoff` from a clean
-  clone timed against 4 hours.
+- Release 1.2 is not signed off. Run 31 took it through global routing,
+  which is allowed to finish with overflow because four trials left 11 to 47
+  overflowing gcells at the SRAM pin faces (run 31, section 4), so the rule
+  of starting detailed routing without overflow is not kept, although this
+  run's first routing ended without overflow. The post-route repair runs in
+  its own hook (flow/post_global_route_1_2.tcl) and there is no slew repair
+  between global and detailed routing. `make signoff` of both 1.2
+  revisions, `--release`, the 1.2 row of RELEASES.md, the comparison with
+  release 1.0 and a `make signoff` from a clean clone timed against 4 hours
+  are still to come.
 - `ID` reads 0x4C540101 in release 1.2 as in 1.1, so the mended logic
   cannot be told from 1.1 by its register.
 - The arbitration table of the interface specification still gives three
