@@ -49,7 +49,9 @@ utl::teeFileEnd
 # Antennas
 # ----------------------------------------------------------------------------
 
-# As in post_global_route.tcl
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_after_repair.log
+# No antenna repair here. In run 31 the rerouting after its 77 diodes left
+# 64 gcells over capacity, and routing the whole design again after them 30,
+# and the detailed router refuses congested guides (DRT-0352). The detailed
+# routing step repairs antennas on the routed nets instead
+# (MAX_REPAIR_ANTENNAS_ITER_DRT, 5 rounds).
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_unrepaired.log

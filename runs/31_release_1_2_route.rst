@@ -136,4 +136,12 @@ The flow's report after global routing, before the antenna diodes::
     worst slack min 0.11
     max slew misses 4, max capacitance misses 6
 
-Detailed routing started at 16:35.
+Detailed routing then stopped at once with DRT-0352 ("Input route guides
+are congested"): the rerouting after the hook's antenna repair (77 diodes in
+two rounds) had left 64 gcells over capacity, most by one track (capacity 16,
+usage 17) around the SRAM corners by the central channel, and the detailed
+router refuses congested guides. Routing the whole design again after the
+diodes left 30 gcells over capacity (2 horizontal, 2 vertical at most), so
+release 1.2's hook now repairs no antennas, and the detailed-routing step's
+own rounds (MAX_REPAIR_ANTENNAS_ITER_DRT, 5) repair them on the routed nets.
+The repairs in the hook left no overflow.
