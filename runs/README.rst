@@ -46,6 +46,7 @@ Run  Record                            Stage       WNS ns   TNS ns   Hold ns  Ov
 28   `<28_clean_signoff.rst>`_         1.1 final   +0.15    0.00     +0.08    0         0        381,642
 29   `<29_clean_signoff.rst>`_         1.1 final   +0.15    0.00     +0.08    0         0        381,642
 30   `<30_release_1_2_flow.rst>`_      1.2 route   +0.11    0.00     -0.04    0         not run  not recorded
+31   `<31_release_1_2_route.rst>`_     1.2 route   +0.08    0.00     +0.11    0         not run  not recorded
 ===  ================================  ==========  =======  =======  =======  ========  =======  ============
 
 Runs 01 and 02 placed a development netlist with the real ports and SRAMs,
