@@ -143,8 +143,8 @@ S5   Cancelling a pending swap left the  serious   The estimator commits its new
 =======================
 
 Changes made after release 1.0 are entered below in the same form. Change C1
-reached the layout as an ECO on the routed database of release 1.0, and C2 as
-a new run of the whole flow.
+reached the layout as an ECO on the routed database of release 1.0, and C2
+and C3 as a new run of the whole flow.
 
 ===  ==================================  ========  ==================================  ============================
 No.  Failing case                        Severity  Fix                                 Cover
@@ -167,4 +167,11 @@ C2   The layout of record held no        moderate  Release 1.2: the 1.1 RTL thro
                                                    (loure-tical specification,         ``make signoff``; sign-off of
                                                    section 13.2), so that a fix can    both 1.2 revisions (run 30)
                                                    be made in metal alone.
+
+C3   A read met by a sample-domain       severe    The done flag is held through the   Bench test ``reset_read`` and
+     reset after the sample side had               reset until the request falls, and  the read word watch
+     executed it could return 0 with               the abort waits for the reset to    (``make bench-assert``, its
+     ``STATUS.ABORTED`` clear, or a                end (interface specification,       fault
+     word that changed while                       section 7.1). Release 1.2 carries   ``bench-assert-fault-reset``)
+     ``ctl_clk`` captured it.                      it through its new flow run.
 ===  ==================================  ========  ==================================  ============================
