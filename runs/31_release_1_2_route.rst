@@ -58,6 +58,12 @@ spare reach check passes on the detailed placement::
     PASS  reach nand3_1                 104 spares, farthest flop  123.4 um (limit 150)
     SPARE PASS
 
+The picture shows the 104 islands (green) and their 150 um reach over the
+detailed placement, drawn by scripts/place_image.py --spares.
+
+.. image:: img/spares_v12_run31.png
+   :width: 900
+
 The SRAM pin slot step now looks rows up by their bottom edge, which took it
 from 161 s to 15.5 s with a byte-identical database (MD5 a914c395...).
 
