@@ -151,3 +151,33 @@ diodes left 30 gcells over capacity (2 horizontal, 2 vertical at most), so
 release 1.2's hook now repairs no antennas, and the detailed-routing step's
 own rounds (MAX_REPAIR_ANTENNAS_ITER_DRT, 5) repair them on the routed nets.
 The repairs in the hook left no overflow.
+
+5. Detailed routing
+-------------------
+
+Detailed routing started at 17:05 on guides without overflow. Its first pass
+went to 0 violations in 1,083 s (release 1.0: 43 minutes for the whole
+step). The step's antenna rounds then ran on the routed nets:
+
+=====  ===========================  ==============  =================
+Round  Antenna violations found     Diodes added    Routing pass
+=====  ===========================  ==============  =================
+1      217                          403             1,103 s, 0 left
+2      410                          717             running at 17:23
+=====  ===========================  ==============  =================
+
+The count rose from the first round to the second, where in run 30, whose
+diodes were placed at global routing (1,475 of them), the rounds fell from
+67 nets to 2. The routing-stage repair is therefore no substitute for the
+global-routing one on this design, and the guides after the global-routing
+diodes are the open problem: their rerouting overflowed (section 4).
+
+6. Not run
+----------
+
+No sign-off run was made on release 1.2 in run 31, so it has no setup, hold,
+clock, slew, power or DRC figure of sign-off, and no comparison with release
+1.0. ``make signoff-1.1`` was not run after release 1.1.1's RTL moved to
+release/1.1 and its configurations took their own names. The pictures of the
+routed revisions and of the worst paths at ss and ff wait for the sign-off
+run.
