@@ -87,8 +87,13 @@ Open:
   overflowing gcells at the SRAM pin faces (run 31, section 4), so the rule
   of starting detailed routing without overflow is not kept, although this
   run's first routing ended without overflow. The post-route repair runs in
-  its own hook (flow/post_global_route_1_2.tcl) and there is no slew repair
-  between global and detailed routing. `make signoff` of both 1.2
+  its own hook (flow/post_global_route_1_2.tcl) and there is no slew or
+  antenna repair between global and detailed routing, because the rerouting
+  after the antenna diodes overflowed the guides, which the detailed router
+  refuses. Detailed routing's first pass reached 0 violations in 18 minutes,
+  but its own antenna rounds went from 217 violating nets to 410 (run 31,
+  section 5), so the 1.2 flow does not yet reach a routed database.
+  `make signoff` of both 1.2
   revisions, `--release`, the 1.2 row of RELEASES.md, the comparison with
   release 1.0 and a `make signoff` from a clean clone timed against 4 hours
   are still to come.
