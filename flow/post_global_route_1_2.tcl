@@ -49,9 +49,14 @@ utl::teeFileEnd
 # Antennas
 # ----------------------------------------------------------------------------
 
-# No antenna repair here. In run 31 the rerouting after its 77 diodes left
-# 64 gcells over capacity, and routing the whole design again after them 30,
-# and the detailed router refuses congested guides (DRT-0352). The detailed
-# routing step repairs antennas on the routed nets instead
-# (MAX_REPAIR_ANTENNAS_ITER_DRT, 5 rounds).
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_unrepaired.log
+# As in post_global_route.tcl
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_after_repair.log
+
+# The rerouting after the diodes left 64 gcells over capacity in run 31, and
+# the detailed router refused those guides (DRT-0352), so the whole design
+# is routed again with the diodes in place. That left 30 gcells over by one
+# or two tracks, whose guides the detailed router took and resolved.
+global_route -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_after_antennas.rpt
