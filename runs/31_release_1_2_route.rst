@@ -146,31 +146,48 @@ Detailed routing then stopped at once with DRT-0352 ("Input route guides
 are congested"): the rerouting after the hook's antenna repair (77 diodes in
 two rounds) had left 64 gcells over capacity, most by one track (capacity 16,
 usage 17) around the SRAM corners by the central channel, and the detailed
-router refuses congested guides. Routing the whole design again after the
-diodes left 30 gcells over capacity (2 horizontal, 2 vertical at most), so
-release 1.2's hook now repairs no antennas, and the detailed-routing step's
-own rounds (MAX_REPAIR_ANTENNAS_ITER_DRT, 5) repair them on the routed nets.
-The repairs in the hook left no overflow.
+router refuses such guides. The hook therefore routes the whole design again
+after the diodes. That left 30 gcells over capacity (2 horizontal and 2
+vertical tracks at most), and the detailed router took these guides.
 
 5. Detailed routing
 -------------------
 
-Detailed routing started at 17:05 on guides without overflow. Its first pass
-went to 0 violations in 1,083 s (release 1.0: 43 minutes for the whole
-step). The step's antenna rounds then ran on the routed nets:
+Two flow runs overlapped in the one work folder. Run h (started 16:44)
+repaired antennas in the hook (77 diodes in two rounds) and then routed the
+whole design again, which left 30 gcells over capacity by one or two tracks.
+While its detailed routing was loading that database, the next run (run i,
+without the hook's antenna repair) was started from global routing in the
+same folder. Both wrote the same log, so the log holds both, told apart by
+their times. Run i was stopped in its second routing pass once the overlap
+was seen, and the routed database in build/ is run h's. The hook now in the
+tree is run h's.
 
-=====  ===========================  ==============  =================
-Round  Antenna violations found     Diodes added    Routing pass
-=====  ===========================  ==============  =================
-1      217                          403             1,103 s, 0 left
-2      410                          717             running at 17:23
-=====  ===========================  ==============  =================
+======================================  ======================  =====================
+Figure                                  Run h (kept)            Run i (stopped)
+======================================  ======================  =====================
+Guides at the start                     30 gcells over, taken   no overflow
+                                        by the router
+First routing pass                      0 violations, 1,083 s   0 violations, 1,103 s
+Antenna nets after it                   217 (403 diodes)        410 (717 diodes)
+End of the step                         0 violations, 0         stopped in the second
+                                        antenna nets, 1,759 s   pass
+Repair on the routed database           0 slew and 0            not reached
+(route_eco.tcl)                         capacitance misses,
+                                        519 s
+======================================  ======================  =====================
 
-The count rose from the first round to the second, where in run 30, whose
-diodes were placed at global routing (1,475 of them), the rounds fell from
-67 nets to 2. The routing-stage repair is therefore no substitute for the
-global-routing one on this design, and the guides after the global-routing
-diodes are the open problem: their rerouting overflowed (section 4).
+The whole detailed-routing step took 29 min 19 s (release 1.0: 43 min), and
+the routed wire length is 2,605,741 um before fill. The flow's own report
+after fill gives setup +0.16 ns at ss with flow constraints and extracted
+parasitics. The database (6_final.odb, MD5 984b9849c39629433f855b8c23c4b6cd;
+6_final.gds, MD5 8ecbb940f5c94595468a8b7f31528601) was written at 17:37.
+
+Run h's global-routing and detailed-routing logs were overwritten or
+interleaved by run i, so the figures above come from the interleaved log and
+the stage reports, not from a clean log. Because run h read a global-routing
+database that run i then replaced, whether a clean run of the committed
+flow rebuilds the same database was not checked.
 
 6. Not run
 ----------
