@@ -82,21 +82,20 @@ Closed:
   fail on its deliberate bad input.
 
 Open:
-- Release 1.2 is not signed off. Run 31 took it through global routing,
-  which is allowed to finish with overflow because four trials left 11 to 47
-  overflowing gcells at the SRAM pin faces (run 31, section 4), so the rule
-  of starting detailed routing without overflow is not kept, although this
-  run's first routing ended without overflow. The post-route repair runs in
-  its own hook (flow/post_global_route_1_2.tcl) and there is no slew or
-  antenna repair between global and detailed routing, because the rerouting
-  after the antenna diodes overflowed the guides, which the detailed router
-  refuses. Detailed routing's first pass reached 0 violations in 18 minutes,
-  but its own antenna rounds went from 217 violating nets to 410 (run 31,
-  section 5), so the 1.2 flow does not yet reach a routed database.
-  `make signoff` of both 1.2
-  revisions, `--release`, the 1.2 row of RELEASES.md, the comparison with
-  release 1.0 and a `make signoff` from a clean clone timed against 4 hours
-  are still to come.
+- Release 1.2 is not signed off. Run 31 routed its base to GDS with 0
+  router violations, 0 antenna nets and no slew or capacitance miss after
+  the routed repair (6_final.odb MD5 984b9849…), but two flow runs overlapped
+  in one work folder, so whether a clean run of the committed flow rebuilds
+  that database was not checked (run 31, section 5). Global routing is
+  allowed to finish with overflow, because four trials left 11 to 47
+  overflowing gcells at the SRAM pin faces, and the whole reroute after the
+  antenna diodes left 30 gcells over capacity, which the detailed router took
+  and resolved. The rule of starting detailed routing only without overflow
+  is therefore not kept (run 31, section 4). The sign-off of the base with
+  `--record` was started on that database at 17:40. The north revision,
+  `--release`, the 1.2 row of RELEASES.md, the comparison with release 1.0,
+  the worst-path pictures and a `make signoff` from a clean clone timed
+  against 4 hours are still to come.
 - `ID` reads 0x4C540101 in release 1.2 as in 1.1, so the mended logic
   cannot be told from 1.1 by its register.
 - The arbitration table of the interface specification still gives three
