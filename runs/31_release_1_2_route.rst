@@ -183,6 +183,17 @@ after fill gives setup +0.16 ns at ss with flow constraints and extracted
 parasitics. The database (6_final.odb, MD5 984b9849c39629433f855b8c23c4b6cd;
 6_final.gds, MD5 8ecbb940f5c94595468a8b7f31528601) was written at 17:37.
 
+The pictures show run h's routed base (scripts/layout_image.tcl) and the
+global-route congestion map of the tree's database, routed again with 100
+rounds and overflow allowed (scripts/congestion_image.tcl, which ended with
+overflow as well).
+
+.. image:: img/route_v12_base_run31.png
+   :width: 900
+
+.. image:: img/congestion_v12_run31.png
+   :width: 900
+
 Run h's global-routing and detailed-routing logs were overwritten or
 interleaved by run i, so the figures above come from the interleaved log and
 the stage reports, not from a clean log. Because run h read a global-routing
