@@ -194,6 +194,14 @@ overflow as well).
 .. image:: img/congestion_v12_run31.png
    :width: 900
 
+The congestion map shows more than the pin faces: the whole central logic
+cluster, between the history SRAM and the template and averager rows, is at
+80 to 100% of the derated capacity, while the logic bands east and west of
+it stay near half. Global placement packs the cluster to the target density
+of 0.50 although the core is 11.6% used. A lower density target, which
+spreads the cluster at some cost in wire length, is the next trial, judged
+at global routing before any detailed routing.
+
 Run h's global-routing and detailed-routing logs were overwritten or
 interleaved by run i, so the figures above come from the interleaved log and
 the stage reports, not from a clean log. Because run h read a global-routing
