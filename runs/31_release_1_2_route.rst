@@ -208,12 +208,61 @@ the stage reports, not from a clean log. Because run h read a global-routing
 database that run i then replaced, whether a clean run of the committed
 flow rebuilds the same database was not checked.
 
-6. Not run
+6. First sign-off of the base
+-----------------------------
+
+``make signoff-base SIGNOFF_FLAGS=--record`` was started on run h's database
+at 17:40. The checks that had ended at 17:52 are listed below; the layout
+deck checks were still running. Figures are from
+build/1.2/signoff/loure_tical/timing (func mode, extracted parasitics).
+
+===================================  ==========================================
+Check                                Result
+===================================  ==========================================
+lock, design, size, structure        passed
+equiv (routed base against its       passed, 6 of 6 items
+synthesized netlist)
+rtl, bench, coverage, mutants,       passed
+gatesim, crossings
+parasitics, corners, antenna,        passed
+placement, power, grid, macros, ir,
+routing, constrained, sdc,
+exceptions
+slack                                failed, 42 of 48 items
+electrical                           failed, 17 of 19 items
+clocks                               failed, 15 of 16 items
+Own: spare reach, floorplan and      passed, and their faults failed as they
+scan check                           must
+===================================  ==========================================
+
+The slack misses are hold misses on scan data inputs (``SCD``), at all three
+corners:
+
+==============  ===============  ================================================
+Corner          Worst hold       Endpoint (start)
+==============  ===============  ================================================
+ss_100C_1v60    -0.022 ns        ``u_estimator/shadow_off_data[11]`` SCD
+                                 (``u_averager/fetch_addr_q[5]``)
+tt_025C_1v80    -0.120 ns        the same
+ff_n40C_1v95    -0.107 ns        the same, and 7 more endpoints below 0
+==============  ===============  ================================================
+
+Setup at ss is +0.365 ns, at ``u_template/u_mem2/read_data[2]`` from the
+macro's ``dout1[2]`` (release 1.0: +0.405 ns). The flow repairs hold at its
+fast corner only, and tt, which it does not load, has the worst miss. At ss,
+5 SRAM inputs are over the 0.5 ns own limit (worst 0.794 ns at
+``u_averager/u_mem0/u_macro/addr0[6]``; the repair after the tree worked on
+placement parasitics), and two wire buffers' inputs are over the Liberty
+limit of 1.5 ns (``wire6673/A`` 1.751 ns, ``u_capture/wire6672/A``
+1.519 ns), which the routed repair, on its own estimate, had passed. The
+clocks item was not read before the session ended. These misses need a
+scripted ECO stage on the routed database: hold at all three corners, and
+the SRAM inputs and the two long wires.
+
+7. Not run
 ----------
 
-No sign-off run was made on release 1.2 in run 31, so it has no setup, hold,
-clock, slew, power or DRC figure of sign-off, and no comparison with release
-1.0. ``make signoff-1.1`` was not run after release 1.1.1's RTL moved to
-release/1.1 and its configurations took their own names. The pictures of the
-routed revisions and of the worst paths at ss and ff wait for the sign-off
-run.
+No ``--release`` run, north revision, comparison with release 1.0 or
+worst-path picture was made in run 31.
+``make signoff-1.1`` was not run after release 1.1.1's RTL moved to
+release/1.1 and its configurations took their own names.
