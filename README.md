@@ -91,8 +91,13 @@ Open:
   overflowing gcells at the SRAM pin faces, and the whole reroute after the
   antenna diodes left 30 gcells over capacity, which the detailed router took
   and resolved. The rule of starting detailed routing only without overflow
-  is therefore not kept (run 31, section 4). The sign-off of the base with
-  `--record` was started on that database at 17:40. The north revision,
+  is therefore not kept (run 31, section 4). The first sign-off of that
+  base fails `slack` (hold misses on scan data inputs, worst -0.120 ns at
+  tt and -0.107 ns at ff), `electrical` (5 SRAM inputs over 0.5 ns, worst
+  0.794 ns, and two wire buffers over the Liberty slew limit at ss) and one
+  `clocks` item not read yet, while equivalence, the bench, setup (+0.365 ns
+  at ss) and the spare reach pass (run 31, section 6). A scripted ECO stage
+  on the routed database is needed for these. The north revision,
   `--release`, the 1.2 row of RELEASES.md, the comparison with release 1.0,
   the worst-path pictures and a `make signoff` from a clean clone timed
   against 4 hours are still to come.
