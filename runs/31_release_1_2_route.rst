@@ -254,10 +254,19 @@ fast corner only, and tt, which it does not load, has the worst miss. At ss,
 ``u_averager/u_mem0/u_macro/addr0[6]``; the repair after the tree worked on
 placement parasitics), and two wire buffers' inputs are over the Liberty
 limit of 1.5 ns (``wire6673/A`` 1.751 ns, ``u_capture/wire6672/A``
-1.519 ns), which the routed repair, on its own estimate, had passed. The
-clocks item was not read before the session ended. These misses need a
-scripted ECO stage on the routed database: hold at all three corners, and
-the SRAM inputs and the two long wires.
+1.519 ns), which the routed repair, on its own estimate, had passed. Which clocks item
+failed was not read from the report before the session ended. The sink
+arrivals in sign-off's timing tables
+(build/1.2/signoff/loure_tical/timing/func/CORNER/sta.tsv, 3,827 flop clock
+pins) give ``smp_clk`` insertion and skew of 3.652 / 0.920 ns at ss,
+2.042 / 0.499 ns at tt and 1.353 / 0.333 ns at ff, so the tree is over the
+3.5 / 0.6 ns limits at ss (release 1.0: 3.355 / 0.532 ns). The project's own
+clock-tree check had not run yet. Global routing drops the non-default rule
+of clock nets where it is congested (GRT-0273, six nets in the first
+attempt of run 31; run h's log was lost), which lengthens and unbalances the
+tree, and the skew is a likely part of the hold misses. This was not
+measured. The slews and hold misses can be repaired by a scripted ECO stage
+on the routed database; the tree needs a layout with less congestion.
 
 7. Not run
 ----------
