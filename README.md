@@ -94,10 +94,12 @@ Open:
   is therefore not kept (run 31, section 4). The first sign-off of that
   base fails `slack` (hold misses on scan data inputs, worst -0.120 ns at
   tt and -0.107 ns at ff), `electrical` (5 SRAM inputs over 0.5 ns, worst
-  0.794 ns, and two wire buffers over the Liberty slew limit at ss) and one
-  `clocks` item not read yet, while equivalence, the bench, setup (+0.365 ns
-  at ss) and the spare reach pass (run 31, section 6). A scripted ECO stage
-  on the routed database is needed for these. The north revision,
+  0.794 ns, and two wire buffers over the Liberty slew limit at ss) and
+  `clocks` (the `smp_clk` tree at 3.652 / 0.920 ns at ss against 3.5 /
+  0.6 ns, from sign-off's timing tables), while equivalence, the bench,
+  setup (+0.365 ns at ss) and the spare reach pass (run 31, section 6).
+  The slews and hold misses need a scripted ECO stage on the routed
+  database, and the tree a layout with less congestion. The north revision,
   `--release`, the 1.2 row of RELEASES.md, the comparison with release 1.0,
   the worst-path pictures and a `make signoff` from a clean clone timed
   against 4 hours are still to come.
