@@ -211,10 +211,13 @@ flow rebuilds the same database was not checked.
 6. First sign-off of the base
 -----------------------------
 
-``make signoff-base SIGNOFF_FLAGS=--record`` was started on run h's database
-at 17:40. The checks that had ended at 17:52 are listed below; the layout
-deck checks were still running. Figures are from
-build/1.2/signoff/loure_tical/timing (func mode, extracted parasitics).
+``make signoff-base SIGNOFF_FLAGS=--record`` ran on run h's database from
+17:40. Sign-off ended ``SIGNOFF FAIL loure_tical (not signed off): 26
+passed; failed: slack, clocks, electrical`` at about 18:00, with ``drc`` (3
+of 3) and ``lvs`` (11 of 11) passed. The figures that ``--record`` wrote
+into runs/signoff.csv are not kept, since the run failed. Timing figures
+are from build/1.2/signoff/loure_tical/timing (func mode, extracted
+parasitics).
 
 ===================================  ==========================================
 Check                                Result
@@ -228,11 +231,19 @@ parasitics, corners, antenna,        passed
 placement, power, grid, macros, ir,
 routing, constrained, sdc,
 exceptions
+drc, lvs                             passed
 slack                                failed, 42 of 48 items
 electrical                           failed, 17 of 19 items
 clocks                               failed, 15 of 16 items
 Own: spare reach, floorplan and      passed, and their faults failed as they
 scan check                           must
+Own: clock tree                      failed at ss: insertion 3.835 ns, skew
+                                     1.013 ns (tt 2.144 / 0.559, ff 1.421 /
+                                     0.362, limits 3.5 / 0.6)
+Own: SRAM input slew                 failed: 15 of 511 pins over 0.5 ns at ss
+                                     (worst 0.798 ns at
+                                     ``u_averager/u_mem1/u_macro/din0[7]``),
+                                     1 at tt (0.505 ns), none at ff
 ===================================  ==========================================
 
 The slack misses are hold misses on scan data inputs (``SCD``), at all three
@@ -261,7 +272,8 @@ arrivals in sign-off's timing tables
 pins) give ``smp_clk`` insertion and skew of 3.652 / 0.920 ns at ss,
 2.042 / 0.499 ns at tt and 1.353 / 0.333 ns at ff, so the tree is over the
 3.5 / 0.6 ns limits at ss (release 1.0: 3.355 / 0.532 ns). The project's own
-clock-tree check had not run yet. Global routing drops the non-default rule
+clock-tree check, which counts 3,774 sinks with the 18 SRAM clock pins,
+gives 3.835 / 1.013 ns at ss. Global routing drops the non-default rule
 of clock nets where it is congested (GRT-0273, six nets in the first
 attempt of run 31; run h's log was lost), which lengthens and unbalances the
 tree, and the skew is a likely part of the hold misses. This was not
@@ -272,6 +284,13 @@ on the routed database; the tree needs a layout with less congestion.
 ----------
 
 No ``--release`` run, north revision, comparison with release 1.0 or
-worst-path picture was made in run 31.
+worst-path picture was made in run 31. The views of the base and their
+check were still running when the session ended, and their result was not
+read.
+
+``make release-1.0-check`` from a clean clone of 21db9a1 rebuilt release
+1.0's base byte-identical (ac7bc1ae3fb9b0fa8ef41c56a3e72039) in 3,772 s,
+niced beside the 1.2 runs. Later commits change no file that release 1.0's
+flow reads.
 ``make signoff-1.1`` was not run after release 1.1.1's RTL moved to
 release/1.1 and its configurations took their own names.
