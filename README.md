@@ -61,10 +61,9 @@ Closed:
 - `make signoff` from a clean clone of c73d298 exits 0 with every own check
   and view check of both revisions passing (run 29, 5 h 51 min). It rebuilds
   release 1.0's base and both 1.1.1 databases byte-identical.
-- `make release-1.0-check` from a clean clone of 546c02b rebuilt release
-  1.0's base byte-identical (run 30, section 5). The flow files that 1.0
-  uses have changed since in the SRAM pin slot step only, whose output was
-  byte-identical (run 31, section 3).
+- `make release-1.0-check` from a clean clone of 21db9a1 rebuilt release
+  1.0's base byte-identical (run 31, section 7). Later commits change no
+  file that release 1.0's flow reads.
 - The control port holds the done flag and the read word through a
   sample-domain reset (commit de4b3a0). The bench test `reset_read` makes
   831 reads of `ID` at each of two reset lengths with no miss, and misses
@@ -84,7 +83,8 @@ Closed:
 Open:
 - Release 1.2 is not signed off. Run 31 routed its base to GDS with 0
   router violations, 0 antenna nets and no slew or capacitance miss after
-  the routed repair (6_final.odb MD5 984b9849…), but two flow runs overlapped
+  the routed repair (6_final.odb MD5 984b9849…, with the flow files of
+  commit 6d00347), but two flow runs overlapped
   in one work folder, so whether a clean run of the committed flow rebuilds
   that database was not checked (run 31, section 5). Global routing is
   allowed to finish with overflow, because four trials left 11 to 47
@@ -92,7 +92,8 @@ Open:
   antenna diodes left 30 gcells over capacity, which the detailed router took
   and resolved. The rule of starting detailed routing only without overflow
   is therefore not kept (run 31, section 4). The first sign-off of that
-  base fails `slack` (hold misses on scan data inputs, worst -0.120 ns at
+  base ends `SIGNOFF FAIL` (26 passed, `drc` and `lvs` among them). It fails
+  `slack` (hold misses on scan data inputs, worst -0.120 ns at
   tt and -0.107 ns at ff), `electrical` (5 SRAM inputs over 0.5 ns, worst
   0.794 ns, and two wire buffers over the Liberty slew limit at ss) and
   `clocks` (the `smp_clk` tree at 3.652 / 0.920 ns at ss against 3.5 /
