@@ -259,8 +259,8 @@ ff_n40C_1v95    -0.107 ns        the same, and 7 more endpoints below 0
 ==============  ===============  ================================================
 
 Setup at ss is +0.365 ns, at ``u_template/u_mem2/read_data[2]`` from the
-macro's ``dout1[2]`` (release 1.0: +0.405 ns). The flow repairs hold at its
-fast corner only, and tt, which it does not load, has the worst miss. At ss,
+macro's ``dout1[2]`` (release 1.0: +0.405 ns). The flow loads only its slow and
+fast corners, and tt, which it does not load, has the worst miss. At ss,
 5 SRAM inputs are over the 0.5 ns own limit (worst 0.794 ns at
 ``u_averager/u_mem0/u_macro/addr0[6]``; the repair after the tree worked on
 placement parasitics), and two wire buffers' inputs are over the Liberty
