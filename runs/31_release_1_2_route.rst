@@ -284,9 +284,12 @@ on the routed database; the tree needs a layout with less congestion.
 ----------
 
 No ``--release`` run, north revision, comparison with release 1.0 or
-worst-path picture was made in run 31. The views of the base and their
-check were still running when the session ended, and their result was not
-read.
+worst-path picture was made in run 31. Inside ``make signoff-base``
+(28 min 49 s), the views of the base passed their check (LEF 215 items,
+Liberty 836 arcs at each corner, 0 misses), scan shift passed through all
+eight chains, both four-state runs passed, and every fault step failed as it
+must. The command exited non-zero on the sign-off verdict and on the
+``clock-tree`` and ``sram-slew`` misses.
 
 ``make release-1.0-check`` from a clean clone of 21db9a1 rebuilt release
 1.0's base byte-identical (ac7bc1ae3fb9b0fa8ef41c56a3e72039) in 3,772 s,

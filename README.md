@@ -98,7 +98,8 @@ Open:
   0.794 ns, and two wire buffers over the Liberty slew limit at ss) and
   `clocks` (the `smp_clk` tree at 3.652 / 0.920 ns at ss against 3.5 /
   0.6 ns, from sign-off's timing tables), while equivalence, the bench,
-  setup (+0.365 ns at ss) and the spare reach pass (run 31, section 6).
+  setup (+0.365 ns at ss), the spare reach, scan shift and the views check
+  pass (run 31, sections 6 and 7).
   The slews and hold misses need a scripted ECO stage on the routed
   database, and the tree a layout with less congestion. The north revision,
   `--release`, the 1.2 row of RELEASES.md, the comparison with release 1.0,
