@@ -12,6 +12,14 @@ export CORE_AREA        = 15.18 10.88 3014.84 2007.36
 
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spare_cells.tcl
 
+# The cells spread wider than release 1.0's 0.50. At 0.50 the central logic
+# cluster read 80 to 100% in run 31's congestion map, and the global router
+# took nets of that cluster round it: the final routing lengthened two clock
+# gate outputs and a region root's nets to 2 to 4 times their spanning-tree
+# length, which set the skew, the worst hold and two slews over 1.5 ns at
+# sign-off. Run 32's first routing left 9 gcells over at 0.40 and 1 at 0.35.
+export PLACE_DENSITY = 0.35
+
 # The improvement pass runs in the hook, with a second legalization after it
 export ENABLE_DPO            = 0
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/spare_fix.tcl
@@ -19,6 +27,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/spare_fix.tcl
 # The ADC inputs at the north revision's budget
 export SDC_FILE       = $(PROJECT_DIR)/constraints/flow_1_2.sdc
 export LOURE_FLOW_SDC = $(PROJECT_DIR)/constraints/flow_1_2.sdc
+
+# The typical corner is loaded beside the slow and fast ones, so that the
+# hold repairs see it. In run 31, with two corners, sign-off found its worst
+# hold miss at the typical corner.
+export CORNERS           = slow typical fast
+export TYPICAL_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)
 
 # SRAM inputs repaired to the own slew limit after the tree
 export LOURE_SRAM_SLEW = 0.5
@@ -32,6 +46,7 @@ export LOURE_SRAM_SLEW = 0.5
 # and CUGR alike. The detailed router sees the real tracks at each pin, and
 # sign-off judges its result.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route_1_2.tcl
 
 # The post-route repair runs in the hook, because the stock step's incremental
 # routing cannot keep overflow.
@@ -44,3 +59,7 @@ export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/post_global_route_1_2.tcl
 # capacitance misses (9 and 6 before the antenna diodes) are left to the
 # repair on the routed database (route_eco.tcl).
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route_1_2.tcl
+
+# The last repair, on the routed database: slew and capacitance, the SRAM
+# inputs and hold at all three corners, with one detailed routing after it
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_eco_1_2.tcl

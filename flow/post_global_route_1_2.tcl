@@ -36,7 +36,7 @@ report_worst_slack -max
 report_tns -max
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format summary
 
-utl::report "Hold, fast corner"
+utl::report "Hold, slow, typical and fast corners"
 report_worst_slack -min
 report_tns -min
 

@@ -1,0 +1,113 @@
+# ============================================================================
+# route_eco_1_2.tcl   release 1.2's repair on the routed database
+# ============================================================================
+
+# The flow's last repair, on the detailed routes, ahead of the filler cells:
+#   1. slew and capacitance, as route_eco.tcl does for release 1.0,
+#   2. the SRAM inputs against the own 0.5 ns limit (eco/sram_slew.tcl),
+#   3. hold at the slow, typical and fast corners, which this flow loads.
+# All three change the netlist inside one incremental routing session. Only
+# new and resized cells may move, every net whose pins changed or moved
+# loses its wires, and the detailed router routes those nets again, once.
+
+set block [ord::get_db_block]
+# HOLD_SLACK_MARGIN of config.mk, which the flow does not pass to this step
+set hold_margin 0.10
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+
+# Extraction here would drop the router's min-area patches before the stage
+# writes its database, so the misses are judged on global-route parasitics,
+# and sign-off judges the extracted wires.
+set_propagated_clock [all_clocks]
+
+proc route_eco_figures {label} {
+  estimate_parasitics -global_routing
+  set hold {}
+  foreach scene {slow typical fast} {
+    lappend hold [format "%s %.3f" $scene [expr {[sta::worst_slack_scene [sta::find_scene $scene] min] * 1e9}]]
+  }
+  utl::info FLW 975 [format "%s: %d slew and %d capacitance misses, %d SRAM inputs over %.2f ns, worst setup %.3f ns, worst hold %s." \
+    $label [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [llength [sram_slew_pins_over $::env(LOURE_SRAM_SLEW)]] $::env(LOURE_SRAM_SLEW) \
+    [expr {[sta::worst_slack_cmd max] * 1e9}] [join $hold ", "]]
+}
+
+source [file join $::env(LOURE_CONSTRAINTS) .. eco sram_slew.tcl]
+route_eco_figures "Routed design"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set net_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set net_pins [$net getName] [llength [$net getITerms]]
+  }
+}
+
+# The resizer reroutes the nets it changes through the global router, which
+# stops on overflow (GRT-0232) unless the session allows it.
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental -allow_congestion
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+sram_slew_repair $::env(LOURE_SRAM_SLEW)
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    dict set changed $name 1
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set touched [expr {![dict exists $net_pins [$net getName]] ||
+                     [dict get $net_pins [$net getName]] != [llength [$net getITerms]]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed [[$iterm getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
+utl::info FLW 972 "[dict size $changed] cells added or resized, $rerouted nets routed again."
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+
+route_eco_figures "After the repair"
