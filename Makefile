@@ -707,6 +707,26 @@ views-check-fault:
 	grep -q '^FAIL  liberty tt_025C_1v80 adc_frame  *setup_rising  *rise_constraint' $(VIEWS_FAULT)/check_tt_025C_1v80.log
 	@echo "views-check-fault: the check failed on the deliberate bad input, as it must"
 
+# Pictures of the worst setup path at ss and the worst hold path at ff of
+# both revisions, from their sign-off parasitics, for the run record
+PATH_IMAGE_OUT = $(RELEASE_OUT)/paths
+
+.PHONY: path-images
+path-images:
+	@mkdir -p $(PATH_IMAGE_OUT)
+	@status=0; \
+	for rev in base eco; do \
+	  if [ $$rev = base ]; then odb=$(BASE_RESULTS)/6_final.odb; spef=$(SIGNOFF_OUT)/parasitics; sdc=constraints/func.sdc; \
+	  else odb=$(ECO_RESULTS)/6_final.odb; spef=$(SIGNOFF_ECO_OUT)/parasitics; sdc=eco/func.sdc; fi; \
+	  for item in ss_100C_1v60:setup ff_n40C_1v95:hold; do \
+	    corner=$${item%%:*}; check=$${item##*:}; out=$(PATH_IMAGE_OUT)/$${rev}_$${check}_$$corner; \
+	    QT_QPA_PLATFORM=offscreen PATH_ODB=$$odb PATH_SPEF=$$spef/$$corner.spef PATH_SDC=$$sdc PATH_CORNER=$$corner \
+	      PATH_CHECK=$$check PATH_PNG=$$out.png openroad -gui -exit scripts/path_image.tcl > $$out.log 2>&1 || status=1; \
+	    grep '^PATH' $$out.log || { echo "PATH FAIL $$rev $$corner: no picture"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_ODB) -j 8 --out build/signoff/early
 

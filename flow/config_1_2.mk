@@ -62,4 +62,5 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route_1_2.tcl
 
 # The last repair, on the routed database: slew and capacitance, the SRAM
 # inputs and hold at all three corners, with one detailed routing after it
+# and up to five antenna rounds
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_eco_1_2.tcl

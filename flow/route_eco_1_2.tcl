@@ -106,8 +106,9 @@ utl::info FLW 972 "[dict size $changed] cells added or resized, $rerouted nets r
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
-  repair_antennas
+  repair_antennas -allow_congestion
   detailed_route {*}$route_args
 }
+check_antennas -report_file $::env(REPORTS_DIR)/route_eco_antennas.log
 
 route_eco_figures "After the repair"
