@@ -60,6 +60,14 @@ export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/post_global_route_1_2.tcl
 # repair on the routed database (route_eco.tcl).
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route_1_2.tcl
 
+# The detailed-routing step routes only. Its diode repair stopped with
+# GRT-0183 (heap underflow in maze routing, on u_averager/u_mem0/net3417, an
+# averager SRAM input net that runs round the macro to its north face) in
+# run 32, with and without an incremental session before it, while the same
+# repair on the freshly loaded routed database passed. The antenna rounds
+# run in the last repair instead.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # The last repair, on the routed database: slew and capacitance, the SRAM
 # inputs and hold at all three corners, with one detailed routing after it
 # and up to five antenna rounds

@@ -3,12 +3,14 @@
 # ============================================================================
 
 # The flow's last repair, on the detailed routes, ahead of the filler cells:
-#   1. slew and capacitance, as route_eco.tcl does for release 1.0,
-#   2. the SRAM inputs against the own 0.5 ns limit (eco/sram_slew.tcl),
-#   3. hold at the slow, typical and fast corners, which this flow loads.
-# All three change the netlist inside one incremental routing session. Only
-# new and resized cells may move, every net whose pins changed or moved
-# loses its wires, and the detailed router routes those nets again, once.
+#   1. the antenna violations that the detailed-routing step leaves,
+#   2. slew and capacitance, as route_eco.tcl does for release 1.0,
+#   3. the SRAM inputs against the own 0.5 ns limit (eco/sram_slew.tcl),
+#   4. hold at the slow, typical and fast corners, which this flow loads.
+# Steps 2 to 4 change the netlist inside one incremental routing session.
+# Only new and resized cells may move, every net whose pins changed or moved
+# loses its wires, and the detailed router routes those nets again, once,
+# followed by antenna rounds on what that routing left.
 
 set block [ord::get_db_block]
 # HOLD_SLACK_MARGIN of config.mk, which the flow does not pass to this step
@@ -36,6 +38,29 @@ proc route_eco_figures {label} {
 }
 
 source [file join $::env(LOURE_CONSTRAINTS) .. eco sram_slew.tcl]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The detailed-routing step leaves its antenna violations
+# (SKIP_ANTENNA_REPAIR_POST_DRT), and they are repaired here first, on the
+# freshly loaded database. In run 32 this repair passed here (240 nets to 5
+# in one round, 0 in two), and it stopped with GRT-0183 in the
+# detailed-routing step and after the incremental session below.
+for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
+  repair_antennas -allow_congestion
+  detailed_route {*}$route_args
+}
+
+# The design is routed again globally after the diodes, which rebuilds every
+# net's guides for the repairs' estimates and leaves the detailed wires as
+# they are. It did not clear the one net whose global route misses a pin
+# (RSZ-0074, below).
+global_route -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
+
 route_eco_figures "Routed design"
 
 # ----------------------------------------------------------------------------
@@ -58,12 +83,47 @@ foreach net [$block getNets] {
 
 # The resizer reroutes the nets it changes through the global router, which
 # stops on overflow (GRT-0232) unless the session allows it.
+# In run 32 the slew repair stopped at its start with RSZ-0074 on
+# u_averager/u_mem3/net3447, whose global route reached one of its two pins
+# after the diode repair, and again after the design was routed globally
+# anew. A repair that stops so is run again with that net held, and the
+# held nets are named in the log.
+set ::route_eco_held {}
+proc route_eco_repair {command} {
+  for {set tries 0} {$tries < 50} {incr tries} {
+    utl::teeStringBegin
+    set failed [catch {uplevel #0 $command} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {RSZ-0074\] .* net '([^']+)'} $log -> name]} {
+      error $message
+    }
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      set net [sta::sta_to_db_net [get_nets $name]]
+    }
+    $net setDoNotTouch 1
+    lappend ::route_eco_held $net
+    utl::warn FLW 976 "The global route of $name misses a pin (RSZ-0074), so the net is held in the repairs."
+  }
+  utl::error FLW 977 "The routed repair stopped on RSZ-0074 50 times."
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental -allow_congestion
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-sram_slew_repair $::env(LOURE_SRAM_SLEW)
+route_eco_repair [list repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)]
+route_eco_repair [list sram_slew_repair $::env(LOURE_SRAM_SLEW)]
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin
+foreach net $::route_eco_held {
+  $net setDoNotTouch 1
+}
+route_eco_repair [list repair_timing -hold -hold_margin $hold_margin]
+foreach net $::route_eco_held {
+  $net setDoNotTouch 0
+}
+utl::info FLW 978 "[llength [lsort -unique $::route_eco_held]] nets held in the repairs for RSZ-0074."
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -100,10 +160,9 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco_repair.rpt
 utl::info FLW 972 "[dict size $changed] cells added or resized, $rerouted nets routed again."
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
   repair_antennas -allow_congestion
