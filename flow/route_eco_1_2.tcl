@@ -114,12 +114,7 @@ proc route_eco_repair {command} {
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental -allow_congestion
 route_eco_repair [list repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)]
-# The SRAM inputs are repaired 40% under the limit. At 25% one pin of run
-# 32's first routed base, u_averager/u_mem0/u_macro din0[10], whose net runs
-# round the macro with eleven antenna diodes at the pin, came out at 0.530 ns
-# at ss in sign-off's extraction, after the repair's global-route estimate had
-# put every input under 0.5 ns.
-route_eco_repair [list sram_slew_repair $::env(LOURE_SRAM_SLEW) 40]
+route_eco_repair [list sram_slew_repair $::env(LOURE_SRAM_SLEW)]
 estimate_parasitics -global_routing
 foreach net $::route_eco_held {
   $net setDoNotTouch 1
