@@ -47,11 +47,26 @@ set path [lindex $paths 0]
 set nets {}
 set insts {}
 foreach point [get_property $path points] {
-  set pin [get_property $point pin]
-  set net [get_nets -quiet -of_objects $pin]
-  # The launch and capture clock paths are left out.
-  if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+  if {$point eq "NULL"} {
     continue
+  }
+  set pin [get_property $point pin]
+  if {$pin eq "" || $pin eq "NULL"} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "NULL"} {
+    set net ""
+  }
+  # The launch and capture clock paths are left out.
+  if {$net ne ""} {
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL"} {
+      set db_net [[ord::get_db_block] findNet [get_full_name $net]]
+    }
+    if {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"} {
+      continue
+    }
   }
   if {$net ne "" && [get_full_name $net] ni $nets} {
     lappend nets [get_full_name $net]
@@ -64,10 +79,17 @@ foreach point [get_property $path points] {
     lappend insts $inst
   }
 }
+# A path that starts at an input port has no start pin object.
+proc path_point_name {object} {
+  if {$object eq "" || $object eq "NULL"} {
+    return "an input port"
+  }
+  return [get_full_name $object]
+}
 set endpoint [get_property $path endpoint]
 set summary [format "PATH %s %s slack %.3f ns, %d nets, %d cells, from %s to %s" $check $corner \
   [get_property $path slack] [llength $nets] [llength $insts] \
-  [get_full_name [get_property $path startpoint]] [get_full_name $endpoint]]
+  [path_point_name [get_property $path startpoint]] [path_point_name $endpoint]]
 # The report comes after the path's points are read, since a new search
 # frees the path found above.
 report_checks -path_delay $min_max -to $endpoint -fields {fanout cap slew} -digits 3
