@@ -162,10 +162,10 @@ C1   The readout software could not      moderate  Logic revision 1.1: the read-
 
 C2   The layout of record held no        moderate  Release 1.2: the 1.1 RTL through    Spare reach check (``make
      spare cells, so the next late                 the whole flow on 1.0's floorplan,  spare-reach``) on the placed
-     fix could be taken only as                    with 104 spare islands of 13 cells  database in CI and on both
+     fix could be taken only as                    with 120 spare islands of 13 cells  database in CI and on both
      another all-layer ECO.                        placed from the flop density        routed 1.2 databases in
                                                    (loure-tical specification,         ``make signoff``; sign-off of
-                                                   section 13.2), so that a fix can    both 1.2 revisions (run 30)
+                                                   section 13.2), so that a fix can    both 1.2 revisions (run 32)
                                                    be made in metal alone.
 
 C3   A read met by a sample-domain       severe    The done flag is held through the   Bench test ``reset_read`` and

@@ -47,6 +47,7 @@ Run  Record                            Stage       WNS ns   TNS ns   Hold ns  Ov
 29   `<29_clean_signoff.rst>`_         1.1 final   +0.15    0.00     +0.08    0         0        381,642
 30   `<30_release_1_2_flow.rst>`_      1.2 route   +0.11    0.00     -0.04    0         not run  not recorded
 31   `<31_release_1_2_route.rst>`_     1.2 route   +0.08    0.00     +0.11    0         not run  not recorded
+32   `<32_release_1_2_signoff.rst>`_   1.2 final   +0.03    0.00     +0.10    0         0        2,927,436
 ===  ================================  ==========  =======  =======  =======  ========  =======  ============
 
 Runs 01 and 02 placed a development netlist with the real ports and SRAMs,
@@ -110,6 +111,10 @@ Run 30 takes release 1.2 (the 1.1 RTL with spare islands) through the whole
 flow in trials; its row gives the flow's own report after global routing
 and antenna repair of its trial g (flow constraints, global-route
 parasitics), which was in detailed routing when it was recorded.
+Run 32's row gives the flow's report after global routing (flow
+constraints, global-route parasitics) of the 0.35 density run, whose first
+global routing left 1 gcell over and whose routing after the antenna diodes
+none; its DRC is sign-off's deck and its area the final report's.
 
 2. Commands
 -----------
