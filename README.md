@@ -71,6 +71,11 @@ Closed:
   468 and 67 of them on the old port, where the read word watch fails too
   (`make bench-assert-fault-reset`; run 31, section 2). Releases 1.0 to
   1.1.1 keep the fault (RELEASES.md, section 4.1).
+- Release 1.2's layout carries the mended control port through the whole
+  flow, so it needs no functional ECO. Release 1.1.1's functional ECO
+  (eco/func_eco.tcl, eco/func_patch.py and the `func-*` targets) stays in
+  the tree outside release 1.2's build and CI; `make signoff-1.1` runs it,
+  and run 29 ran it from a clean clone of c73d298.
 - The interface specification states the swap's pending flag, the end of
   WAIT, `MISSED`, the refused and combined `CTRL` writes, `ABORTED` and the
   resets as the RTL behaves (commit 0162502).
