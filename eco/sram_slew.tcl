@@ -131,3 +131,64 @@ proc sram_slew_repair {limit {margin 25}} {
   utl::info FLW 995 "SRAM slew repair: [llength $changed] cells added or resized."
   return $changed
 }
+
+# A buffer beside each SRAM input pin whose net's driver is more than
+# far_um away (Manhattan, pin to driver), placed 6 um out from the pin's
+# macro face, so that the long wire ends in a buffer input and the pin is
+# driven over a few microns. The repair above judges such nets by an
+# estimate that read under the extraction: in run 32 the nets to the
+# averager SRAMs' north faces, which run round a macro from its far
+# corner, came out at 0.53 ns at ss with 25% and 40% margins. Nets held
+# dont_touch are left alone. The count comes back.
+proc sram_pin_buffers {far_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set far [expr {$far_um * $dbu}]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set mbox [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || $name in {clk0 clk1} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$net isDoNotTouch]} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [$driver getAvgXY] ok dx dy
+      set pbox [$iterm getBBox]
+      set px [expr {([$pbox xMin] + [$pbox xMax]) / 2}]
+      set py [expr {([$pbox yMin] + [$pbox yMax]) / 2}]
+      if {abs($px - $dx) + abs($py - $dy) <= $far} {
+        continue
+      }
+      # Out from the face that the pin lies on
+      set off [expr {6 * $dbu}]
+      set bx $px
+      set by $py
+      if {$py >= [$mbox yMax] - 2 * $dbu} {
+        set by [expr {[$mbox yMax] + $off}]
+      } elseif {$py <= [$mbox yMin] + 2 * $dbu} {
+        set by [expr {[$mbox yMin] - $off}]
+      } elseif {$px >= [$mbox xMax] - 2 * $dbu} {
+        set bx [expr {[$mbox xMax] + $off}]
+      } else {
+        set bx [expr {[$mbox xMin] - $off}]
+      }
+      set pin [get_pins [$inst getName]/$name]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $pin \
+        -location [list [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]] \
+        -buffer_name sram_pin_buffer_$added -net_name sram_pin_buffer_${added}_net
+      incr added
+    }
+  }
+  return $added
+}

@@ -5,7 +5,8 @@
 # The flow's last repair, on the detailed routes, ahead of the filler cells:
 #   1. the antenna violations that the detailed-routing step leaves,
 #   2. slew and capacitance, as route_eco.tcl does for release 1.0,
-#   3. the SRAM inputs against the own 0.5 ns limit (eco/sram_slew.tcl),
+#   3. the SRAM inputs against the own 0.5 ns limit (eco/sram_slew.tcl), and
+#      a buffer beside each SRAM input whose driver is over 400 um away,
 #   4. hold at the slow, typical and fast corners, which this flow loads.
 # Steps 2 to 4 change the netlist inside one incremental routing session.
 # Only new and resized cells may move, every net whose pins changed or moved
@@ -120,6 +121,11 @@ foreach net $::route_eco_held {
   $net setDoNotTouch 1
 }
 route_eco_repair [list repair_timing -hold -hold_margin $hold_margin]
+
+# SRAM inputs whose driver lies more than 400 um away get a buffer beside
+# the pin (eco/sram_slew.tcl).
+set pin_buffers [sram_pin_buffers 400]
+utl::info FLW 979 "$pin_buffers SRAM inputs got a buffer beside the pin (driver over 400 um away)."
 foreach net $::route_eco_held {
   $net setDoNotTouch 0
 }
