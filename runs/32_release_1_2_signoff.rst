@@ -268,6 +268,20 @@ reverted (commit 3754a8f), so the flow in the tree is the one that the clean
 clone rebuilt, and the miss stays listed. A fix would place the buffer at
 the pin's end of such a net, or keep these nets out of the die margin.
 
+A third try, again on a copy of the routed database (0.35 run, 25% margin),
+added a buffer (``sky130_fd_sc_hd__buf_4``) 6 um out from the macro face
+beside each SRAM input whose net's driver lay more than 400 um away, after
+the repairs and before the detailed routing of the changed nets: 75 inputs.
+The routed repair then changed 184 cells, left 12 antenna nets after its
+detailed routing and 0 after one round, and gave the same figures on its
+estimate as without the buffers. With extraction from ``signoff run --only
+parasitics`` on its database (6_final.odb MD5
+d379a26d581de302fb018b29cdb947ab), the SRAM input slew check passed at
+every corner (worst 0.445 ns at ss, at ``u_averager/u_mem0/u_macro``
+``addr0[7]``; 0.275 ns at tt, 0.196 ns at ff), and the clock tree check
+gave the same figures as the base of section 6 at every corner. This is the
+flow at the final commit (section 12).
+
 8. ``make signoff`` from a clean clone of 2d0b5f9
 -------------------------------------------------
 
@@ -374,13 +388,35 @@ files that CI reads are those of the final commit, passed in 12 min 48 s
 (768 s) while the clean clone of section 8 and the copy of section 7 ran
 beside it. The flow lane placed the 0.35 database in 11 min 36 s.
 
-11. Not run
+11. Release 1.0
+---------------
+
+``make release-1.0-check`` from a clean clone of commit 26e37cb rebuilt
+release 1.0's base byte-identical (ac7bc1ae3fb9b0fa8ef41c56a3e72039) in
+45 min 7 s. The later commits change no file that release 1.0's flow
+reads.
+
+12. The flow at the final commit
+--------------------------------
+
+Commit dd5de95 puts the third try of section 7 into the flow: the routed
+repair calls ``sram_pin_buffers 400`` (eco/sram_slew.tcl) after its hold
+repair. The copy of section 7 ran the same code from a file of its own
+(``source`` at that point of the stage); the committed stage was not run.
+On that copy's database, ``signoff run`` of the base (all checks, without
+``--record``) ended ``SIGNOFF PASS loure_tical: 30 passed; not applicable:
+frozen, rebuilt, levels, faults``, its ``record`` item within the recorded
+figures of section 8: setup +0.792 ns at ss, hold +0.079 ns at ff, 56,936
+cells placed, wire length 2,803,674 um, 137.5 mW. The north revision was
+not built on it, and ``make signoff`` of the final commit was not run from a
+clean clone.
+
+13. Not run
 -----------
 
+- ``make signoff`` from a clean clone of the final commit, and the north
+  revision on a base with the SRAM pin buffers.
 - ``signoff run --release`` on either revision, and so no RELEASES.md row
   for 1.2.
-- ``make release-1.0-check`` from a clean clone of the final commit. The
-  last one was from 21db9a1 (run 31), and no later commit changes a file
-  that release 1.0's flow reads.
 - ``make signoff-1.1`` (release 1.1.1's chain) after its configurations
   took their own names.

@@ -33,7 +33,7 @@ SRAMs, whose typical-only Liberty makes slacks through them estimates.
 | Die area | at most 6.121e6 um2 | 6.120e6 um2 | 6.120e6 um2 | 6.120e6 um2 |
 | `smp_clk` insertion / skew at ss | 3.5 / 0.6 ns | 3.323 / 0.533 ns | 3.323 / 0.533 ns | 3.370 / 0.523 ns |
 | Clock-pin slew at tt | 150 ps | 102.8 ps | 102.8 ps | 144.9 ps |
-| SRAM input slew | 0.5 ns | 0.530 ns at ss, 1 of 511 pins over (miss) | 0.530 ns at ss, the same pin (miss) | 0.436 ns at ss |
+| SRAM input slew | 0.5 ns | 0.530 ns at ss, 1 of 511 pins over (miss); 0.445 ns with the pin buffers of dd5de95, on a copy | 0.530 ns at ss, the same pin (miss) | 0.436 ns at ss |
 | Static IR drop | 3% per rail | 0.063% | 0.063% | 0.063% |
 | Spare cells | about 2%, at most 3% without a stated reason | 1,560 in 120 islands: 2.82% of the routed base's 55,303 design cells, 3.13% at global placement (specification, section 13.2); farthest flop 122.6 um from a spare of each type (limit 150) | the base's spares, reach the same | none |
 | Power, workload at tt | about 112 mW (estimate) | 137.5 mW | 137.5 mW | 136.9 mW |
@@ -49,9 +49,10 @@ Closed:
 - Releases 1.0 (commit 28a49b6), 1.1 (f5eb4ec) and 1.1.1 (7ca68a2), each
   revision signed off with `--release` (RELEASES.md).
 - No listed miss of sign-off, since signoff/pending is empty.
-- Release 1.2's base passes sign-off on every item (run 32): setup, hold,
+- Both 1.2 revisions pass sign-off on every item (run 32): setup, hold,
   the `smp_clk` tree at every corner (own check 3.323 / 0.533 ns at ss),
-  slews, DRC, LVS, antennas and equivalence with its netlist. The run 31
+  slews, DRC, LVS, antennas, equivalence with the netlist, and for the north
+  revision the frozen base. The run 31
   misses came from global routes that the detailed-routing step's reroutes
   took round the congested central cluster; placement density 0.35 and the
   antenna repair moved to the routed repair removed them
@@ -60,7 +61,9 @@ Closed:
   signed them off in 1 h 44 min 55 s (run 32, section 8): `SIGNOFF PASS
   loure_tical: 28 passed` and `SIGNOFF PASS loure_tical_eco: 29 passed`,
   with every own check and view check passing except the SRAM input slew
-  (below). No file that `make signoff` reads has changed since.
+  (below). Since then the routed repair adds a buffer beside each SRAM
+  input whose driver is over 400 um away (commit dd5de95), and `make
+  signoff` of the final commit was not run from a clean clone.
 - The flow of commit 2d0b5f9 rebuilt the same base database twice, in a
   work folder and in the clean clone (6_final.odb MD5 24f827c5…).
 - CI from a clean clone of daca944 passed in 12 min 48 s with the machine
@@ -81,31 +84,35 @@ Closed:
   resets as the RTL behaves (commit 0162502).
 - `make signoff` of release 1.1.1 (now `make signoff-1.1`) from a clean
   clone of c73d298 exited 0 (run 29, 5 h 51 min), and `make
-  release-1.0-check` from a clean clone of 21db9a1 rebuilt release 1.0's
-  base byte-identical (run 31). No later commit changes a file that release
-  1.0's flow reads.
+  release-1.0-check` from a clean clone of 26e37cb rebuilt release 1.0's
+  base byte-identical in 45 min 7 s (run 32). No later commit changes a
+  file that release 1.0's flow reads.
 - The RTL, bench, model, unit test, gate proof and own checks, each seen to
   fail on its deliberate bad input.
 
 Open:
-- Release 1.2 is not released: no `--release` run, no RELEASES.md row.
-  `make signoff` exits 2 on the SRAM input slew miss below.
-- The SRAM input slew own check fails on run 32's base: one pin,
-  `u_averager/u_mem0/u_macro` `din0[10]`, at 0.530 ns at ss against 0.5 ns,
-  whose net runs round the macro with eleven antenna diodes at the pin.
-  Taking the repair 40% under the limit moved the miss to `din0[3]`
-  (0.532 ns) and was reverted (run 32, section 7).
+- Release 1.2 is not released: no `--release` run, no RELEASES.md row,
+  and no `make signoff` from a clean clone of the final commit.
+- The SRAM input slew own check failed on the clean clone's databases of
+  2d0b5f9: one pin, `u_averager/u_mem0/u_macro` `din0[10]`, at 0.530 ns at
+  ss against 0.5 ns, whose net runs round the macro with eleven antenna
+  diodes at the pin. A 40% repair margin moved the miss to `din0[3]` and
+  was reverted. The flow at the final commit buffers such inputs beside the
+  pin: on a copy of the routed base the check passed at every corner (worst
+  0.445 ns at ss), and sign-off ended `SIGNOFF PASS loure_tical: 30
+  passed` (run 32, section 7). The north revision was not built from it.
 - Release 1.2's flow keeps two tool stops out of its way rather than
   solving them: the detailed-routing step's diode repair stopped with
   GRT-0183 (heap underflow in maze routing), so the antennas are repaired in
   the routed repair; and there 37 nets whose global route misses a pin
   (RSZ-0074) are held out of the slew, SRAM and hold repairs, and only
   sign-off judges them. Global routing is still allowed to end with
-  overflow; in run 32 the first routing left 1 gcell over (total overflow 2) at an
-  SRAM pin face, and the routing after the antenna diodes none.
+  overflow; in run 32 the first routing left 1 gcell over (total overflow
+  2) at an SRAM pin face, and the routing after the antenna diodes none.
 - The spares are 3.13% of the design cells at global placement (2.82% of
-  the routed base's design cells), over the 3% mark, because density 0.35 spreads
-  the flops that the 150 um reach must cover (specification, section 13.2).
+  the routed base's design cells), over the 3% mark, because density 0.35
+  spreads the flops that the 150 um reach must cover (specification,
+  section 13.2).
 - `ID` reads 0x4C540101 in release 1.2 as in 1.1, so the mended logic
   cannot be told from 1.1 by its register.
 - The arbitration table of the interface specification still gives three
@@ -115,8 +122,7 @@ Open:
   A cancel in the cycle after a swap meets `PENDING` at 1 and has no effect.
 - `make signoff-1.1` (release 1.1.1's chain) was not run again after its
   sign-off configurations moved to signoff/release_1_1, took their own names
-  and read the 1.1 RTL from release/1.1, and `make release-1.0-check` was
-  not run from a clean clone of the final commit.
+  and read the 1.1 RTL from release/1.1.
 - Release 1.1.1's own items: the far-net corridors are one L per pin pair,
   not chosen by congestion; the functional ECO reroutes 1,067 nets whose
   pins did not change, 38 of them clock nets (runs 25 and 28); the second
