@@ -115,8 +115,8 @@ set of the same shape. A swap copies the whole shadow set into the active set.
 A swap is pending once the estimator has completed the shadow set, or the
 control port has requested one (``CTRL.SWAP``, section 5.3). While a swap is
 pending, the next record start performs it: if ``adc_frame`` is 1 in cycle t,
-the swap was pending in cycle t-1 and no swap was performed in cycle t-2 or
-t-1, then
+the swap was pending in cycle t-1, no swap was performed in cycle t-2 or t-1
+and no ``CTRL.CANCEL`` executed in cycle t-3 or t-2, then
 
 - samples 4t and later are corrected with the new offsets, earlier samples
   with the old ones;
@@ -277,9 +277,10 @@ Shadow write, estimator-state write         not IDLE, or swap pending   Acknowle
 ``CTRL.SWAP`` = 1                           not IDLE                    Acknowledged, the whole write discarded (``LOOP`` and ``CANCEL`` included), ``ERROR.SWAP`` set
 ``CTRL.SWAP`` = 1                           IDLE                        Swap pending (no change if already pending)
 ``CTRL.SWAP`` and ``CTRL.CANCEL`` = 1       IDLE                        As ``CTRL.CANCEL`` = 1 alone
-``CTRL.CANCEL`` = 1                         swap pending                Pending cleared; WAIT goes to IDLE, candidate state discarded
+``CTRL.CANCEL`` = 1                         swap pending                Pending cleared at the edge that ends the second cycle after the cancel, WAIT then goes to IDLE,
+                                                                        candidate state discarded
 ``CTRL.CANCEL`` = 1                         no swap pending             No effect
-``CTRL.CANCEL`` = 1 in the swap's cycle     record start with pending   The swap is performed, the cancel has no effect
+``CTRL.CANCEL`` = 1 in cycle t-1, t or t+1  swap performed in cycle t   The swap is performed, the cancel has no effect
 Averager read                               not IDLE                    Acknowledged, reads 0, ``ERROR.AVERAGER`` set
 History read                                the 16-word log is written  Held until the log ends, at most 16 cycles
 Any access                                  unmapped address            Acknowledged, reads 0, writes ignored

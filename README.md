@@ -115,11 +115,6 @@ Open:
   section 13.2).
 - `ID` reads 0x4C540101 in release 1.2 as in 1.1, so the mended logic
   cannot be told from 1.1 by its register.
-- The arbitration table of the interface specification still gives three
-  `CTRL.CANCEL` outcomes that the RTL does not show. A cancel that executes
-  in cycle x lets a record start in x+1 still perform the swap. After it
-  `PENDING` reads 1 through x+2 while starts in x+2 and x+3 swap nothing.
-  A cancel in the cycle after a swap meets `PENDING` at 1 and has no effect.
 - `make signoff-1.1` (release 1.1.1's chain) was not run again after its
   sign-off configurations moved to signoff/release_1_1, took their own names
   and read the 1.1 RTL from release/1.1.
