@@ -165,7 +165,7 @@ C2   The layout of record held no        moderate  Release 1.2: the 1.1 RTL thro
      fix could be taken only as                    with 120 spare islands of 13 cells  database in CI and on both
      another all-layer ECO.                        placed from the flop density        routed 1.2 databases in
                                                    (loure-tical specification,         ``make signoff``; sign-off of
-                                                   section 13.2), so that a fix can    both 1.2 revisions (run 32)
+                                                   section 13.2), so that a fix can    both 1.2 revisions (run 33)
                                                    be made in metal alone.
 
 C3   A read met by a sample-domain       severe    The done flag is held through the   Bench test ``reset_read`` and

@@ -330,7 +330,7 @@ revision is again the I/O ECO of section 4, run on the 1.2 base.
 
 What changes for the integrator:
 
-- Spares: 120 islands of 13 cells (1,560 cells in run 32's base), each
+- Spares: 120 islands of 13 cells (1,560 cells in run 33's base), each
   with its own tie cell, named ``spare_*``. Their inputs are tied, their
   outputs open and their flops' clock pins tied low, so they add no port,
   no clock sink and no timing arc at the block's pins. A metal ECO that uses
@@ -340,9 +340,9 @@ What changes for the integrator:
   placement and routing.
 - Timing: the flow closes the ``adc_*`` inputs at the north revision's
   6.0 ns in both revisions, 1.2 ns more of the cycle than the base's own
-  4.8 ns budget leaves outside. On run 32's base, sign-off gives setup
-  +0.793 ns at ss and hold +0.079 ns at ff, ``smp_clk`` insertion and skew
+  4.8 ns budget leaves outside. On run 33's base, sign-off gives setup
+  +0.792 ns at ss and hold +0.079 ns at ff, ``smp_clk`` insertion and skew
   of 3.323 / 0.533 ns at ss, 1.865 / 0.298 ns at tt and 1.246 / 0.199 ns at
   ff, clock-pin slew 102.8 ps at tt and 137.5 mW for the workload at tt.
-  Release 1.2 is not signed off with ``--release`` yet (README), so release
-  1.1.1 is the release to integrate.
+  Both revisions of release 1.2 are signed off with ``--release``
+  (RELEASES.md), so release 1.2 is the release to integrate.

@@ -669,20 +669,20 @@ is named ``spare_*``. The gates and tie nets are marked dont_touch, so that
 the resizer leaves them alone, while the flops stay free, because the clock
 tree builder stops on a dont_touch flop.
 
-In run 32, at the placement density of 0.35 that release 1.2 takes, the two
+In run 33, at the placement density of 0.35 that release 1.2 takes, the two
 passes placed 120 islands, so the design holds 1,560 spare cells (120
 islands of 13, 14,414 um2). That is 3.13% of the 49,903 design cells at
-global placement and 2.82% of the 55,303 design cells of the routed base,
-against about 2% planned and 3% at most. The count is set by the 150 um bound over a
-layout whose flops lie in two central lobes and along the edges of nine
-SRAMs, and by the 60 um that the islands keep from the SRAMs, which splits
+global placement and 2.82% of the 55,385 design cells of the routed base
+(scripts/spare_share.py), against about 2% planned and 3% at most. The
+count is set by the 150 um bound over a layout whose flops lie in two
+central lobes and along the edges of nine SRAMs, and by the 60 um that the islands keep from the SRAMs, which splits
 the islands along the SRAM edges from those of the logic. At the density of
 0.50 (run 30) the same bound needed 104 islands (2.71% at global
 placement); the lower density, which the routing of the 1.2 netlist needs
 (run 32), spreads the flops over a larger area, and that is the reason for
 the share over 3% at global placement. The spares raise the routed base's
-utilisation (standard cells and macros over the core) from 47.68% to
-47.92%.
+utilisation (standard cells and SRAMs over the core) from 47.69% to
+47.93%.
 
 The checks treat the spares as follows.
 

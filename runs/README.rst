@@ -9,7 +9,8 @@ are from the slow corner (ss_100C_1v60) and hold from the fast corner
 (ff_n40C_1v95), with placement parasitics and ideal clocks. They rest on the
 typical-only SRAM views, so they are estimates. Overflow is from global
 routing, DRC from the final deck, and area is the placed design area with
-macros and taps.
+macros and taps. For runs 32 and 33, setup, hold and area are the flow's
+final report (6_finish.rpt and 6_report.log) of the clean clone's base.
 
 The table below lists the runs.
 
@@ -47,7 +48,8 @@ Run  Record                            Stage       WNS ns   TNS ns   Hold ns  Ov
 29   `<29_clean_signoff.rst>`_         1.1 final   +0.15    0.00     +0.08    0         0        381,642
 30   `<30_release_1_2_flow.rst>`_      1.2 route   +0.11    0.00     -0.04    0         not run  not recorded
 31   `<31_release_1_2_route.rst>`_     1.2 route   +0.08    0.00     +0.11    0         not run  not recorded
-32   `<32_release_1_2_signoff.rst>`_   1.2 final   +0.03    0.00     +0.10    0         0        2,927,436
+32   `<32_release_1_2_signoff.rst>`_   1.2 final   +0.30    0.00     +0.07    0         0        2,927,436
+33   `<33_release_1_2.rst>`_           1.2 final   +0.30    0.00     +0.07    0         0        2,928,016
 ===  ================================  ==========  =======  =======  =======  ========  =======  ============
 
 Runs 01 and 02 placed a development netlist with the real ports and SRAMs,

@@ -10,35 +10,37 @@ with the 57 corrected-sample pins (`cor_*`) on the east edge, and the north
 revision `loure_tical_eco`, in which an I/O ECO on the routed base moves them
 to the north edge.
 
-<img src="runs/img/route_v12_base_run32.png" width="440" alt="Routed 1.2 base, run 32">
+<img src="runs/img/route_v12_base_run33.png" width="440" alt="Routed 1.2 base, run 33">
 
-*Routed 1.2 base, run 32.* The averager SRAMs lie along the north edge, the
+*Routed 1.2 base, run 33.* The averager SRAMs lie along the north edge, the
 template SRAMs along the south edge and the history SRAM in the logic band.
 
 ## 1. Targets and results
 
 The table gives the limits of signoff/loure_tical.limits.toml and
-signoff/loure_tical_eco.limits.toml against release 1.2's figures from run
-32, a `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
-2d0b5f9 (runs/32_release_1_2_signoff.rst), and release 1.1.1's, the newest
-signed-off release (run 28, commit 7ca68a2). Sign-off figures come from
-`signoff run` with extracted parasitics, 5% OCV and a 10% derate on the
-SRAMs, whose typical-only Liberty makes slacks through them estimates.
+signoff/loure_tical_eco.limits.toml against the figures of release 1.2
+(commit cc85be4), the newest release, from run 33: `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of commit 34dbea1, whose build
+inputs equal cc85be4's, then `signoff run --release` on each database
+(runs/33_release_1_2.rst). Release 1.1.1's column is run 28's (commit
+7ca68a2). Sign-off figures come from `signoff run` with extracted
+parasitics, 5% OCV and a 10% derate on the SRAMs, whose typical-only
+Liberty makes slacks through them estimates.
 
 | Target | Limit | 1.2 base | 1.2 north | 1.1.1 base |
 |---|---|---|---|---|
-| Setup, func, `smp_clk` 12.121 ns, `ctl_clk` 50 ns | slack at least 0 | +0.793 ns at ss | +0.499 ns at ss | +0.148 ns at ss |
+| Setup, func, `smp_clk` 12.121 ns, `ctl_clk` 50 ns | slack at least 0 | +0.792 ns at ss | +0.499 ns at ss | +0.148 ns at ss |
 | Hold, func | slack at least 0 | +0.079 ns at ff | +0.079 ns at ff | +0.077 ns at ff |
 | Scan shift, 40 ns | slack at least 0 | met in sign-off, all eight chains shift | met in sign-off, all eight chains shift | met, all eight chains shift |
 | Die area | at most 6.121e6 um2 | 6.120e6 um2 | 6.120e6 um2 | 6.120e6 um2 |
 | `smp_clk` insertion / skew at ss | 3.5 / 0.6 ns | 3.323 / 0.533 ns | 3.323 / 0.533 ns | 3.370 / 0.523 ns |
 | Clock-pin slew at tt | 150 ps | 102.8 ps | 102.8 ps | 144.9 ps |
-| SRAM input slew | 0.5 ns | 0.530 ns at ss, 1 of 511 pins over (miss); 0.445 ns with the pin buffers of dd5de95, on a copy | 0.530 ns at ss, the same pin (miss) | 0.436 ns at ss |
+| SRAM input slew | 0.5 ns | 0.444 ns at ss | 0.444 ns at ss | 0.436 ns at ss |
 | Static IR drop | 3% per rail | 0.063% | 0.063% | 0.063% |
-| Spare cells | about 2%, at most 3% without a stated reason | 1,560 in 120 islands: 2.82% of the routed base's 55,303 design cells, 3.13% at global placement (specification, section 13.2); farthest flop 122.6 um from a spare of each type (limit 150) | the base's spares, reach the same | none |
+| Spare cells | about 2%, at most 3% without a stated reason | 1,560 in 120 islands: 2.82% of the routed base's 55,385 design cells, 3.13% at global placement (specification, section 13.2); farthest flop 122.6 um from a spare of each type (limit 150) | the base's spares, reach the same | none |
 | Power, workload at tt | about 112 mW (estimate) | 137.5 mW | 137.5 mW | 136.9 mW |
 | Bench: samples per cycle, latency, pass | at least 4; at most 7 and 2,200 cycles | 4, 7, 2,096 | the same RTL | 4, 7, 2,096 |
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 passed (`--record`); own checks pass but SRAM input slew | PASS, 29 passed (`--record`); own checks pass but SRAM input slew | PASS, 31 passed (`--release`) |
+| Sign-off verdict | SIGNOFF PASS | `--release` PASS, 30 passed | `--release` PASS, 31 passed | `--release` PASS, 31 passed |
 
 RELEASES.md gives every release's databases, verdicts and figures, and
 runs/history.rst the runs behind them and the repository's layout.
@@ -46,28 +48,28 @@ runs/history.rst the runs behind them and the repository's layout.
 ## 2. Closed and open
 
 Closed:
-- Releases 1.0 (commit 28a49b6), 1.1 (f5eb4ec) and 1.1.1 (7ca68a2), each
-  revision signed off with `--release` (RELEASES.md).
+- Releases 1.0 (commit 28a49b6), 1.1 (f5eb4ec), 1.1.1 (7ca68a2) and 1.2
+  (cc85be4), each revision signed off with `--release` (RELEASES.md).
 - No listed miss of sign-off, since signoff/pending is empty.
-- Both 1.2 revisions pass sign-off on every item (run 32): setup, hold,
-  the `smp_clk` tree at every corner (own check 3.323 / 0.533 ns at ss),
-  slews, DRC, LVS, antennas, equivalence with the netlist, and for the north
-  revision the frozen base. The run 31
-  misses came from global routes that the detailed-routing step's reroutes
-  took round the congested central cluster; placement density 0.35 and the
-  antenna repair moved to the routed repair removed them
-  (runs/32_release_1_2_signoff.rst, sections 2 to 4).
-- `make signoff` from a clean clone of 2d0b5f9 built both 1.2 revisions and
-  signed them off in 1 h 44 min 55 s (run 32, section 8): `SIGNOFF PASS
-  loure_tical: 28 passed` and `SIGNOFF PASS loure_tical_eco: 29 passed`,
-  with every own check and view check passing except the SRAM input slew
-  (below). Since then the routed repair adds a buffer beside each SRAM
-  input whose driver is over 400 um away (commit dd5de95), and `make
-  signoff` of the final commit was not run from a clean clone.
-- The flow of commit 2d0b5f9 rebuilt the same base database twice, in a
-  work folder and in the clean clone (6_final.odb MD5 24f827c5…).
-- CI from a clean clone of daca944 passed in 12 min 48 s with the machine
-  busy (run 32).
+- `make signoff` from a clean clone of 34dbea1 built both 1.2 revisions and
+  signed them off in 1 h 37 min 13 s (run 33): `SIGNOFF PASS loure_tical:
+  28 passed` and `SIGNOFF PASS loure_tical_eco: 29 passed` with
+  `--record`, and every own check and view check passed, the SRAM input
+  slew among them (worst 0.444 ns at ss, with the pin buffers of commit
+  dd5de95). `--release` on the same databases, with the lock compared,
+  ended `SIGNOFF PASS loure_tical: 30 passed` and `SIGNOFF PASS
+  loure_tical_eco: 31 passed`. The commits after 34dbea1 change documents,
+  the recorded figures that `--record` writes, and a figure script that no
+  target reads.
+- The run 31 misses came from global routes that the detailed-routing
+  step's reroutes took round the congested central cluster; placement
+  density 0.35 and the antenna repair moved to the routed repair removed
+  them (runs/32_release_1_2_signoff.rst, sections 2 to 4).
+- CI (`.ci/run` with an empty HOME) from a clean clone of cc85be4 passed in
+  11 min 58 s (run 33, section 8).
+- `make release-1.0-check` from a clean clone of 26e37cb rebuilt release
+  1.0's base byte-identical in 45 min 7 s (run 32). No later commit changes
+  a file that release 1.0's flow reads.
 - The control port holds the done flag and the read word through a
   sample-domain reset (commit de4b3a0). The bench test `reset_read` makes
   831 reads of `ID` at each of two reset lengths with no miss, and misses
@@ -78,37 +80,24 @@ Closed:
   flow, so it needs no functional ECO. Release 1.1.1's functional ECO
   (eco/func_eco.tcl, eco/func_patch.py and the `func-*` targets) stays in
   the tree outside release 1.2's build and CI; `make signoff-1.1` runs it,
-  and run 29 ran it from a clean clone of c73d298.
+  and run 29 ran it from a clean clone of c73d298 (exit 0, 5 h 51 min).
 - The interface specification states the swap's pending flag, the end of
-  WAIT, `MISSED`, the refused and combined `CTRL` writes, `ABORTED` and the
-  resets as the RTL behaves (commit 0162502).
-- `make signoff` of release 1.1.1 (now `make signoff-1.1`) from a clean
-  clone of c73d298 exited 0 (run 29, 5 h 51 min), and `make
-  release-1.0-check` from a clean clone of 26e37cb rebuilt release 1.0's
-  base byte-identical in 45 min 7 s (run 32). No later commit changes a
-  file that release 1.0's flow reads.
+  WAIT, `MISSED`, the refused and combined `CTRL` writes, `ABORTED`, the
+  resets and the cycles in which a `CTRL.CANCEL` takes effect as the RTL
+  behaves (commits 0162502 and f555d20).
 - The RTL, bench, model, unit test, gate proof and own checks, each seen to
   fail on its deliberate bad input.
 
 Open:
-- Release 1.2 is not released: no `--release` run, no RELEASES.md row,
-  and no `make signoff` from a clean clone of the final commit.
-- The SRAM input slew own check failed on the clean clone's databases of
-  2d0b5f9: one pin, `u_averager/u_mem0/u_macro` `din0[10]`, at 0.530 ns at
-  ss against 0.5 ns, whose net runs round the macro with eleven antenna
-  diodes at the pin. A 40% repair margin moved the miss to `din0[3]` and
-  was reverted. The flow at the final commit buffers such inputs beside the
-  pin: on a copy of the routed base the check passed at every corner (worst
-  0.445 ns at ss), and sign-off ended `SIGNOFF PASS loure_tical: 30
-  passed` (run 32, section 7). The north revision was not built from it.
 - Release 1.2's flow keeps two tool stops out of its way rather than
   solving them: the detailed-routing step's diode repair stopped with
   GRT-0183 (heap underflow in maze routing), so the antennas are repaired in
   the routed repair; and there 37 nets whose global route misses a pin
   (RSZ-0074) are held out of the slew, SRAM and hold repairs, and only
   sign-off judges them. Global routing is still allowed to end with
-  overflow; in run 32 the first routing left 1 gcell over (total overflow
-  2) at an SRAM pin face, and the routing after the antenna diodes none.
+  overflow; in runs 32 and 33 the first routing left 1 gcell over (total
+  overflow 2) at an SRAM pin face, and the routing after the antenna diodes
+  none.
 - The spares are 3.13% of the design cells at global placement (2.82% of
   the routed base's design cells), over the 3% mark, because density 0.35
   spreads the flops that the 150 um reach must cover (specification,
@@ -134,15 +123,15 @@ Open:
   - One mutant survivor, the averager clock gate's enable stuck at 1, shown
     harmless by `make gate-proof` in functional mode only.
   - Clock margins at ss are thin, 0.177 ns of insertion and 0.067 ns of
-    skew on the 1.2 base (run 32).
+    skew on the 1.2 base (run 33).
   - The power check counts the SRAM power about twice, and the IR drop is
     judged at that higher power.
   - The ECO pin order has not been agreed with the readout block.
   - Two uncovered points, reached only in scan shift or never, are not excluded.
   - The ss SPEF once failed to read in `make views-eco`, for a cause not found.
 
-runs/history.rst, section 4, gives the older items in full, and run 32's
-record the new ones.
+runs/history.rst, section 4, gives the older items in full, and the records
+of runs 32 and 33 the new ones.
 
 ## 3. Tools
 

@@ -11,6 +11,7 @@ this list only; it carries no git tag. A release is signed off when
 | 1.0 | 28a49b6 | 0x4C540100 | base `loure_tical` (`cor_*` on the east edge); ECO `loure_tical_eco` (`cor_*` on the north edge, I/O ECO on the routed base) | run 14, `make signoff` from a clean clone of 28a49b6 (runs/14_release_signoff.rst); `--release` on runs 12 and 13 | base: `SIGNOFF PASS loure_tical: 29 passed` (run 14), `--release` 30 passed (run 12's database); ECO: `SIGNOFF PASS loure_tical_eco: 30 passed` (run 14), `--release` 31 passed (run 13's database) |
 | 1.1 | f5eb4ec | 0x4C540101 | base `loure_tical` (functional ECO on 1.0's routed base); north `loure_tical_eco` (I/O ECO on the 1.1 base) | run 22 (runs/22_release_1_1.rst): the ECO stages of commit f5eb4ec run as separate targets and stage calls on run 21's first routing, not from a clean clone | base: `SIGNOFF PASS loure_tical: 30 passed` (`--record`), `--release` `SIGNOFF PASS loure_tical: 31 passed`; north: `SIGNOFF PASS loure_tical_eco: 30 passed` (`--record`), `--release` `SIGNOFF PASS loure_tical_eco: 31 passed` |
 | 1.1.1 | 7ca68a2 | 0x4C540101 | the 1.1 logic and netlist, with the layout that `make signoff` builds at 7ca68a2: base `loure_tical` (functional ECO on 1.0's routed base), north `loure_tical_eco` (I/O ECO on that base) | run 28 (runs/28_clean_signoff.rst): `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 5cd9a76, whose flow files equal that commit's; then `--release` on each database | base: `SIGNOFF PASS loure_tical: 30 passed` (`--record`), `--release` `SIGNOFF PASS loure_tical: 31 passed`; north: `SIGNOFF PASS loure_tical_eco: 30 passed` (`--record`), `--release` `SIGNOFF PASS loure_tical_eco: 31 passed` |
+| 1.2 | cc85be4 | 0x4C540101 | the 1.1 logic with the mended control port, through the whole flow again on 1.0's floorplan with 1,560 spare cells in 120 islands: base `loure_tical` (`cor_*` on the east edge), north `loure_tical_eco` (I/O ECO on that base) | run 33 (runs/33_release_1_2.rst): `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 34dbea1, whose build inputs equal cc85be4's; then `--release` on each database from a checkout of cc85be4 | base: `SIGNOFF PASS loure_tical: 28 passed` (`--record`), `--release` `SIGNOFF PASS loure_tical: 30 passed`; north: `SIGNOFF PASS loure_tical_eco: 29 passed` (`--record`), `--release` `SIGNOFF PASS loure_tical_eco: 31 passed` |
 
 Release 1.0 databases, as built by run 14 and again by run 15 from a clean
 clone (MD5 of 6_final.odb):
@@ -33,6 +34,13 @@ Release 1.1.1 databases, as built by run 28 (MD5 of 6_final.odb):
 |---|---|
 | base | 89b89e1dead31939ff45dd40ad7deeff |
 | north | 88a3b75930e6a88186154c11d90251e8 |
+
+Release 1.2 databases, as built by run 33 (MD5 of 6_final.odb):
+
+| Revision | MD5 |
+|---|---|
+| base | f89e06391c651338a098f2dc77b6fe0c |
+| north | 80c3cbd98fc27d580724a44ba261ef3c |
 
 Release 1.1.1 changes no logic, netlist, constraint, pin or register:
 it is release 1.1 with the layout that the flow after commit 410fda6
@@ -301,3 +309,54 @@ shows it on the 1.1 RTL (468 of 831 reads miss with a 400 ns reset, 67 of
 831 with a 24.3 ns one). The control port was mended in commit de4b3a0
 for release 1.2. The 1.1.1 RTL and bench stay in release/1.1, so that
 `make signoff-1.1` judges the release as it was signed off.
+
+## 5. Release 1.2
+
+Release 1.2 (commit cc85be4) is the 1.1 logic, `ID` 0x4C540101, with the
+control port mended so that a read met by a sample-domain reset returns its
+own word or 0 with `STATUS.ABORTED` set (interface specification, section
+7.1; commit de4b3a0). It was taken through the whole flow again from
+synthesis on release 1.0's floorplan (outline, macro places, pins, grid and
+keep-outs), with 1,560 spare cells in 120 islands in its base layers, so
+that a late fix can be made in metal alone (loure-tical specification,
+section 13.2). Its flow is flow/config_1_2.mk; the north revision is the
+I/O ECO of release 1.0 on the 1.2 base, with its `frozen` start at that
+base. No functional ECO is in it.
+
+- `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit 34dbea1
+  took 1 h 37 min 13 s and exited 0 (run 33, runs/33_release_1_2.rst). The
+  commits after it up to cc85be4 change documents, runs/signoff.csv and a
+  figure script that no build target reads.
+- Base: `SIGNOFF PASS loure_tical: 28 passed; not applicable: lock, frozen,
+  rebuilt, levels, faults, record` (`--record`), then `--release` from a
+  checkout of cc85be4 with the lock beside it: `SIGNOFF PASS loure_tical:
+  30 passed; not applicable: frozen, rebuilt, levels, faults`.
+- North: `SIGNOFF PASS loure_tical_eco: 29 passed; not applicable: lock,
+  rebuilt, levels, faults, record` (`--record`), then `--release`:
+  `SIGNOFF PASS loure_tical_eco: 31 passed; not applicable: rebuilt,
+  levels, faults`. Its I/O ECO changed no cell; 57 port nets and 3 internal
+  nets with the same pins were rerouted, no clock net.
+- Own checks on both: the clock tree at every corner (3.323 / 0.533 ns at
+  ss, 1.865 / 0.298 at tt, 1.246 / 0.199 at ff), the SRAM input slew (worst
+  0.444 ns at ss), scan shift through all eight chains (3,822 flops; the
+  240 spare flops on no chain), the floorplan check, spare reach (farthest
+  flop 122.6 um from a spare of each type, limit 150), four-state, the ECO
+  check and wire comparison, and the views with their check (LEF 215 items,
+  Liberty 836 arcs a corner, 0 misses), each with its fault failing as it
+  must.
+- Figures: setup +0.792 ns at ss (base) and +0.499 ns (north, at its 6.0 ns
+  `adc_*` budget), hold +0.079 ns at ff, clock-pin slew 102.8 ps at tt,
+  56,936 cells placed (1,560 spares), utilisation 48.9%, wire length
+  2,803,640 um, 137.5 mW for the workload at tt. Run 33, section 6,
+  compares them with release 1.0's and gives the reasons where 1.2 is
+  worse.
+- Listed with the release (README, section 2): the flow holds 37 nets whose
+  global route misses a pin (RSZ-0074) out of its slew, SRAM and hold
+  repairs, so only sign-off judges them; the antennas are repaired after
+  detailed routing, since the detailed-routing step's diode repair stopped
+  with GRT-0183; the spares are 3.13% of the design cells at global
+  placement; and `ID` does not tell the mended logic from 1.1.
+
+| 1.2 base, run 33 | 1.2 north, run 33 |
+|---|---|
+| ![Routed 1.2 base, run 33](runs/img/route_v12_base_run33.png) | ![Routed 1.2 north revision, run 33](runs/img/route_v12_north_run33.png) |
