@@ -240,8 +240,18 @@ files that CI reads are those of the final commit, exited 0 in 11 min 58 s
 of the same commit. The lines that read ``FAIL`` or ``MISS`` in its log
 come from the fault steps, each of which ended as it must.
 
-9. Not run
-----------
+9. Release 1.0
+--------------
+
+``make release-1.0-check`` from a clean clone of commit cc85be4 rebuilt
+release 1.0's base byte-identical in 44 min 57 s (02:58:15 to 03:43:12):
+
+::
+
+   RELEASE 1.0 base rebuilt byte-identical (ac7bc1ae3fb9b0fa8ef41c56a3e72039)
+
+10. Not run
+-----------
 
 - ``make signoff-1.1`` (release 1.1.1's chain, 5 h 51 min in run 29): it
   was started at 00:21 beside ``make signoff`` and stopped a minute later,

@@ -67,9 +67,9 @@ Closed:
   them (runs/32_release_1_2_signoff.rst, sections 2 to 4).
 - CI (`.ci/run` with an empty HOME) from a clean clone of cc85be4 passed in
   11 min 58 s (run 33, section 8).
-- `make release-1.0-check` from a clean clone of 26e37cb rebuilt release
-  1.0's base byte-identical in 45 min 7 s (run 32). No later commit changes
-  a file that release 1.0's flow reads.
+- `make release-1.0-check` from a clean clone of cc85be4 rebuilt release
+  1.0's base byte-identical in 44 min 57 s (run 33, section 9). The later
+  commits change documents only.
 - The control port holds the done flag and the read word through a
   sample-domain reset (commit de4b3a0). The bench test `reset_read` makes
   831 reads of `ID` at each of two reset lengths with no miss, and misses
